@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and
+read a second time later against the same two documents. Each finding below is a failing case worked
+through the plan, with the fix that the plan or this specification took and the test or run that covers
+it. Run names are the testbench's plusargs (see Verification) or the flow's stages (see runs/).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One accumulator folds a stream every two cycles, 86.4 Gb/s against the link's 128 Gb/s, so a
+       128-beat epoch leaves a backlog of about 85 blocks.
+     - serious
+     - Two accumulators per stream (even and odd blocks, each times H squared), joined by one multiply by
+       H that also folds the length block.
+     - bench ``test=linkrate``; model test of the two-accumulator fold against plain GHASH
+   * - R2
+     - Keystream read in issue order deadlocks when ct_out_ready is low and io blocks fill the buffer
+       ahead of cache-mem refills, or when a J0 falls behind the next window.
+     - serious
+     - Each lane buffer has a cache-mem and an io region read by address; io issue against credits; J0 in
+       counter order inside the cache-mem window; egress sends io when cache-mem has nothing ready.
+     - bench ``test=backpressure``; Murphi pipeline model (deadlock)
+   * - R3
+     - A tag at the end of an epoch needs the last fold, the length fold and an XOR, so the next epoch's
+       first beat waits 6 to 7 cycles.
+     - serious
+     - The tag trails its epoch (after its last data beat, before the next epoch's 16th), the length block
+       rides on the join multiply, and cm_in_ready drops for a cycle where a tag needs the slot.
+     - bench ``test=latency`` prints ``cm_latency_cycles``
+   * - R4
+     - A core reset alone clears counters while keys and IVs in SRAM survive, so counters are reused.
+     - serious
+     - Loaded and used bits per context in flops, cleared by every core reset; a context is active at most
+       once per load; STATUS.CORE_RESET reports the reset.
+     - bench ``test=resets``; four-state run after reset
+   * - R5
+     - A core reset during an APB-to-core handshake makes the core apply a write twice or lose it.
+     - serious
+     - Four-phase handshake with held data; each reset synchronized into the other domain and clearing both
+       ends; the outstanding access restarts after the core leaves reset; minimum reset 40 ns.
+     - bench ``test=crossing``; unit bench of the register file
+   * - R6
+     - A key written while keystream is buffered switches keys at a point set by backpressure; after a
+       rekey the window is empty and the first beat waits.
+     - serious
+     - Active and pending slots per stream; switch at the next epoch boundary in issue order; forced rekey
+       drains, closes the epoch and flushes; cm_in_ready low until the window is full.
+     - bench ``test=rekey``
+   * - R7
+     - A ready flop with a synchronous reset stays high for a cycle after the reset falls.
+     - moderate
+     - Every ready output is ANDed with the synchronized reset, which asserts asynchronously.
+     - bench ``test=resets`` (reset between edges with valid high)
+   * - R8
+     - The single-port subkey store is asked for H, IVs and a second engine's reads in one cycle.
+     - serious
+     - Active streams' H, H squared, IV, counters and accumulators in flops; macros read on a switch only,
+       in a fixed port schedule; H squared in the two-port regfiles.
+     - assertions in the SRAM wrappers; bench ``test=workload`` in stepping B
+   * - R9
+     - A ring write that loses to a top read stalls the whole ring and costs about 6% of the bank rate.
+     - moderate
+     - The ring write always wins; the top's read waits a cycle.
+     - bench ``test=workload`` prints ``keystream_per_kcycle``; lane unit bench
+   * - R10
+     - One west-east band carried the mesh bus and all lane traffic, about 52 um of tracks where the
+       plan had sized it by the mesh pins.
+     - serious
+     - Mesh bus in a south corridor, top logic in a north-south spine, partitions on both sides.
+     - slice global route overflow; the floorplan check
+   * - R11
+     - All north input pins above one 12 um channel need 85 to 93% of its vertical tracks.
+     - serious
+     - Input pins spread over the spine's width.
+     - floorplan check (pin pitch per edge); placed timing of io_in_ and cm_in_ paths
+   * - R12
+     - A second schoolbook engine makes stepping B's MAC partition 64% full in an outline sized for 57%.
+     - serious
+     - Engine B is a one-level Karatsuba multiplier of about 25,000 cells, sized by a trial synthesis
+       before the MAC outline is frozen.
+     - trial synthesis of stepping B's MAC partition (runs/)
+   * - R13
+     - Mesh stages placed from budgets that leave out clock insertion, clock-to-output, setup and OCV.
+     - moderate
+     - Stage 2 near the east edge, mesh_clk entering at the corridor's middle.
+     - placed and routed timing of the mesh ports at SS and FF
+   * - R14
+     - A grid on M8 breaks the top's layers, and the IR split had no reason.
+     - moderate
+     - Grid within M1 to M7, fed at stated points on the top's M7 straps; 2.0% top, 1.0% each partition.
+     - sign-off ir at every level with the stated sources
+   * - R15
+     - io headers leaving as their own beats would use no keystream, so the beat rate would not measure
+       the bank.
+     - moderate
+     - ct_out_ carries a header sideband on the TLP's first output beat.
+     - bench ``test=io``; ``keystream_per_kcycle`` counts every output beat
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - An io TLP with no payload has no data beat to carry its header, so it can never leave.
+     - serious
+     - The header of a TLP without payload rides on its MAC beat, which consumes the J0 keystream block;
+       the header is folded as additional data like any other.
+     - bench ``test=io`` (length 0 on every sub-stream)
+   * - S2
+     - The MAC memories cannot hold H squared, nor two 128-bit accumulators per switched-out stream.
+     - serious
+     - An io epoch is one TLP and the cache-mem stream is never switched out, so no GHASH state is ever
+       saved. The two state regfiles hold H squared per context; the third holds invocation counters.
+     - MAC unit bench; bench ``test=io`` (sub-stream changes at every TLP)
+   * - S3
+     - A forced rekey under traffic lets old-key blocks still in the rings fill the new window.
+     - serious
+     - Each issued block carries a generation bit that a forced rekey toggles; stale results are discarded
+       at the lane exit and H follows the epoch's context through a FIFO at the fold side.
+     - bench ``test=rekey``; Murphi stream model
+   * - S4
+     - Reloading the same key and IV after a core reset repeats keystream.
+     - serious
+     - The load refuses a key equal to the one the context holds; the interface specification requires a
+       never-used key after a core reset. A key reloaded into another context is not detected.
+     - bench ``test=registers`` (refusal); the residual case is listed in signoff/pending
+   * - S5
+     - The top's IR-drop analysis counts only its own SRAMs and cells, not the partitions' current.
+     - moderate
+     - The sign-off command adds each hardened partition's power from its own run; the top's grid is
+       analysed with those currents on its M7 straps.
+     - sign-off ir at the slice (not run yet)
+   * - S6
+     - The fold budget omits header and join multiplies, so stepping A falls under 950 beats per 1000
+       cycles with short TLPs.
+     - serious
+     - The length block rides on the join, so an epoch of n blocks costs n + 1 folds. On the stated
+       workload stepping A needs 0.747 folds per cycle for cache-mem and has room for 0.211 io beats per
+       cycle, at most 958 beats per 1000 cycles; stepping B's second engine removes the limit.
+     - bench ``test=workload`` in both steppings
