@@ -1,0 +1,24 @@
+// Reset synchronizer that asserts at once and releases after two edges of its clock.
+module ide_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  output logic rst_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // These are the only flops with an asynchronous clear, and they stay off the scan chains
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign rst_out_n = stage2;
+
+endmodule
