@@ -1,0 +1,336 @@
+// Keystream fetch of one class: lane buffer regions, per-lane prefetch and the J0 queue.
+module ide_core_fetch #(
+  parameter logic [6:0] DATA_BASE = 7'd0,
+  parameter logic [6:0] J0_BASE = 7'd56,
+  parameter int INFO_W = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   flush,
+
+  // ISSUE
+  input  logic                   issue_data,
+  input  logic                   issue_j0,
+  input  logic [1:0]             issue_lane,
+  input  logic [INFO_W-1:0]      issue_info,
+  output logic [3:0][6:0]        data_entry_addr,
+  output logic [3:0][6:0]        j0_entry_addr,
+  output logic [6:0]             data_outstanding,
+  output logic                   record_space,
+
+  // RING EXIT
+  input  logic [3:0]             done_data,
+  input  logic [3:0]             done_j0,
+
+  // READ PORTS
+  output logic [3:0]             req_valid,
+  output logic [3:0][6:0]        req_addr,
+  output logic [3:0]             req_j0,
+  input  logic [3:0]             grant,
+  input  logic [3:0]             ret_data,
+  input  logic [3:0]             ret_j0,
+  input  logic [3:0][127:0]      read_data,
+
+  // DATA KEYSTREAM
+  input  logic                   pop,
+  output logic                   head_valid,
+  output logic [127:0]           head_data,
+  output logic [1:0]             ready_depth,
+
+  // J0 KEYSTREAM
+  input  logic                   start,
+  input  logic                   start_discard,
+  output logic                   record_valid,
+  output logic [INFO_W-1:0]      record_info,
+  output logic                   j0_busy,
+  output logic                   j0_space,
+  output logic                   j0q_valid,
+  output logic [127:0]           j0q_data,
+  input  logic                   j0q_pop
+);
+
+  localparam int DATA_SLOTS = 56;
+  localparam int ORDER_DEPTH = 64;
+  localparam int RECORD_DEPTH = 8;
+  localparam int RECORD_W = 2 + 3 + INFO_W;
+
+  // WRITE POINTERS
+  logic [3:0][5:0] data_write;
+  logic [3:0][2:0] j0_write;
+  logic [3:0][5:0] data_read;
+
+  function automatic logic [5:0] next_slot(input logic [5:0] slot);
+    if (slot == 6'(DATA_SLOTS - 1)) begin
+      return '0;
+    end
+    return slot + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_write <= '0;
+      j0_write <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (issue_data && issue_lane == 2'(lane)) begin
+          data_write[lane] <= next_slot(data_write[lane]);
+        end
+        if (issue_j0 && issue_lane == 2'(lane)) begin
+          j0_write[lane] <= j0_write[lane] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      data_entry_addr[lane] = DATA_BASE + 7'(data_write[lane]);
+      j0_entry_addr[lane] = J0_BASE + 7'(j0_write[lane]);
+    end
+  end
+
+  // ISSUE ORDER OF DATA BLOCKS
+  logic [1:0] order_lane [ORDER_DEPTH];
+  logic [5:0] order_head;
+  logic [5:0] order_tail;
+  logic [6:0] order_count;
+  logic [1:0] lane0;
+  logic [1:0] lane1;
+  logic [1:0] lane2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      order_head <= '0;
+      order_tail <= '0;
+      order_count <= '0;
+    end else begin
+      if (issue_data) begin
+        order_tail <= order_tail + 1'b1;
+      end
+      if (pop) begin
+        order_head <= order_head + 1'b1;
+      end
+      order_count <= order_count + 7'(issue_data) - 7'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_data) begin
+      order_lane[order_tail] <= issue_lane;
+    end
+  end
+
+  assign lane0 = order_lane[order_head];
+  assign lane1 = order_lane[order_head + 6'd1];
+  assign lane2 = order_lane[order_head + 6'd2];
+  assign data_outstanding = order_count;
+
+  // RESULTS IN THE BUFFERS
+  logic [3:0][5:0] data_avail;
+  logic [3:0][3:0] j0_avail;
+  logic [3:0]      data_request;
+  logic [3:0]      j0_request;
+  logic [3:0]      data_grant;
+  logic [3:0]      j0_grant;
+
+  assign data_grant = grant & ~req_j0;
+  assign j0_grant = grant & req_j0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_avail <= '0;
+      j0_avail <= '0;
+      data_read <= '0;
+    end else if (flush) begin
+      data_avail <= '0;
+      j0_avail <= '0;
+      data_read <= data_write;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        data_avail[lane] <= data_avail[lane] + 6'(done_data[lane]) - 6'(data_grant[lane]);
+        j0_avail[lane] <= j0_avail[lane] + 4'(done_j0[lane]) - 4'(j0_grant[lane]);
+        if (data_grant[lane]) begin
+          data_read[lane] <= next_slot(data_read[lane]);
+        end
+      end
+    end
+  end
+
+  // PER-LANE PREFETCH
+  // Two blocks per lane, so a lane whose buffer port is taken by a ring write never holds
+  // up the blocks of the other lanes.
+  logic [127:0]    lane_entry [4][2];
+  logic [3:0]      lane_write;
+  logic [3:0]      lane_read;
+  logic [3:0][1:0] lane_count;
+  logic [3:0][1:0] lane_flight;
+  logic [3:0]      lane_pop;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_pop[lane] = pop && (lane0 == 2'(lane));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      lane_write <= '0;
+      lane_read <= '0;
+      lane_count <= '0;
+      lane_flight <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (ret_data[lane]) begin
+          lane_write[lane] <= !lane_write[lane];
+        end
+        if (lane_pop[lane]) begin
+          lane_read[lane] <= !lane_read[lane];
+        end
+        lane_count[lane] <= lane_count[lane] + 2'(ret_data[lane]) - 2'(lane_pop[lane]);
+        lane_flight[lane] <= lane_flight[lane] + 2'(data_grant[lane]) - 2'(ret_data[lane]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (ret_data[lane]) begin
+        lane_entry[lane][lane_write[lane]] <= read_data[lane];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      data_request[lane] = (data_avail[lane] != '0) && (3'(lane_count[lane]) + 3'(lane_flight[lane]) < 3'd2);
+    end
+  end
+
+  // IN-ORDER HEAD
+  logic [1:0] need1;
+  logic [1:0] need2;
+  logic       ready1;
+  logic       ready2;
+  logic       ready3;
+
+  assign need1 = 2'd1 + 2'(lane1 == lane0);
+  assign need2 = 2'd1 + 2'(lane2 == lane0) + 2'(lane2 == lane1);
+  assign ready1 = (order_count != '0) && (lane_count[lane0] != '0);
+  assign ready2 = ready1 && (order_count > 7'd1) && (lane_count[lane1] >= need1);
+  assign ready3 = ready2 && (order_count > 7'd2) && (lane_count[lane2] >= need2);
+  assign ready_depth = ready3 ? 2'd3 : (ready2 ? 2'd2 : 2'(ready1));
+  assign head_valid = ready1;
+  assign head_data = lane_entry[lane0][lane_read[lane0]];
+
+  // J0 RECORDS
+  logic [RECORD_W-1:0] record_head;
+  logic                record_pop;
+  logic [3:0]          record_count;
+  logic                j0_pending;
+  logic                j0_flight;
+  logic                j0_drop;
+  logic [1:0]          j0_lane;
+  logic [2:0]          j0_slot;
+  logic [1:0]          j0q_count;
+
+  assign record_pop = start;
+
+  ide_core_fifo #(
+    .WIDTH (RECORD_W),
+    .DEPTH (RECORD_DEPTH)
+  ) u_records (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (flush),
+    .push      (issue_j0),
+    .push_data ({issue_lane, j0_write[issue_lane], issue_info}),
+    .pop       (record_pop),
+    .head      (record_head),
+    .not_empty (record_valid),
+    .count     (record_count)
+  );
+
+  assign record_info = record_head[INFO_W-1:0];
+  assign record_space = (record_count < 4'(RECORD_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      j0_pending <= 1'b0;
+      j0_flight <= 1'b0;
+    end else begin
+      if (start) begin
+        j0_pending <= 1'b1;
+      end else if (|j0_grant) begin
+        j0_pending <= 1'b0;
+      end
+      if (|j0_grant) begin
+        j0_flight <= 1'b1;
+      end else if (|ret_j0) begin
+        j0_flight <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      j0_drop <= start_discard;
+      j0_lane <= record_head[RECORD_W-1 -: 2];
+      j0_slot <= record_head[INFO_W +: 3];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      j0_request[lane] = j0_pending && (j0_lane == 2'(lane)) && (j0_avail[lane] != '0);
+    end
+  end
+
+  assign j0_busy = j0_pending || j0_flight;
+  assign j0_space = !j0_busy && (j0q_count < 2'd2);
+
+  // J0 KEYSTREAM QUEUE
+  logic [127:0] j0_return;
+
+  always_comb begin
+    j0_return = read_data[0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (ret_j0[lane]) begin
+        j0_return = read_data[lane];
+      end
+    end
+  end
+
+  ide_core_fifo #(
+    .WIDTH (128),
+    .DEPTH (2)
+  ) u_j0_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (1'b0),
+    .push      ((|ret_j0) && !j0_drop),
+    .push_data (j0_return),
+    .pop       (j0q_pop),
+    .head      (j0q_data),
+    .not_empty (j0q_valid),
+    .count     (j0q_count)
+  );
+
+  // READ REQUESTS
+  // The J0 read is rare and goes first on its lane.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      req_valid[lane] = j0_request[lane] || data_request[lane];
+      req_j0[lane] = j0_request[lane];
+      req_addr[lane] = j0_request[lane] ? (J0_BASE + 7'(j0_slot)) : (DATA_BASE + 7'(data_read[lane]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !flush) begin
+      assert (!(pop && !head_valid));
+      assert (!(start && !record_valid));
+      assert (!(issue_data && order_count == 7'(ORDER_DEPTH)));
+    end
+  end
+
+endmodule

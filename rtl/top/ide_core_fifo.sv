@@ -1,0 +1,66 @@
+// Small first-in first-out queue of flops with a flush.
+module ide_core_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4,
+  parameter int COUNT_W = $clog2(DEPTH + 1)
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               clear,
+  input  logic               push,
+  input  logic [WIDTH-1:0]   push_data,
+  input  logic               pop,
+  output logic [WIDTH-1:0]   head,
+  output logic               not_empty,
+  output logic [COUNT_W-1:0] count
+);
+
+  localparam int INDEX_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
+  logic [WIDTH-1:0]   entry [DEPTH];
+  logic [INDEX_W-1:0] read_index;
+  logic [INDEX_W-1:0] write_index;
+
+  function automatic logic [INDEX_W-1:0] next_index(input logic [INDEX_W-1:0] index);
+    if (index == INDEX_W'(DEPTH - 1)) begin
+      return '0;
+    end
+    return index + 1'b1;
+  endfunction
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      read_index <= '0;
+      write_index <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_index <= next_index(write_index);
+      end
+      if (pop) begin
+        read_index <= next_index(read_index);
+      end
+      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+    end
+  end
+
+  // STORAGE
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_index] <= push_data;
+    end
+  end
+
+  assign head = entry[read_index];
+  assign not_empty = (count != '0);
+
+  // pop of an empty queue or push into a full one
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear) begin
+      assert (!(pop && count == '0));
+      assert (!(push && !pop && count == COUNT_W'(DEPTH)));
+    end
+  end
+
+endmodule

@@ -1,0 +1,132 @@
+// Descriptors of the io TLPs held in the buffer, from ingress through issue to egress.
+module ide_core_io_desc (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // INGRESS
+  input  logic        alloc,
+  input  logic [2:0]  alloc_sid,
+  input  logic [4:0]  alloc_len,
+  input  logic [7:0]  alloc_start,
+  input  logic        alloc_closed,
+  input  logic [4:0]  alloc_beats,
+  input  logic        close,
+  input  logic        close_trunc,
+  input  logic [4:0]  close_beats,
+  output logic [4:0]  used,
+
+  // ISSUE
+  output logic        issue_valid,
+  output logic [2:0]  issue_sid,
+  output logic [4:0]  issue_len,
+  input  logic        issue_decide,
+  input  logic        issue_drop,
+  input  logic [5:0]  issue_ctx,
+  input  logic        issue_next,
+
+  // EGRESS
+  output logic        head_valid,
+  output logic [2:0]  head_sid,
+  output logic [4:0]  head_len,
+  output logic [7:0]  head_start,
+  output logic [4:0]  head_beats,
+  output logic        head_trunc,
+  output logic        head_drop,
+  output logic [5:0]  head_ctx,
+  input  logic        head_next
+);
+
+  localparam int DEPTH = 16;
+
+  logic [2:0]  sid [DEPTH];
+  logic [4:0]  len [DEPTH];
+  logic [7:0]  start [DEPTH];
+  logic [4:0]  beats [DEPTH];
+  logic [5:0]  ctx [DEPTH];
+  logic [DEPTH-1:0] closed;
+  logic [DEPTH-1:0] trunc;
+  logic [DEPTH-1:0] decided;
+  logic [DEPTH-1:0] drop;
+
+  logic [3:0] alloc_index;
+  logic [3:0] last_index;
+  logic [3:0] issue_index;
+  logic [3:0] head_index;
+
+  assign last_index = alloc_index - 4'd1;
+
+  // POINTERS AND FLAGS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_index <= '0;
+      issue_index <= '0;
+      head_index <= '0;
+      used <= '0;
+      closed <= '0;
+      trunc <= '0;
+      decided <= '0;
+      drop <= '0;
+    end else begin
+      if (close) begin
+        closed[last_index] <= 1'b1;
+        trunc[last_index] <= close_trunc;
+      end
+      if (alloc) begin
+        alloc_index <= alloc_index + 1'b1;
+        closed[alloc_index] <= alloc_closed;
+        trunc[alloc_index] <= 1'b0;
+        decided[alloc_index] <= 1'b0;
+      end
+      if (issue_decide) begin
+        decided[issue_index] <= 1'b1;
+        drop[issue_index] <= issue_drop;
+      end
+      if (issue_next) begin
+        issue_index <= issue_index + 1'b1;
+      end
+      if (head_next) begin
+        head_index <= head_index + 1'b1;
+      end
+      used <= used + 5'(alloc) - 5'(head_next);
+    end
+  end
+
+  // FIELDS
+  always_ff @(posedge clk) begin
+    if (alloc) begin
+      sid[alloc_index] <= alloc_sid;
+      len[alloc_index] <= alloc_len;
+      start[alloc_index] <= alloc_start;
+    end
+    if (close) begin
+      beats[last_index] <= close_beats;
+    end
+    if (alloc && alloc_closed) begin
+      beats[alloc_index] <= alloc_beats;
+    end
+    if (issue_decide) begin
+      ctx[issue_index] <= issue_ctx;
+    end
+  end
+
+  assign issue_valid = (issue_index != alloc_index);
+  assign issue_sid = sid[issue_index];
+  assign issue_len = len[issue_index];
+
+  assign head_valid = (head_index != alloc_index) && closed[head_index] && decided[head_index];
+  assign head_sid = sid[head_index];
+  assign head_len = len[head_index];
+  assign head_start = start[head_index];
+  assign head_beats = beats[head_index];
+  assign head_trunc = trunc[head_index];
+  assign head_drop = drop[head_index];
+  assign head_ctx = ctx[head_index];
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(alloc && used == 5'(DEPTH)));
+      assert (!(issue_decide && !issue_valid));
+    end
+  end
+
+endmodule
