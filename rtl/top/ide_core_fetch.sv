@@ -286,7 +286,7 @@ module ide_core_fetch #(
   end
 
   assign j0_busy = j0_pending || j0_flight;
-  assign j0_space = !j0_busy && (j0q_count < 2'd2);
+  assign j0_space = !j0_busy && (j0q_count < 2'd2) && record_valid;
 
   // J0 KEYSTREAM QUEUE
   logic [127:0] j0_return;

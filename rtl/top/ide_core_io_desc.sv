@@ -52,6 +52,7 @@ module ide_core_io_desc (
   logic [3:0] last_index;
   logic [3:0] issue_index;
   logic [3:0] head_index;
+  logic [4:0] unissued;
 
   assign last_index = alloc_index - 4'd1;
 
@@ -62,6 +63,7 @@ module ide_core_io_desc (
       issue_index <= '0;
       head_index <= '0;
       used <= '0;
+      unissued <= '0;
       closed <= '0;
       trunc <= '0;
       decided <= '0;
@@ -88,6 +90,7 @@ module ide_core_io_desc (
         head_index <= head_index + 1'b1;
       end
       used <= used + 5'(alloc) - 5'(head_next);
+      unissued <= unissued + 5'(alloc) - 5'(issue_next);
     end
   end
 
@@ -109,11 +112,12 @@ module ide_core_io_desc (
     end
   end
 
-  assign issue_valid = (issue_index != alloc_index);
+  // the counts tell a full queue from an empty one
+  assign issue_valid = (unissued != '0);
   assign issue_sid = sid[issue_index];
   assign issue_len = len[issue_index];
 
-  assign head_valid = (head_index != alloc_index) && closed[head_index] && decided[head_index];
+  assign head_valid = (used != '0) && closed[head_index] && decided[head_index];
   assign head_sid = sid[head_index];
   assign head_len = len[head_index];
   assign head_start = start[head_index];

@@ -66,6 +66,7 @@ module ide_core_issue (
 );
 
   localparam int WINDOW = 48;
+  localparam int WINDOW_MAX = 54;
   localparam int IO_DATA_CREDIT = 48;
 
   localparam logic [2:0] KIND_CM_DATA = 3'd0;
@@ -102,12 +103,17 @@ module ide_core_issue (
   logic [7:0] cm_remaining;
   logic [7:0] cm_counter;
   logic [6:0] cm_window;
+  logic       cm_can;
   logic       cm_want;
+  logic       cm_spare;
   logic       cm_grant;
 
+  // Beyond the window, cache-mem takes only slots that no other request wants, so the
+  // bank stays busy across the gaps between io TLPs and that keystream is not issued later.
   assign cm_window_full = (cm_window >= 7'(WINDOW));
-  assign cm_want = cm_run && cm_iss_valid && !cm_iss_epoch_done && !cm_window_full
-                   && (!cm_j0_next || cm_record_space);
+  assign cm_can = cm_run && cm_iss_valid && !cm_iss_epoch_done && (!cm_j0_next || cm_record_space);
+  assign cm_want = cm_can && !cm_window_full;
+  assign cm_spare = cm_can && (cm_window < 7'(WINDOW_MAX));
 
   // IO SEQUENCE
   typedef enum logic [1:0] {
@@ -138,9 +144,9 @@ module ide_core_issue (
   assign hash_urgent = hash_want && (hash_age == 5'd31);
 
   // ARBITRATION
-  assign cm_grant = slot && cm_want && !hash_urgent;
   assign io_grant = slot && io_want && !cm_want && !hash_urgent;
   assign hash_grant = slot && hash_want && (hash_urgent || (!cm_want && !io_want));
+  assign cm_grant = slot && !hash_urgent && (cm_want || (cm_spare && !io_want && !hash_want));
 
   assign cm_issue_data = cm_grant && !cm_j0_next;
   assign cm_issue_j0 = cm_grant && cm_j0_next;

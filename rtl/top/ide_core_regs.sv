@@ -67,7 +67,6 @@ module ide_core_regs (
   logic          req_sync;
   logic          apb_running;
   logic          clear;
-  logic          armed;
   logic          take;
   logic          apply;
   logic [9:0]    cmd_addr;
@@ -118,20 +117,16 @@ module ide_core_regs (
   );
 
   // HANDSHAKE
-  // After either reset the request is not taken until it has been seen low, so a request left
-  // high from before the reset can never be applied a second time.
+  // Either reset clears this end. The reset's minimum length makes sure that the APB end has
+  // dropped req before this end leaves reset, so an old request is never taken again.
   assign clear = !core_rst_n | !apb_running;
-  assign take = armed & req_sync & !ack & !apply;
+  assign take = req_sync & !ack & !apply;
 
   always_ff @(posedge core_clk) begin
     if (clear) begin
-      armed <= 1'b0;
       apply <= 1'b0;
       ack <= 1'b0;
     end else begin
-      if (!req_sync) begin
-        armed <= 1'b1;
-      end
       apply <= take;
       if (apply) begin
         ack <= 1'b1;
