@@ -532,6 +532,7 @@ module ide_core (
   logic [127:0] io_out_hdr;
   logic [4:0]   io_out_len;
   logic         io_out_take;
+  logic         path_dropped;
 
   ide_core_io_path u_io_path (
     .clk            (core_clk),
@@ -545,6 +546,7 @@ module ide_core (
     .desc_drop      (desc_head_drop),
     .desc_ctx       (desc_head_ctx),
     .desc_next      (desc_head_next),
+    .dropped        (path_dropped),
     .hold_read      (hold_read),
     .hold_index     (hold_read_index),
     .hold_data      (hold_read_data),
@@ -612,7 +614,8 @@ module ide_core (
   );
 
   // DROP COUNT
-  // An ingress drop and a drop at issue can meet in one cycle; the second is sent later.
+  // Drops at ingress, at issue and of a cut-short TLP can meet in one cycle; the later
+  // ones are sent in the following cycles.
   logic [1:0] drops_waiting;
 
   always_ff @(posedge core_clk) begin
@@ -621,7 +624,7 @@ module ide_core (
       stat_io_dropped <= 1'b0;
     end else begin
       drops_waiting <= drops_waiting + 2'(ingress_dropped) + 2'(desc_decide && desc_drop)
-                       - 2'(drops_waiting != '0);
+                       + 2'(path_dropped) - 2'(drops_waiting != '0);
       stat_io_dropped <= (drops_waiting != '0);
     end
   end

@@ -13,6 +13,7 @@ module ide_core_io_path (
   input  logic         desc_drop,
   input  logic [5:0]   desc_ctx,
   output logic         desc_next,
+  output logic         dropped,
 
   // HOLD BUFFER
   output logic         hold_read,
@@ -95,6 +96,7 @@ module ide_core_io_path (
 
   assign j0_start = begin_read || (begin_skip && !desc_drop);
   assign j0_discard = begin_skip;
+  assign dropped = begin_skip && !desc_drop;
   assign hold_read = read_go;
   assign hold_index = read_index;
   assign hold_free = read_go || (state == TLP_SKIP && words_left != '0);

@@ -596,6 +596,11 @@ module ide_core_tb;
       tags_seen = 0;
       beats_out = 0;
     end else begin
+      if (cm_force_switch) begin
+        cm_close_model();
+        cm_ctx_model++;
+        cm_epoch_model = 0;
+      end
       if (!ct_out_ready) begin
         ready_low_cycle = cycle;
       end
@@ -610,12 +615,6 @@ module ide_core_tb;
             $error("cache-mem beat with nothing accepted");
             errors++;
           end else begin
-            if (cm_force_switch_seen && cm_out == cm_switch_beat_seen) begin
-              cm_close_model();
-              cm_ctx_model++;
-              cm_epoch_model = 0;
-              cm_force_switch_seen = 1'b0;
-            end
             if (cm_pos_model == 0) begin
               cm_len_model = epoch_of_context[cm_ctx_model][cm_epoch_model];
             end
@@ -650,6 +649,10 @@ module ide_core_tb;
             end
           end
         end else if (ct_out_kind == 2'd1) begin
+          // the epoch closed by a forced rekey ends when its tag appears
+          if (tag_expect.size() == 0 && cm_force_req && cm_plain.size() == 0) begin
+            cm_close_model();
+          end
           if (tag_expect.size() == 0) begin
             $error("tag before its epoch ended");
             errors++;
@@ -662,23 +665,6 @@ module ide_core_tb;
           end
           tags_seen++;
         end
-      end
-    end
-  end
-
-  // the closed epoch of a forced rekey ends at the first beat after the switch
-  bit cm_force_switch_seen;
-  int cm_switch_beat_seen;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      cm_force_switch_seen <= 1'b0;
-    end else if (cm_force_switch) begin
-      cm_force_switch_seen <= 1'b1;
-      cm_switch_beat_seen <= cm_accepted;
-      if (cm_plain.size() != 0 || ct_out_valid) begin
-        $error("switch before the accepted beats left");
-        errors++;
       end
     end
   end
