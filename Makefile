@@ -1,0 +1,97 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+THREADS ?= 8
+CPUS ?= 0-7
+B := build
+STAGE := python3 flow/stage.py
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# LIBRARIES
+# Synthesis and the checks read the slow corner; LVT comes first, as in the flow.
+slow_libs = $(foreach vt,LVT SLVT,\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# SOURCES
+PACKAGE := rtl/ide_pkg.sv
+LANE_RTL := $(PACKAGE) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/mem/*.sv))
+LANE_MACROS := fakeram7_128x64
+MAC_RTL := $(PACKAGE) $(sort $(wildcard rtl/mac/*.sv)) $(sort $(wildcard rtl/mem/*.sv))
+MAC_MACROS := fakeram7_64x256 fakeregfile_64x64
+
+macro_libs = $(foreach macro,$(1),$(LIB_DIR)/$(macro).lib)
+macro_lefs = $(foreach macro,$(1),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# FLOW
+# The flow's own date checks are bypassed: each stage below calls the flow's do- targets, and
+# flow/stage.py reruns a stage only when the content of one of its inputs changed.
+orfs = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(B)/$(1)/flow \
+	PROJECT_ROOT=$(CURDIR) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS)
+results = $(B)/$(1)/flow/results/asap7/$(1)/base
+
+# LEVEL RULES
+# $(1) level, $(2) top module, $(3) RTL files, $(4) macros
+define level_rules
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check $(1)-early $(1)-equiv $(1)-bench $(1)-flow
+
+$(1)-synth:
+	mkdir -p $(B)/$(1)/synth
+	$(STAGE) --stamp $(B)/$(1)/synth/stamp \
+		--input $(3) flow/sdc/$(1)_func.sdc tools/synth.tcl tools/tools.mk \
+		--output $(B)/$(1)/synth/$(2).v -- \
+		"$(call synth_command,$(2),$(3),,,$(slow_libs) $(call macro_libs,$(4)),$(CELL_LEFS) $(call macro_lefs,$(4)),flow/sdc/$(1)_func.sdc,$(B)/$(1)/synth/$(2).v,$(B)/$(1)/synth)"
+	grep -E 'FLOW-040' $(B)/$(1)/synth/synth.log
+
+$(1)-floorplan: $(1)-synth
+	$(STAGE) --stamp $(B)/$(1)/floorplan.stamp \
+		--input $(B)/$(1)/synth/$(2).v flow/sdc/$(1)_func.sdc flow/$(1) flow/pdn.tcl \
+			flow/tapcell.tcl flow/scan_swap.tcl tools/tools.mk \
+		--output $(call results,$(1))/2_floorplan.odb -- \
+		"mkdir -p $(call results,$(1)) && \
+		cp $(B)/$(1)/synth/$(2).v $(call results,$(1))/1_2_yosys.v && \
+		cp flow/sdc/$(1)_func.sdc $(call results,$(1))/1_2_yosys.sdc && \
+		$(call orfs,$(1)) do-1_synth do-floorplan"
+
+$(1)-place: $(1)-floorplan
+	$(STAGE) --stamp $(B)/$(1)/place.stamp \
+		--input $(call results,$(1))/2_floorplan.odb flow/$(1)/config.mk flow/scan_stitch.tcl \
+			flow/report_place.tcl tools/write_def.tcl \
+		--output $(B)/$(1)/place.def $(B)/$(1)/place.v -- \
+		"$(call orfs,$(1)) do-place && \
+		ODB_IN=$(call results,$(1))/3_place.odb DEF_OUT=$(B)/$(1)/place.def VERILOG_OUT=$(B)/$(1)/place.v $(def_command) && \
+		$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place"
+
+$(1)-check: $(1)-place
+	python3 flow/check_layout.py --level $(1) --def $(B)/$(1)/place.def
+
+$(1)-early: $(1)-place
+	signoff run signoff/$(1).toml --early $(B)/$(1)/place.def
+
+$(1)-equiv: $(1)-place
+	$(equiv_command) --top $(2) --netlist $(B)/$(1)/place.v --sources $(3) \
+		--libs $(slow_libs) $(call macro_libs,$(4)) --stages $(B)/$(1)/synth/stages \
+		--clock core_clk --remove-port scan_out --constant scan_en=0 \
+		--ignore-cells 'TAPCELL*' --out $(B)/$(1)/equiv --threads $(THREADS)
+
+$(1)-bench:
+	signoff run signoff/$(1).toml --only lock,design,bench
+
+$(1)-flow: $(1)-place $(1)-check
+endef
+
+$(eval $(call level_rules,lane,ide_lane,$(LANE_RTL),$(LANE_MACROS)))
+$(eval $(call level_rules,mac,ide_mac,$(MAC_RTL),$(MAC_MACROS)))
+
+.PHONY: clean
+clean:
+	rm -rf $(B)/lane $(B)/mac $(B)/slice

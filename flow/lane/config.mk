@@ -1,0 +1,36 @@
+export PLATFORM = asap7
+export DESIGN_NAME = ide_lane
+export DESIGN_NICKNAME = lane
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step.
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/lane/synth/ide_lane.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/lane_func.sdc
+
+# LIBRARIES
+# LVT first: flops, clock buffers, taps and ties come from it. SLVT serves repair.
+export ASAP7_USE_VT = LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+export UTILIZATION_TARGET = 56
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lane/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/lane/macros.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/lane/pins.tcl
+export MACRO_PLACE_HALO = 2 2
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export SCAN_CHAINS = 2
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PLACE_DENSITY_LB_ADDON = 0.20
