@@ -1,0 +1,431 @@
+// Fold side of the MAC partition: input queues, fold contexts and the shared GHASH engine.
+module ide_mac_fold (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         phase,             // 1 in the fold side's cycles of the subkey store
+
+  // cache-mem fold
+  input  logic         cm_fold_valid,
+  input  logic [127:0] cm_fold_data,
+  input  logic         cm_fold_last,
+  input  logic         cm_fold_close,
+  output logic         cm_ghash_valid,
+  input  logic         cm_ghash_ready,
+  output logic [127:0] cm_ghash,
+
+  // io fold
+  input  logic         io_fold_valid,
+  output logic         io_fold_ready,
+  input  logic [127:0] io_fold_data,
+  input  logic         io_fold_first,
+  input  logic         io_fold_last,
+  input  logic [5:0]   io_fold_ctx,
+  input  logic [4:0]   io_fold_len,
+  output logic         io_ghash_valid,
+  input  logic         io_ghash_ready,
+  output logic [127:0] io_ghash,
+  output logic         fold_conflict,
+
+  // cache-mem epochs in issue order
+  input  logic         epoch_push,
+  input  logic [5:0]   epoch_ctx,
+  input  logic         epoch_flush,       // forced rekey: drop epochs that no queued end closes
+
+  // key load
+  input  logic         derive_request,
+  input  logic [127:0] derive_h,
+  output logic         derive_grant,
+  output logic         derive_done,
+  output logic [127:0] derive_result,
+  input  logic         invalidate,        // a context was loaded again
+  input  logic [5:0]   invalidate_ctx,
+
+  // H from the subkey store, H squared from the regfiles
+  output logic         fold_read,
+  output logic [5:0]   fold_read_ctx,
+  input  logic [127:0] h_rdata,
+  input  logic [127:0] square_rdata
+);
+
+  localparam logic [1:0] KIND_DERIVE = 2'd2;
+
+  // CACHE-MEM QUEUE
+  // cm_fold_ has no ready, so blocks wait here while a join takes the engine.
+  logic [127:0] cm_data [4];
+  logic [3:0]   cm_end;
+  logic [3:0]   cm_has_data;
+  logic [1:0]   cm_read_pointer;
+  logic [1:0]   cm_write_pointer;
+  logic [2:0]   cm_count;
+  logic [2:0]   cm_ends;
+  logic         cm_push;
+  logic         cm_push_end;
+  logic         cm_take;
+  logic         cm_take_end;
+
+  assign cm_push = cm_fold_valid || cm_fold_close;
+  assign cm_push_end = cm_fold_last || cm_fold_close;
+  assign cm_take_end = cm_take && cm_end[cm_read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cm_read_pointer <= '0;
+      cm_write_pointer <= '0;
+      cm_count <= '0;
+      cm_ends <= '0;
+    end else begin
+      cm_read_pointer <= cm_read_pointer + 2'(cm_take);
+      cm_write_pointer <= cm_write_pointer + 2'(cm_push);
+      cm_count <= cm_count + 3'(cm_push) - 3'(cm_take);
+      cm_ends <= cm_ends + 3'(cm_push && cm_push_end) - 3'(cm_take_end);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cm_push) begin
+      cm_data[cm_write_pointer] <= cm_fold_data;
+      cm_end[cm_write_pointer] <= cm_push_end;
+      cm_has_data[cm_write_pointer] <= cm_fold_valid;
+    end
+  end
+
+  // EPOCH CONTEXTS
+  // One entry per cache-mem epoch, pushed when the issue side starts it, so the fold side
+  // changes H at exactly the epoch whose key changed. A forced rekey keeps only the epochs
+  // that an end already queued will close. Later ones were issued and flushed.
+  logic [5:0]   epoch_entry [8];
+  logic [2:0]   epoch_read_pointer;
+  logic [2:0]   epoch_write_pointer;
+  logic [3:0]   epoch_count;
+  logic         epoch_pop;
+  logic [3:0]   epoch_left;
+  logic [3:0]   ends_left;
+  logic [3:0]   epoch_kept;
+  logic [2:0]   epoch_next_read;
+  logic [2:0]   epoch_place;
+  logic         cm_closed;
+  logic [5:0]   head_ctx;
+  logic [5:0]   second_ctx;
+
+  assign epoch_pop = cm_closed && epoch_count != 4'd0;
+  assign epoch_left = epoch_count - 4'(epoch_pop);
+  assign ends_left = 4'(cm_ends) + 4'(cm_push && cm_push_end) - 4'(cm_take_end);
+  assign epoch_kept = ends_left < epoch_left ? ends_left : epoch_left;
+  assign epoch_next_read = epoch_read_pointer + 3'(epoch_pop);
+  assign epoch_place = epoch_flush ? epoch_next_read + epoch_kept[2:0] : epoch_write_pointer;
+  assign head_ctx = epoch_entry[epoch_read_pointer];
+  assign second_ctx = epoch_entry[epoch_read_pointer + 3'd1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_read_pointer <= '0;
+      epoch_write_pointer <= '0;
+      epoch_count <= '0;
+    end else begin
+      epoch_read_pointer <= epoch_next_read;
+      epoch_write_pointer <= epoch_place + 3'(epoch_push);
+      epoch_count <= (epoch_flush ? epoch_kept : epoch_left) + 4'(epoch_push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (epoch_push) begin
+      epoch_entry[epoch_place] <= epoch_ctx;
+    end
+  end
+
+  // CACHE-MEM FOLD CONTEXT
+  // The current context serves the head epoch. The next one is read ahead for the second
+  // epoch in the queue, or for the head when the current one does not match.
+  logic         current_valid;
+  logic [5:0]   current_ctx;
+  logic [127:0] current_h;
+  logic [127:0] current_square;
+  logic         next_valid;
+  logic [5:0]   next_ctx;
+  logic [127:0] next_h;
+  logic [127:0] next_square;
+  logic         current_ready;
+  logic         next_for_head;
+  logic         cm_fetch;
+  logic [5:0]   cm_fetch_ctx;
+
+  assign current_ready = epoch_count != 4'd0 && current_valid && current_ctx == head_ctx;
+  assign next_for_head = next_valid && next_ctx == head_ctx;
+
+  always_comb begin
+    cm_fetch = 1'b0;
+    cm_fetch_ctx = head_ctx;
+    if (epoch_count != 4'd0 && !current_ready && !next_for_head) begin
+      cm_fetch = 1'b1;
+    end else if (epoch_count >= 4'd2 && second_ctx != head_ctx
+                 && !(next_valid && next_ctx == second_ctx)) begin
+      cm_fetch = 1'b1;
+      cm_fetch_ctx = second_ctx;
+    end
+  end
+
+  // IO QUEUE
+  logic [127:0] io_data [2];
+  logic [1:0]   io_first;
+  logic [1:0]   io_last;
+  logic [5:0]   io_ctx [2];
+  logic [4:0]   io_length [2];
+  logic         io_read_pointer;
+  logic         io_write_pointer;
+  logic [1:0]   io_count;
+  logic         io_push;
+  logic         io_take;
+
+  assign io_fold_ready = io_count != 2'd2;
+  assign io_push = io_fold_valid && io_fold_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      io_read_pointer <= 1'b0;
+      io_write_pointer <= 1'b0;
+      io_count <= '0;
+    end else begin
+      io_read_pointer <= io_read_pointer ^ io_take;
+      io_write_pointer <= io_write_pointer ^ io_push;
+      io_count <= io_count + 2'(io_push) - 2'(io_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (io_push) begin
+      io_data[io_write_pointer] <= io_fold_data;
+      io_first[io_write_pointer] <= io_fold_first;
+      io_last[io_write_pointer] <= io_fold_last;
+      io_ctx[io_write_pointer] <= io_fold_ctx;
+      io_length[io_write_pointer] <= io_fold_len;
+    end
+  end
+
+  // IO FOLD CONTEXT
+  // Changed only at a header block, once the previous TLP's join has left, because that
+  // join multiplies by the previous H.
+  logic         io_context_valid;
+  logic [5:0]   io_context_ctx;
+  logic [127:0] io_h;
+  logic [127:0] io_square;
+  logic         io_head_first;
+  logic         io_context_ready;
+  logic         io_joining;
+  logic         io_fetch;
+
+  assign io_head_first = io_first[io_read_pointer];
+  assign io_context_ready = !io_head_first
+                            || (io_context_valid && io_context_ctx == io_ctx[io_read_pointer]);
+  assign io_fetch = io_count != 2'd0 && !io_context_ready && !io_joining;
+
+  // CONTEXT READS
+  // The fold side reads the subkey store and the H squared regfiles in odd cycles only.
+  logic         fetch_pending;
+  logic         fetch_for_io;
+  logic [5:0]   fetch_ctx;
+  logic         fetch_dropped;
+
+  assign fold_read = phase && !fetch_pending && (cm_fetch || io_fetch);
+  assign fold_read_ctx = cm_fetch ? cm_fetch_ctx : io_ctx[io_read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_pending <= 1'b0;
+    end else begin
+      fetch_pending <= fold_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fold_read) begin
+      fetch_for_io <= !cm_fetch;
+      fetch_ctx <= fold_read_ctx;
+    end
+  end
+
+  assign fetch_dropped = invalidate && invalidate_ctx == fetch_ctx;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      next_valid <= 1'b0;
+      io_context_valid <= 1'b0;
+    end else begin
+      if (fetch_pending && !fetch_for_io && !fetch_dropped) begin
+        next_valid <= 1'b1;
+      end else if (epoch_count != 4'd0 && !current_ready && next_for_head) begin
+        next_valid <= 1'b0;
+      end else if (invalidate && invalidate_ctx == next_ctx) begin
+        next_valid <= 1'b0;
+      end
+      if (epoch_count != 4'd0 && !current_ready && next_for_head) begin
+        current_valid <= 1'b1;
+      end else if (invalidate && invalidate_ctx == current_ctx) begin
+        current_valid <= 1'b0;
+      end
+      if (fetch_pending && fetch_for_io && !fetch_dropped) begin
+        io_context_valid <= 1'b1;
+      end else if (invalidate && invalidate_ctx == io_context_ctx) begin
+        io_context_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_pending && !fetch_for_io) begin
+      next_ctx <= fetch_ctx;
+      next_h <= h_rdata;
+      next_square <= square_rdata;
+    end
+    if (epoch_count != 4'd0 && !current_ready && next_for_head) begin
+      current_ctx <= next_ctx;
+      current_h <= next_h;
+      current_square <= next_square;
+    end
+    if (fetch_pending && fetch_for_io) begin
+      io_context_ctx <= fetch_ctx;
+      io_h <= h_rdata;
+      io_square <= square_rdata;
+    end
+  end
+
+  // STREAMS
+  logic         engine_issue;
+  logic [3:0]   engine_tag;
+  logic [127:0] engine_operand;
+  logic [127:0] engine_multiplicand;
+  logic         engine_result_valid;
+  logic [3:0]   engine_result_tag;
+  logic [127:0] engine_result;
+  logic         cm_request;
+  logic [3:0]   cm_tag;
+  logic [127:0] cm_operand;
+  logic [127:0] cm_multiplicand;
+  logic         cm_grant;
+  logic         io_request;
+  logic [3:0]   io_tag;
+  logic [127:0] io_operand;
+  logic [127:0] io_multiplicand;
+  logic         io_grant;
+  logic         io_closed;
+
+  ide_mac_stream #(
+    .STREAM (1'b0),
+    .HEADER (1'b0)
+  ) u_cm_stream (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .head_valid           (cm_count != 3'd0),
+    .head_has_data        (cm_has_data[cm_read_pointer]),
+    .head_end             (cm_end[cm_read_pointer]),
+    .head_first           (1'b0),
+    .head_length          (5'd0),
+    .head_data            (cm_data[cm_read_pointer]),
+    .context_ready        (current_ready),
+    .h                    (current_h),
+    .h_squared            (current_square),
+    .head_take            (cm_take),
+    .epoch_closed         (cm_closed),
+    .joining              (),
+    .request              (cm_request),
+    .request_tag          (cm_tag),
+    .request_operand      (cm_operand),
+    .request_multiplicand (cm_multiplicand),
+    .grant                (cm_grant),
+    .result_valid         (engine_result_valid),
+    .result_tag           (engine_result_tag),
+    .result               (engine_result),
+    .ghash_valid          (cm_ghash_valid),
+    .ghash                (cm_ghash),
+    .ghash_ready          (cm_ghash_ready)
+  );
+
+  ide_mac_stream #(
+    .STREAM (1'b1),
+    .HEADER (1'b1)
+  ) u_io_stream (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .head_valid           (io_count != 2'd0),
+    .head_has_data        (1'b1),
+    .head_end             (io_last[io_read_pointer]),
+    .head_first           (io_head_first),
+    .head_length          (io_length[io_read_pointer]),
+    .head_data            (io_data[io_read_pointer]),
+    .context_ready        (io_context_ready),
+    .h                    (io_h),
+    .h_squared            (io_square),
+    .head_take            (io_take),
+    .epoch_closed         (io_closed),
+    .joining              (io_joining),
+    .request              (io_request),
+    .request_tag          (io_tag),
+    .request_operand      (io_operand),
+    .request_multiplicand (io_multiplicand),
+    .grant                (io_grant),
+    .result_valid         (engine_result_valid),
+    .result_tag           (engine_result_tag),
+    .result               (engine_result),
+    .ghash_valid          (io_ghash_valid),
+    .ghash                (io_ghash),
+    .ghash_ready          (io_ghash_ready)
+  );
+
+  // ENGINE ARBITRATION
+  // Cache-mem first, then the H squared of a key load, then io.
+  assign cm_grant = cm_request;
+  assign derive_grant = derive_request && !cm_request;
+  assign io_grant = io_request && !cm_request && !derive_request;
+  assign engine_issue = cm_request || derive_request || io_request;
+
+  always_comb begin
+    engine_tag = io_tag;
+    engine_operand = io_operand;
+    engine_multiplicand = io_multiplicand;
+    if (cm_request) begin
+      engine_tag = cm_tag;
+      engine_operand = cm_operand;
+      engine_multiplicand = cm_multiplicand;
+    end else if (derive_request) begin
+      engine_tag = {1'b0, KIND_DERIVE, 1'b0};
+      engine_operand = derive_h;
+      engine_multiplicand = derive_h;
+    end
+  end
+
+  ide_mac_engine #(
+    .TAG_WIDTH (4)
+  ) u_engine (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .issue        (engine_issue),
+    .issue_tag    (engine_tag),
+    .operand      (engine_operand),
+    .multiplicand (engine_multiplicand),
+    .result_valid (engine_result_valid),
+    .result_tag   (engine_result_tag),
+    .result       (engine_result)
+  );
+
+  assign derive_done = engine_result_valid && engine_result_tag[2:1] == KIND_DERIVE;
+  assign derive_result = engine_result;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fold_conflict <= 1'b0;
+    end else begin
+      fold_conflict <= io_request && !io_grant;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(cm_push && cm_count == 3'd4 && !cm_take));
+      assert (!(epoch_push && epoch_count == 4'd8 && !epoch_pop && !epoch_flush));
+      assert (!(fold_read && !phase));
+    end
+  end
+
+endmodule
