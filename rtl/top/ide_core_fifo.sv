@@ -52,7 +52,8 @@ module ide_core_fifo #(
     end
   end
 
-  assign head = entry[read_index];
+  // the index never passes the last entry; the guard keeps a short queue's read defined
+  assign head = (int'(read_index) < DEPTH) ? entry[read_index] : entry[0];
   assign not_empty = (count != '0);
 
   // pop of an empty queue or push into a full one
