@@ -52,8 +52,15 @@ module ide_core_fifo #(
     end
   end
 
-  // the index never passes the last entry; the guard keeps a short queue's read defined
-  assign head = (int'(read_index) < DEPTH) ? entry[read_index] : entry[0];
+  // a loop over the entries keeps the read of a queue that is not a power of two defined
+  always_comb begin
+    head = entry[0];
+    for (int index = 1; index < DEPTH; index++) begin
+      if (read_index == INDEX_W'(index)) begin
+        head = entry[index];
+      end
+    end
+  end
   assign not_empty = (count != '0);
 
   // pop of an empty queue or push into a full one
