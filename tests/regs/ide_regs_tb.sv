@@ -499,6 +499,22 @@ module ide_regs_tb;
     end
     apb_read(12'h000, rdata, error);
     $display("reset values checked, ID %08h", rdata);
+
+    // Access length in APB cycles, counted from the cycle that carries the setup phase
+    begin
+      bit      completed;
+      realtime start_time;
+      realtime done_time;
+      @(posedge apb_clk);
+      for (int i = 0; i < 3; i++) begin
+        start_time = $realtime;
+        apb_access(1'b0, 12'h004, 32'd0, rdata, error, completed, done_time);
+        $display("FIGURE core_access_apb_cycles %0d", int'((done_time - start_time) / APB_PERIOD));
+      end
+      start_time = $realtime;
+      apb_access(1'b0, 12'h000, 32'd0, rdata, error, completed, done_time);
+      $display("FIGURE id_access_apb_cycles %0d", int'((done_time - start_time) / APB_PERIOD));
+    end
   endtask
 
   // TEST: MAP, ERRORS AND READ-ONLY WORDS

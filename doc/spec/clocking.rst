@@ -1,0 +1,277 @@
+Clocks, resets and scan
+-----------------------
+
+The slice has three asynchronous clock domains. Each has one reset input, asserted asynchronously and
+released through a two-flop synchronizer (``ide_reset_sync``) clocked in that domain. Those synchronizer
+flops are the only flops with an asynchronous clear, because ASAP7 scan flops have none, and they are kept
+off the scan chains. Every other flop uses the synchronized reset as a synchronous clear, or has no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func period
+     - contents
+     - reset synchronizers on this clock
+   * - ``core_clk``
+     - 740.7 ps
+     - lanes, MAC partition, ``u_core``, core end of the register crossing and the core registers
+     - ``u_reset_sync_core`` (``core_rst_n``), ``u_reset_sync_apb_to_core`` (``apb_rst_n``)
+   * - ``apb_clk``
+     - 10 ns
+     - APB end of the register crossing and ``ID``
+     - ``u_reset_sync_apb`` (``apb_rst_n``), ``u_reset_sync_core_to_apb`` (``core_rst_n``)
+   * - ``mesh_clk``
+     - 666.6 ps
+     - the two mesh bus stages
+     - ``u_reset_sync_mesh`` (``mesh_rst_n``)
+
+A synchronized reset goes low as soon as its input falls and rises at the second clock edge after its
+input rises. The core and APB resets are also synchronized into each other's domain, because the register
+crossing joins the two, and either reset clears both ends of the crossing. The mesh domain shares no
+crossing with the others.
+
+Ready outputs
+~~~~~~~~~~~~~
+
+Each ready output is ANDed with its domain's synchronized reset, so it falls with the asynchronous
+assertion and a reset that falls between two edges blocks the next transfer:
+
+* ``cm_in_ready``, ``io_in_ready`` and ``ct_out_valid`` with the core reset, in ``ide_slice``;
+* ``apb_pready`` with the APB reset, in ``ide_apb_bridge``;
+* ``mesh_out_valid`` with the mesh reset, in ``ide_mesh``.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+``core_rst_n`` clears the whole core domain: the lanes, the MAC partition, the datapath and the core
+registers, which return to their reset values with ``STATUS.CORE_RESET`` = 1. It clears the core end of the
+register crossing at once and the APB end within three APB cycles (see below). An APB access to a core
+register that is outstanding then waits and is carried out after the core leaves reset. ``ID`` stays
+readable. The mesh bus is not touched.
+
+``apb_rst_n`` clears the APB end of the crossing and, within three core cycles, the core end. The core
+registers, the streams and their traffic carry on. An APB access under way is ended on the bus, as the APB
+protocol's reset requires, and it has been applied to the core registers once or not at all.
+
+``mesh_rst_n`` clears the two valid bits of the mesh stages. Beats presented while the synchronizer holds
+the reset, up to the second ``mesh_clk`` edge after ``mesh_rst_n`` rises, are dropped. The first beat
+captured after that passes. The data flops have no reset.
+
+With several resets together each acts as it does alone. With the core and APB resets together an access
+under way is ended, and if it was applied the core reset clears it.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset must reach every clock that it clears, and must last until the far end of each crossing that it
+clears has dropped its side of the handshake. We hold every reset for at least three periods of the
+slowest clock that it reaches, plus the synchronizers and the crossing that it drains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - slowest clock reached
+     - need
+     - minimum
+   * - ``core_rst_n``
+     - ``apb_clk``
+     - 30 ns for the APB end to see the reset (first APB edge, then two synchronizer stages) and drop
+       ``req``, plus 1.5 ns for the core end's request synchronizer to show it low. 31.5 ns in total,
+       and 8.5 ns margin for the synchronizers' recovery time and clock uncertainty.
+     - 40 ns
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - 10 ns for the APB end to reset and drop ``req`` at its first edge, plus 2.2 ns for the core end's
+       synchronizer. Three APB periods (30 ns) cover it, and margin brings it to the core reset's figure.
+     - 40 ns
+   * - ``mesh_rst_n``
+     - ``mesh_clk``
+     - three mesh periods (2 ns) and the two stages (1.3 ns). The bus drains nothing else.
+     - 10 ns
+
+The core domain itself needs one core edge inside the reset, since its flops clear synchronously and
+``core_rst_sync_n`` stays low for two edges after ``core_rst_n`` rises.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+The register file sits on ``apb_clk`` and every register but ``ID`` is in the core domain. An APB access
+becomes one request with held address, data and direction, and the core end answers with an acknowledge,
+held read data and an error bit. Both handshake signals are levels (four-phase), so neither end can miss a
+pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - crossing
+   * - ``req``
+     - APB end flop
+     - ``u_regs/u_core_regs/u_sync_req``
+     - two-flop synchronizer
+   * - ``req_addr``, ``req_wdata``, ``req_write``
+     - APB end flops
+     - ``u_regs/u_core_regs/cmd_*``
+     - held data, loaded by ``take``, which follows from ``u_sync_req``
+   * - ``ack``
+     - core end flop
+     - ``u_regs/u_apb_bridge/u_sync_ack``
+     - two-flop synchronizer
+   * - ``ack_rdata``, ``ack_error``
+     - core end flops
+     - ``u_regs/u_apb_bridge/prdata``, ``pslverr``
+     - held data, loaded when ``u_sync_ack`` shows the acknowledge
+   * - ``core_rst_n``
+     - port
+     - ``u_reset_sync_core_to_apb``, then ``u_regs/u_apb_bridge/u_sync_core_reset``
+     - reset synchronizer, then a bit synchronizer
+   * - ``apb_rst_n``
+     - port
+     - ``u_reset_sync_apb_to_core``, then ``u_regs/u_core_regs/u_sync_apb_reset``
+     - reset synchronizer, then a bit synchronizer
+
+The second synchronizer after each cross-domain reset synchronizer makes the asynchronous assertion reach
+every flop of the far end at the same edge. The held data is written a full APB cycle before ``req`` rises
+and stays until ``ack`` has been seen, and the answer is written at the edge that raises ``ack``. Each
+held-data path must therefore be shorter than its synchronizer path. The constraints hold both directions,
+and the synchronizer inputs, to a maximum delay of one ``core_clk`` period.
+
+Cycle by cycle, a write or read to a core register with no reset runs as follows (``E0`` is the APB edge
+that samples the setup phase):
+
+.. list-table::
+   :header-rows: 1
+
+   * - APB edge
+     - APB end
+     - core end
+   * - ``E0``
+     - holds address, data and direction, and goes to WAIT
+     -
+   * - ``E1``
+     - raises ``req``, since ``ack`` is seen low and the core is out of reset
+     - about 2.2 ns later ``req`` is synchronized and taken into ``cmd_*``. One core edge later the
+       access is applied, the answer is held and ``ack`` rises.
+   * - ``E2``, ``E3``
+     - two synchronizer stages for ``ack``
+     -
+   * - ``E4``
+     - sees ``req`` and ``ack``, loads ``prdata`` and ``pslverr``, raises ``pready`` and drops ``req``
+     - two core edges later ``req`` is seen low and ``ack`` falls
+   * - ``E5``
+     - the access completes, back to IDLE
+     -
+   * - ``E6``, ``E7``
+     - the next setup phase is sampled at ``E6``. ``ack`` is seen low at ``E7``, where ``req`` rises again.
+     -
+
+An access to a core register thus takes six APB cycles, setup included, and back-to-back accesses follow
+each other with no further wait (the bench measures six for each of three back-to-back reads). An ``ID`` access completes in two cycles without the crossing. The APB end
+takes a select seen in IDLE whether or not ``apb_penable`` is already high. An access that starts in the two
+cycles in which the synchronizer still holds the APB end in reset is then served late instead of being lost.
+
+The core end takes a request when its synchronized ``req`` is high, its ``ack`` is low and no application
+is pending. It lowers ``ack`` only after ``req`` has been seen low. One high phase of ``req`` is thus
+applied exactly once.
+
+Core reset during an access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core end clears ``ack`` and any pending application at the first core edge of the reset. The APB end
+sees the reset at its third edge after ``core_rst_n`` falls, at the latest. It then drops ``req`` and keeps
+the access. When the core is out of reset, as seen through the same synchronizers, and ``ack`` is seen low,
+it raises ``req`` again and the access runs as above on the reset state.
+
+The write is applied exactly once to the state that survives the reset, for these reasons:
+
+* An application before the reset is cleared by the reset together with every other core register.
+* The old high phase of ``req`` cannot be taken after the reset. The reset lasts at least 40 ns, so the APB
+  end has dropped ``req`` and the core end's synchronizer shows it low before the core end leaves reset.
+* The APB end raises ``req`` again only after the core end is out of reset. The core end takes that new
+  high phase once.
+
+No access is lost, because the APB end keeps it until it completes. ``apb_pready`` stays low from the third
+APB edge after ``core_rst_n`` falls until the restarted access is answered. An access can complete in the
+three APB cycles before the reset reaches the APB end only if the core end applied it before the reset.
+That access was carried out, and the reset then cleared it like any other register. Software sees this in
+``STATUS.CORE_RESET``.
+
+A core reset shorter than the minimum can break this. The core end can then leave reset and serve the
+still-high ``req`` before the APB end has noticed the reset, and the APB end later sends the access again.
+
+APB reset during an access
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB end drops ``req`` at its first edge in reset and returns to IDLE. The core end is cleared from the
+third core edge after ``apb_rst_n`` falls until the fourth core edge after it rises. A request that the core
+end took before that is applied once. A request not yet taken is never applied, because ``req`` is low long
+before the core end is released. The held request has no reset, so a take that is under way when the
+reset arrives still reads stable data.
+
+Mesh bus
+~~~~~~~~
+
+``ide_mesh`` holds ``stage1_valid``, ``stage1_data``, ``stage2_valid`` and ``stage2_data``. The flow places
+the stage 1 flops at the west edge and the stage 2 flops at the east edge by these names. There is no logic
+between the stages. Only the valid bits have a synchronous reset, and ``mesh_out_valid`` is also ANDed
+with the synchronized mesh reset.
+
+Scan
+~~~~
+
+Scan chains stay within one clock domain, so no chain needs a lockup latch. In ``shift`` every clock runs
+at 100 MHz and ``scan_en`` is 1. The three reset inputs are held high in both modes. The reset
+synchronizers then hold 1 after two edges of their clocks, and nothing else depends on them being scanned.
+The ``ide_sync`` flops are ordinary flops of their destination domain and are on its chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan ports
+     - chains
+     - flops
+   * - ``scan_in[1:0]`` to ``scan_in[7:6]``
+     - two per lane, inside ``u_lane0`` to ``u_lane3``
+     - the lane's own
+   * - ``scan_in[9:8]``
+     - two inside ``u_mac``
+     - the MAC partition's own
+   * - ``scan_in[12:10]``
+     - three top chains on ``core_clk``
+     - ``u_core``, ``u_regs/u_core_regs``, the core-side synchronizers
+   * - ``scan_in[13]``
+     - one top chain on ``apb_clk``
+     - ``u_regs/u_apb_bridge`` (84 flops)
+   * - ``scan_in[15:14]``
+     - two top chains on ``mesh_clk``
+     - ``u_mesh`` (1,154 flops, 577 each)
+
+Each ``scan_out`` bit is the end of the chain that starts at the same ``scan_in`` bit. The partitions'
+scan pins are wired through in the RTL. ``scan_out[15:10]`` is tied to 0 in the RTL, and the flow stitches
+the top chains after placement, by location, and connects them to those ports.
+
+Verification
+~~~~~~~~~~~~
+
+``make -C tests/regs check`` builds the register and mesh bench and runs it from three random start
+states (seeds 1 to 3, every flop and variable random at time 0). The bench wires the five reset
+synchronizers as ``ide_slice`` does and stands in for the MAC partition's load and arm ports. It checks:
+
+* every register's reset value, read and write, and ``apb_pslverr`` on all 1,024 word addresses, for
+  unmapped words, writes to read-only words and illegal ``CM_EPOCH_LEN`` values;
+* the key load (held request, ignored command while busy, ``DONE`` and ``RESULT``), arms on all nine
+  streams with ``ARM_STATUS``, and the four counters against counted pulses;
+* the core reset, the APB reset, both together and all three together, each 40 ns long, asserted every
+  1.9 ns across a write of ``CTRL``, an arm, a ``KEY_CMD`` and a read of ``CTRL``, and the return to zero
+  (848 trials). An arm or a load request is counted at the MAC ports. The write must be applied exactly
+  once to the state after a core reset and at most once under an APB reset. No access may be lost under
+  a core reset, and no access may complete during either reset after it has reached the APB end;
+* that each reset clears both ends of the crossing once it has reached them;
+* an access in the first APB cycle after each reset ends, and a counter pulse in the first core cycle;
+* the mesh bus on every ``mesh_clk`` edge (two-cycle delay, valid cleared by its reset, the first beat
+  after release passed) under random traffic, through 41 mesh resets of 10 ns alone and the 212 sweep
+  trials in which all three resets fall together.
