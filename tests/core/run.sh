@@ -1,5 +1,4 @@
 #!/bin/sh
-# Builds the core unit bench and runs each test; exits 1 if any run fails.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build="$root/build/core_rtl"
