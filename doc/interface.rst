@@ -195,7 +195,7 @@ stream's current context, whose key is ``K`` and whose IV is ``IV`` (96 bits).
   no data beat produces no tag.
 
 Latency. A cache-mem beat accepted at edge ``t`` is taken at ``ct_out_`` at edge ``t + 5`` or earlier
-whenever ``ct_out_ready`` has been high since ``t``. This holds across epoch ends and tag insertion: the
+whenever ``ct_out_ready`` has been high at edge ``t`` and at every edge since. This holds across epoch ends and tag insertion: the
 slice lowers ``cm_in_ready`` for a cycle where a tag needs the output slot, so a tag never holds a data
 beat past the bound. Latency is counted from the acceptance edge to the output edge; a beat accepted at
 edge 10 and taken at edge 13 has latency 3.
@@ -210,8 +210,10 @@ io stream
 
 An io TLP enters as one or more beats. Its first beat has ``io_in_first`` = 1 and carries ``io_in_hdr``,
 ``io_in_sid`` and ``io_in_len`` (``N``, 0 to 16). A TLP with ``N`` >= 1 has exactly ``N`` beats, each a
-payload beat. A TLP with ``N`` = 0 has one beat, whose data is ignored. ``io_in_first`` on a beat that is
-not expected to be first is a protocol error; the slice then starts a new TLP at that beat.
+payload beat. A TLP with ``N`` = 0 has one beat, whose data is ignored. Two protocol errors have a defined
+outcome. A beat with ``io_in_first`` = 1 while a TLP still expects beats cuts that TLP short: the short TLP
+is dropped and counted in ``IO_DROPPED``, and a new TLP starts at the beat. A beat with ``io_in_first`` = 0
+where a first beat is expected is accepted and discarded.
 
 Each TLP is one MAC epoch of its sub-stream ``s``. TLPs of ``s`` are numbered ``t`` = 0, 1, 2 from the
 activation of the context that is active on ``s``.
@@ -230,7 +232,8 @@ activation of the context that is active on ``s``.
   context, when ``CTRL.IO_EN[s]`` is 0 at its first beat, or when ``io_in_len`` exceeds 16. ``IO_DROPPED``
   counts dropped TLPs.
 
-``io_in_ready`` is low while the core is in reset and while the 4 KB io hold buffer has no room for a beat.
+``io_in_ready`` is low while the core is in reset, while the 4 KB io hold buffer has no room for a beat,
+and while the queue of TLP descriptors (16 TLPs) has no room for two more TLPs.
 The egress sends an io beat in every cycle in which no cache-mem beat (data or tag) has its keystream ready.
 
 Contexts and keys
@@ -367,7 +370,8 @@ Requests that meet
 ------------------
 
 * Key load against issue: a load refuses a context that is active or pending, so the bank never issues
-  under a key that is being written. Hash-subkey derivation takes issue slots that neither stream uses.
+  under a key that is being written. Hash-subkey derivation takes issue slots that neither stream uses; a
+  derivation request that has waited 32 cycles goes ahead of both streams, which bounds a load.
 * APB write against a stream in use: ``CTRL``, ``CM_EPOCH_LEN`` and arms take effect at the next epoch
   boundary of the stream (``CM_EPOCH_LEN`` at the next epoch whose J0 is issued, ``IO_EN`` at the next
   TLP's first beat, ``CM_EN`` at once on ``cm_in_ready``). Key staging registers may be written at any time
@@ -587,6 +591,15 @@ Results leave in entry order. A result written at edge ``t`` is readable from ed
      - out
      - 1
      - an io fold waited this cycle because the engine was taken
+
+Handshake rules between the top and ``ide_mac``:
+
+* ``io_iss_req`` and ``io_iss_sid`` are held until the first answer (``io_iss_valid`` or ``io_iss_drop``),
+  and ``io_iss_sid`` stays unchanged through the TLP's ``io_iss_tlp_done``.
+* From the cycle after ``cm_iss_epoch_done``, ``ide_mac`` presents the next epoch's key and IV or lowers
+  ``cm_iss_valid``. The top issues no cache-mem block in the cycle of ``cm_iss_epoch_done``.
+* ``cm_force_req`` stays high until the cycle after ``cm_force_switch``. The top sends ``cm_fold_close``
+  only for an epoch that holds at least one folded beat.
 
 The io fold path is on the partition's pins in both steppings. Stepping B serves it from its second
 engine, so ``fold_conflict`` stays 0 there.
