@@ -6,7 +6,8 @@ module ide_mac_engine #(
   input  logic                 rst_n,
   input  logic                 issue,           // operand and multiplicand below enter stage 1
   input  logic [TAG_WIDTH-1:0] issue_tag,
-  input  logic [127:0]         operand,         // X xor B, GCM block order
+  input  logic [127:0]         operand,         // B, or X xor B, GCM block order
+  input  logic                 add_result,      // X is the result leaving stage 2 in this cycle
   input  logic [127:0]         multiplicand,    // H or H squared, GCM block order
   output logic                 result_valid,    // result of the operation issued two cycles ago
   output logic [TAG_WIDTH-1:0] result_tag,
@@ -41,6 +42,7 @@ module ide_mac_engine #(
 
   logic                 stage1_valid;
   logic [TAG_WIDTH-1:0] stage1_tag;
+  logic [127:0] operand_full;
   logic [127:0] operand_poly;
   logic [127:0] multiplicand_poly;
   logic [127:0] operand_copy [4];        // copy k feeds columns 32k to 32k+31 of every row group
@@ -50,9 +52,12 @@ module ide_mac_engine #(
   logic [254:0] full_product;
   logic [127:0] reduced;
 
+  // The result of stage 2 arrives last, so it joins the operand through one gate.
+  assign operand_full = operand ^ (result & {128{add_result}});
+
   // GCM order keeps x^0 in the most significant bit
   for (genvar i = 0; i < 128; i++) begin : g_reverse
-    assign operand_poly[i] = operand[127 - i];
+    assign operand_poly[i] = operand_full[127 - i];
     assign multiplicand_poly[i] = multiplicand[127 - i];
     assign result[127 - i] = reduced[i];
   end

@@ -81,8 +81,10 @@ module ide_mac_fold (
     end
   end
 
+  // The free entry at the write pointer takes the inputs in every cycle, so the valid does
+  // not fan out to the entry's enables.
   always_ff @(posedge clk) begin
-    if (cm_push) begin
+    if (cm_count != 3'd4) begin
       cm_data[cm_write_pointer] <= cm_fold_data;
       cm_end[cm_write_pointer] <= cm_push_end;
       cm_has_data[cm_write_pointer] <= cm_fold_valid;
@@ -146,12 +148,29 @@ module ide_mac_fold (
   logic [127:0] next_h;
   logic [127:0] next_square;
   logic         current_ready;
+  logic         current_ready_q;
+  logic         current_swap;
   logic         next_for_head;
   logic         cm_fetch;
   logic [5:0]   cm_fetch_ctx;
 
   assign current_ready = epoch_count != 4'd0 && current_valid && current_ctx == head_ctx;
   assign next_for_head = next_valid && next_ctx == head_ctx;
+  assign current_swap = epoch_count != 4'd0 && !current_ready && next_for_head;
+
+  // The blocks see a registered copy of current_ready. It follows the head across a pop and
+  // is otherwise 0 for a cycle after the contexts change, which only delays a block.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_ready_q <= 1'b0;
+    end else if (epoch_flush || current_swap || (invalidate && invalidate_ctx == current_ctx)) begin
+      current_ready_q <= 1'b0;
+    end else if (epoch_pop) begin
+      current_ready_q <= epoch_count >= 4'd2 && current_valid && current_ctx == second_ctx;
+    end else begin
+      current_ready_q <= current_ready;
+    end
+  end
 
   always_comb begin
     cm_fetch = 1'b0;
@@ -193,7 +212,7 @@ module ide_mac_fold (
   end
 
   always_ff @(posedge clk) begin
-    if (io_push) begin
+    if (io_count != 2'd2) begin
       io_data[io_write_pointer] <= io_fold_data;
       io_first[io_write_pointer] <= io_fold_first;
       io_last[io_write_pointer] <= io_fold_last;
@@ -254,12 +273,12 @@ module ide_mac_fold (
     end else begin
       if (fetch_pending && !fetch_for_io && !fetch_dropped) begin
         next_valid <= 1'b1;
-      end else if (epoch_count != 4'd0 && !current_ready && next_for_head) begin
+      end else if (current_swap) begin
         next_valid <= 1'b0;
       end else if (invalidate && invalidate_ctx == next_ctx) begin
         next_valid <= 1'b0;
       end
-      if (epoch_count != 4'd0 && !current_ready && next_for_head) begin
+      if (current_swap) begin
         current_valid <= 1'b1;
       end else if (invalidate && invalidate_ctx == current_ctx) begin
         current_valid <= 1'b0;
@@ -278,7 +297,7 @@ module ide_mac_fold (
       next_h <= h_rdata;
       next_square <= square_rdata;
     end
-    if (epoch_count != 4'd0 && !current_ready && next_for_head) begin
+    if (current_swap) begin
       current_ctx <= next_ctx;
       current_h <= next_h;
       current_square <= next_square;
@@ -294,6 +313,7 @@ module ide_mac_fold (
   logic         engine_issue;
   logic [3:0]   engine_tag;
   logic [127:0] engine_operand;
+  logic         engine_add_result;
   logic [127:0] engine_multiplicand;
   logic         engine_result_valid;
   logic [3:0]   engine_result_tag;
@@ -301,11 +321,13 @@ module ide_mac_fold (
   logic         cm_request;
   logic [3:0]   cm_tag;
   logic [127:0] cm_operand;
+  logic         cm_add_result;
   logic [127:0] cm_multiplicand;
   logic         cm_grant;
   logic         io_request;
   logic [3:0]   io_tag;
   logic [127:0] io_operand;
+  logic         io_add_result;
   logic [127:0] io_multiplicand;
   logic         io_grant;
   logic         io_closed;
@@ -322,7 +344,7 @@ module ide_mac_fold (
     .head_first           (1'b0),
     .head_length          (5'd0),
     .head_data            (cm_data[cm_read_pointer]),
-    .context_ready        (current_ready),
+    .context_ready        (current_ready_q),
     .h                    (current_h),
     .h_squared            (current_square),
     .head_take            (cm_take),
@@ -331,6 +353,7 @@ module ide_mac_fold (
     .request              (cm_request),
     .request_tag          (cm_tag),
     .request_operand      (cm_operand),
+    .request_add_result   (cm_add_result),
     .request_multiplicand (cm_multiplicand),
     .grant                (cm_grant),
     .result_valid         (engine_result_valid),
@@ -362,6 +385,7 @@ module ide_mac_fold (
     .request              (io_request),
     .request_tag          (io_tag),
     .request_operand      (io_operand),
+    .request_add_result   (io_add_result),
     .request_multiplicand (io_multiplicand),
     .grant                (io_grant),
     .result_valid         (engine_result_valid),
@@ -382,14 +406,17 @@ module ide_mac_fold (
   always_comb begin
     engine_tag = io_tag;
     engine_operand = io_operand;
+    engine_add_result = io_add_result;
     engine_multiplicand = io_multiplicand;
     if (cm_request) begin
       engine_tag = cm_tag;
       engine_operand = cm_operand;
+      engine_add_result = cm_add_result;
       engine_multiplicand = cm_multiplicand;
     end else if (derive_request) begin
       engine_tag = {1'b0, KIND_DERIVE, 1'b0};
       engine_operand = derive_h;
+      engine_add_result = 1'b0;
       engine_multiplicand = derive_h;
     end
   end
@@ -402,6 +429,7 @@ module ide_mac_fold (
     .issue        (engine_issue),
     .issue_tag    (engine_tag),
     .operand      (engine_operand),
+    .add_result   (engine_add_result),
     .multiplicand (engine_multiplicand),
     .result_valid (engine_result_valid),
     .result_tag   (engine_result_tag),

@@ -24,6 +24,7 @@ module ide_mac_stream #(
   output logic         request,
   output logic [3:0]   request_tag,
   output logic [127:0] request_operand,
+  output logic         request_add_result,
   output logic [127:0] request_multiplicand,
   input  logic         grant,
   input  logic         result_valid,
@@ -56,6 +57,7 @@ module ide_mac_stream #(
   logic         close_go;
   logic         join_go;
   logic [127:0] source;
+  logic         bypass;
   logic [127:0] length_block;
   logic         result_mine;
   logic         result_block;
@@ -68,6 +70,7 @@ module ide_mac_stream #(
   // DECISION
   // A block alternates between the accumulators, so the one it reads finished its previous
   // operation at least two cycles ago and is either in its register or leaving stage 2.
+  // A join reads B, whose last block came before the last block.
   assign room = 3'(ghash_count) + 3'(joins_in_flight) < 3'd2;
   assign join_go = join_pending && room;
   assign block_go = !join_pending && head_valid && head_has_data && context_ready;
@@ -83,13 +86,13 @@ module ide_mac_stream #(
     assign length_block = {64'd0, 49'd0, count, 7'd0};
   end
 
+  // An accumulator whose last result leaves stage 2 now is added by the engine itself.
+  assign bypass = result_block && result_tag[0] == parity;
+  assign request_add_result = bypass && !fresh[parity];
+
   always_comb begin
-    if (result_block && result_tag[0] == parity) begin
-      source = result;
-    end else begin
-      source = accumulator[parity];
-    end
-    if (fresh[parity]) begin
+    source = accumulator[parity];
+    if (fresh[parity] || bypass) begin
       source = '0;
     end
   end
