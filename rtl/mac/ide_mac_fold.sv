@@ -94,7 +94,8 @@ module ide_mac_fold (
   // EPOCH CONTEXTS
   // One entry per cache-mem epoch, pushed when the issue side starts it, so the fold side
   // changes H at exactly the epoch whose key changed. A forced rekey keeps only the epochs
-  // that an end already queued will close. Later ones were issued and flushed.
+  // that an end already received will close, queued or waiting for its join. Later ones
+  // were issued and flushed.
   logic [5:0]   epoch_entry [8];
   logic [2:0]   epoch_read_pointer;
   logic [2:0]   epoch_write_pointer;
@@ -106,12 +107,13 @@ module ide_mac_fold (
   logic [2:0]   epoch_next_read;
   logic [2:0]   epoch_place;
   logic         cm_closed;
+  logic         cm_joining;
   logic [5:0]   head_ctx;
   logic [5:0]   second_ctx;
 
   assign epoch_pop = cm_closed && epoch_count != 4'd0;
   assign epoch_left = epoch_count - 4'(epoch_pop);
-  assign ends_left = 4'(cm_ends) + 4'(cm_push && cm_push_end) - 4'(cm_take_end);
+  assign ends_left = 4'(cm_ends) + 4'(cm_joining) + 4'(cm_push && cm_push_end) - 4'(epoch_pop);
   assign epoch_kept = ends_left < epoch_left ? ends_left : epoch_left;
   assign epoch_next_read = epoch_read_pointer + 3'(epoch_pop);
   assign epoch_place = epoch_flush ? epoch_next_read + epoch_kept[2:0] : epoch_write_pointer;
@@ -349,7 +351,7 @@ module ide_mac_fold (
     .h_squared            (current_square),
     .head_take            (cm_take),
     .epoch_closed         (cm_closed),
-    .joining              (),
+    .joining              (cm_joining),
     .request              (cm_request),
     .request_tag          (cm_tag),
     .request_operand      (cm_operand),

@@ -742,6 +742,7 @@ module ide_mac_tb;
   task automatic test_rekey(input int next_ctx);
     logic [127:0] h [4];
     int lengths [4];
+    $display("cycle %0d: rekey to context %0d", cycle, next_ctx);
     for (int e = 0; e < 4; e++) begin
       lengths[e] = 1 + $urandom_range(30);
     end
@@ -760,8 +761,10 @@ module ide_mac_tb;
   endtask
 
   // A forced rekey closes the open epoch after closed_after of its blocks.
-  task automatic test_force(input int next_ctx, input int closed_after, input bit send_close);
+  task automatic test_force(input int next_ctx, input int closed_after, input bit send_close,
+                            input int switch_delay);
     logic [127:0] h [3];
+    $display("cycle %0d: forced rekey to context %0d", cycle, next_ctx);
     cm_issue(h[0]);
     cm_issue(h[1]);
     cm_issue(h[2]);
@@ -777,6 +780,7 @@ module ide_mac_tb;
     end
     // drain, then switch while the close may still be queued in the partition
     while (cm_items.size() > 1) @(negedge clk);
+    repeat (switch_delay) @(negedge clk);
     cm_force_switch = 1'b1;
     @(negedge clk);
     cm_force_switch = 1'b0;
@@ -799,6 +803,7 @@ module ide_mac_tb;
     logic [127:0] h;
     int start;
     int blocks;
+    $display("cycle %0d: cache-mem rate", cycle);
     cm_gap_percent = 0;
     blocks = 0;
     start = cycle;
@@ -906,9 +911,12 @@ module ide_mac_tb;
     end
 
     // forced rekeys: with a close after some blocks, after none, and without a close
-    test_force(6, 7, 1'b1);
-    test_force(7, 0, 1'b1);
-    test_force(8, 0, 1'b0);
+    test_force(6, 7, 1'b1, 0);
+    test_force(7, 0, 1'b1, 1);
+    test_force(8, 0, 1'b0, 0);
+    test_force(9, 1, 1'b1, 1);
+    test_force(10, 19, 1'b1, 2);
+    test_force(11, 4, 1'b1, 3);
 
     // a retired context loaded again must fold with its new H
     io_tlp(2, 2);
