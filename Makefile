@@ -42,7 +42,7 @@ results = $(B)/$(1)/flow/results/asap7/$(1)/base
 # LEVEL RULES
 # $(1) level, $(2) top module, $(3) RTL files, $(4) macros
 define level_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check $(1)-early $(1)-equiv $(1)-bench $(1)-flow
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check $(1)-early $(1)-equiv $(1)-bench $(1)-picture
 
 $(1)-synth:
 	mkdir -p $(B)/$(1)/synth
@@ -55,7 +55,7 @@ $(1)-synth:
 $(1)-floorplan: $(1)-synth
 	$(STAGE) --stamp $(B)/$(1)/floorplan.stamp \
 		--input $(B)/$(1)/synth/$(2).v flow/sdc/$(1)_func.sdc flow/$(1) flow/pdn.tcl \
-			flow/tapcell.tcl flow/scan_swap.tcl tools/tools.mk \
+			flow/tapcell.tcl flow/scan_swap.tcl flow/outline.tcl flow/pins.tcl tools/tools.mk \
 		--output $(call results,$(1))/2_floorplan.odb -- \
 		"mkdir -p $(call results,$(1)) && \
 		cp $(B)/$(1)/synth/$(2).v $(call results,$(1))/1_2_yosys.v && \
@@ -66,10 +66,12 @@ $(1)-place: $(1)-floorplan
 	$(STAGE) --stamp $(B)/$(1)/place.stamp \
 		--input $(call results,$(1))/2_floorplan.odb flow/$(1)/config.mk flow/scan_stitch.tcl \
 			flow/report_place.tcl tools/write_def.tcl \
-		--output $(B)/$(1)/place.def $(B)/$(1)/place.v -- \
+		--output $(B)/$(1)/place.def $(B)/$(1)/place.v $(B)/$(1)/place_timing.rpt -- \
 		"$(call orfs,$(1)) do-place && \
 		ODB_IN=$(call results,$(1))/3_place.odb DEF_OUT=$(B)/$(1)/place.def VERILOG_OUT=$(B)/$(1)/place.v $(def_command) && \
-		$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place"
+		$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place && \
+		cp $(B)/$(1)/flow/reports/asap7/$(1)/base/3_place_timing.rpt $(B)/$(1)/place_timing.rpt && \
+		cp $(B)/$(1)/flow/reports/asap7/$(1)/base/3_place_congestion.rpt $(B)/$(1)/place_congestion.rpt"
 
 $(1)-check: $(1)-place
 	python3 flow/check_layout.py --level $(1) --def $(B)/$(1)/place.def
@@ -86,11 +88,40 @@ $(1)-equiv: $(1)-place
 $(1)-bench:
 	signoff run signoff/$(1).toml --only lock,design,bench
 
-$(1)-flow: $(1)-place $(1)-check
+$(1)-picture: $(1)-place
+	mkdir -p $(B)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS) $(call macro_lefs,$(4))" \
+		PICTURE_DEF=$(B)/$(1)/place.def PICTURE_PNG=$(B)/pictures/$(1)_place.png \
+		$(PICTURE_EXE) -exit -no_splash flow/picture.tcl
 endef
 
 $(eval $(call level_rules,lane,ide_lane,$(LANE_RTL),$(LANE_MACROS)))
 $(eval $(call level_rules,mac,ide_mac,$(MAC_RTL),$(MAC_MACROS)))
+
+# PROJECT TARGETS
+LEVELS := lane mac
+
+.PHONY: bench model signoff ci
+bench: $(addsuffix -bench,$(LEVELS))
+
+# The protocol models run outside CI; each must finish within five minutes.
+MURPHI_MODELS := $(sort $(wildcard model/murphi/*.m))
+model:
+	test -n "$(MURPHI_MODELS)"
+	command -v rumur
+	mkdir -p $(B)/model
+	for source in $(MURPHI_MODELS); do \
+		name=$$(basename $$source .m); \
+		rumur --output $(B)/model/$$name.c $$source; \
+		cc -O2 -mcx16 -o $(B)/model/$$name $(B)/model/$$name.c -lpthread; \
+		timeout 300 $(B)/model/$$name; \
+	done
+
+signoff: $(addsuffix -place,$(LEVELS))
+	for level in $(LEVELS); do signoff run signoff/$$level.toml; done
+
+ci:
+	bash .ci/run
 
 .PHONY: clean
 clean:

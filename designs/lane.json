@@ -2,14 +2,14 @@
   "top": "ide_lane",
   "files": [
     "rtl/ide_pkg.sv",
+    "rtl/mem/ide_sram_128x64.sv",
     "rtl/lane/ide_gf16_invert.sv",
     "rtl/lane/ide_gf16_multiply.sv",
     "rtl/lane/ide_lane.sv",
     "rtl/lane/ide_lane_unit.sv",
     "rtl/lane/ide_mix_column.sv",
     "rtl/lane/ide_sbox_back.sv",
-    "rtl/lane/ide_sbox_front.sv",
-    "rtl/mem/ide_sram_128x64.sv"
+    "rtl/lane/ide_sbox_front.sv"
   ],
   "inc": [],
   "clocks": [

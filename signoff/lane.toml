@@ -39,6 +39,19 @@ load_ff = 4.0
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.v"]
 
+# Macros of the rest of the slice, which the bench simulates around this partition
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

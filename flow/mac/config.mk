@@ -1,0 +1,41 @@
+export PLATFORM = asap7
+export DESIGN_NAME = ide_mac
+export DESIGN_NICKNAME = mac
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step.
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/mac/synth/ide_mac.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/mac_func.sdc
+
+# LIBRARIES
+# LVT first: flops, clock buffers, taps and ties come from it. SLVT serves repair.
+export ASAP7_USE_VT = LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# Stepping A fills 36% of the outline that stepping B, with its second fold engine, fills to 57%.
+# The die is as tall as two lanes and the channel between them (2 x 69.39 + 12 um), so that
+# lane 3 and the MAC partition stack as high as lanes 0 to 2.
+export UTILIZATION_TARGET = 36
+export DIE_HEIGHT_UM = 150.78
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/mac/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/mac/macros.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/mac/pins.tcl
+export MACRO_PLACE_HALO = 2 2
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export SCAN_CHAINS = 2
+export SCAN_PIN_EDGE = west
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PLACE_DENSITY_LB_ADDON = 0.20
