@@ -1,0 +1,265 @@
+MAC partition
+-------------
+
+``ide_mac`` holds the 64 contexts, the issue contexts of both streams and the GHASH fold. The top asks
+it for the key and IV of each cache-mem epoch and each io TLP, feeds it the ciphertext to fold, and
+XORs the GHASH it returns with the encrypted J0. All of it runs on ``core_clk`` with the synchronized
+core reset used synchronously. Datapath registers have no reset. Control registers have a synchronous
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``ide_mac``
+     - memories, the port schedule's phase bit, the scan pins (tied off in RTL)
+   * - ``ide_mac_control``
+     - loaded and used bits, stream slots, arms, key loads, the cache-mem and io issue contexts
+   * - ``ide_mac_fold``
+     - cache-mem and io input queues, epoch contexts, fold contexts, engine arbitration
+   * - ``ide_mac_stream`` (two)
+     - one stream's two accumulators, its join and its finished results
+   * - ``ide_mac_engine``
+     - the GF(2^128) multiplier, two stages
+   * - ``ide_mac_clmul_rows`` (four)
+     - 32 rows of the 128 by 128 partial-product array
+
+Memories
+~~~~~~~~
+
+Five macros sit behind the wrappers of rtl/mem. The row of a context is its number, and the row of a
+stream is its number (0 for cache-mem, 1 to 8 for io sub-streams 0 to 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - row
+     - written
+     - read
+   * - ``u_key_store``
+     - ``fakeram7_64x256``
+     - key of context c
+     - key load
+     - key load (same-key check), activation, io switch-in
+   * - ``u_subkey_store``
+     - ``fakeram7_64x256``
+     - {H, IV, 32 zero bits} of context c
+     - key load
+     - activation and io switch-in (IV), fold context reads (H)
+   * - ``u_square_high``, ``u_square_low``
+     - ``fakeregfile_64x64``
+     - H squared of context c, bits 127:64 and 63:0
+     - key load
+     - fold context reads
+   * - ``u_invocation``
+     - ``fakeregfile_64x64``
+     - invocation counter of stream s's active context
+     - io switch-out
+     - io switch-in
+
+The plan put saved GHASH state in two of the regfiles. No GHASH state is ever saved, because an io epoch
+is one TLP, folded from its header to its last block without a break, and a cache-mem epoch is never
+switched out. Those two regfiles hold H squared instead, which does not fit in the subkey row next to H
+and the IV (128 + 96 of 256 bits).
+
+Port schedule
+~~~~~~~~~~~~~
+
+A phase bit toggles every cycle from reset. Even cycles belong to the issue side and odd cycles to the
+fold side, so no port is asked for two accesses in one cycle. No macro is accessed while the core reset
+is asserted. The wrappers assert the budget below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - even cycle
+     - odd cycle
+     - budget
+   * - key store
+     - issue read (cache-mem first, then io)
+     - key load read, then key load write
+     - one access
+   * - subkey store
+     - key load write, else issue read
+     - fold context read
+     - one access
+   * - H squared regfiles
+     - write port: key load
+     - read port: fold context read, with the subkey store; write port: key load
+     - one read and one write, never at one row
+   * - invocation regfile
+     - read of the new sub-stream and write-back of the old one, with the issue read
+     -
+     - one read and one write, at different rows
+
+The key load's subkey write takes an even cycle ahead of the issue side. That costs the issue side two
+cycles once a load, and it bounds the load's wait.
+
+Contexts and streams
+~~~~~~~~~~~~~~~~~~~~
+
+Each context has a loaded bit and a used bit in flops, cleared by a core reset. Each stream has an
+active slot and a pending slot. A context is in use while it is in any of the 18 slots.
+
+An arm is registered, checked in the next cycle and answered with ``arm_done`` two cycles after
+``arm_valid``. It is refused when the stream number is above 8, the context is not loaded, is used, is
+in use, or is the one being loaded. An accepted arm on a stream with no active context activates at once.
+Otherwise it goes to the pending slot and replaces what was there. A forced arm (stream 0 with an active
+context) also raises ``cm_force_req``.
+
+Activation marks the context used and puts it in the active slot. It happens:
+
+* at once, for an arm on a stream with no active context;
+* for cache-mem, at ``cm_iss_epoch_done`` when a context is pending and no forced arm is, or at
+  ``cm_force_switch`` while ``cm_force_req`` is high. A forced arm waits for the switch, not for the next
+  boundary, and a switch without a forced arm is ignored;
+* for io sub-stream s, when the top asks for the context of a TLP of s and a context is pending on s.
+
+Key load
+~~~~~~~~
+
+The load registers its context, key and IV and runs these steps. ``load_ready`` is low from the first
+step to ``load_done``.
+
+#. In use: refused with result 2 if the context is in any stream slot.
+#. Same key: the key row is read in the next odd cycle and compared in the following cycle. A loaded
+   context with an equal key is refused with result 1. Rows of contexts that are not loaded are not
+   compared, because after a core reset they hold an old key and at power-on no defined value.
+#. The key row is written in the odd cycle after the compare, and the loaded bit falls.
+#. ``hreq_valid`` with the new key until ``hreq_ready``, then wait for ``hresp_valid`` and take H.
+#. H squared: one engine operation (H times H) when cache-mem leaves the engine free.
+#. In the next even cycle the subkey row {H, IV, 0} and both H squared rows are written, the loaded bit
+   rises, the used bit falls, and cached fold contexts of this context are dropped.
+#. ``load_done`` for one cycle with the result.
+
+Beyond the lane's answer to ``hreq`` and the wait for a free engine slot, the steps take about a dozen
+cycles. The bench holds every load to the specification's 200 cycles.
+
+Issue contexts
+~~~~~~~~~~~~~~
+
+The cache-mem issue context is a key, the fixed 32 IV bits and a 64-bit invocation counter in flops.
+``cm_iss_valid`` falls when a context activates, and rises three or four cycles later, after the key and
+subkey rows have been read in an even cycle. The invocation starts at IV[63:0] and steps at each
+``cm_iss_epoch_done``, so the IV of the next epoch is presented from the cycle after the pulse.
+
+One io issue context serves all eight sub-streams, together with its sub-stream number and context. When
+``io_iss_req`` names the loaded sub-stream and nothing is pending on it, ``io_iss_valid`` rises in the
+next cycle. Otherwise the context is switched: in an even cycle the old sub-stream's invocation is written
+back to its row and the new one's key, IV and invocation are read, and ``io_iss_valid`` rises four or
+five cycles after the request, later when a cache-mem activation or a key load takes the even cycle. A sub-stream whose context was activated since it was last switched in
+starts from IV[63:0] instead of its row. ``io_iss_drop`` is a one-cycle pulse when the sub-stream has no
+context. The answer stays while ``io_iss_req`` is held with the same ``io_iss_sid``, and falls when either
+changes or at ``io_iss_tlp_done``, which also steps the invocation.
+
+Fold engine
+~~~~~~~~~~~
+
+An operation is X <- (X xor B) * M in GF(2^128) with the GCM bit order (bit 127 of a block is the
+coefficient of x^0). The engine takes one operation per cycle and returns it two cycles later:
+
+* decision cycle: a stream's request is granted and its operand and multiplicand are registered;
+* stage 1: four row groups of 32 by 128 give four 159-bit carry-less products, which are registered
+  (636 flops);
+* stage 2: the groups are joined and reduced by x^128 + x^7 + x^2 + x + 1.
+
+The multiplicand reaches all 128 rows, so it is registered in four copies, one for each row group of 32.
+The operand is registered in four copies too, one for each group of 32 columns, so no register drives more
+than 32 gates of the array. An accumulator's next operation is decided in the cycle in which its previous
+result leaves stage 2. That result arrives last, so the engine adds it to the registered operand through
+one AND and one XOR, and the recurrence is exactly two cycles.
+
+Fold schedule
+~~~~~~~~~~~~~
+
+Each stream folds into two accumulators. Block 1 goes to X0, block 2 to X1, and so on, each with M = H
+squared. After the last of n blocks (the header counted for io), the accumulator that took it is A and
+the other is B, and
+
+    GHASH = A xor ((B xor L) * H)
+
+where L is the length block (0 and 128n for cache-mem, 128 and 128N for io). The join is one engine
+operation issued in the cycle after the last block. It reads B, whose last block was two or more cycles
+earlier, and its result is XORed with A as it leaves stage 2. An accumulator that has taken no block in the
+epoch counts as zero, which covers n = 1. An epoch costs n + 1 operations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle after the last block's edge at the pins
+     - cache-mem
+   * - 1
+     - block decided from the queue
+   * - 2
+     - join decided
+   * - 4
+     - join leaves stage 2, GHASH written
+   * - 5
+     - ``cm_ghash_valid``
+
+Cache-mem has priority on the engine, then the H squared of a key load, then io. An io operation that
+finds the engine taken waits, and ``fold_conflict`` is high in the next cycle for each such cycle.
+
+``cm_fold_`` has no ready, so a four-entry queue takes blocks while a join holds the engine. The top
+leaves one output slot free in each epoch for the tag, which drains that queue. ``cm_fold_close`` enters
+the queue as an end without a block, and closes the open epoch with the blocks folded so far. If that
+count is zero, no result is made. The io input is a two-entry queue behind ``io_fold_ready``.
+
+Each stream holds two finished results. A join is issued only with an entry free for its result, counted
+at issue, so the top must take a cache-mem result before the end of the next epoch. With epochs of 16
+blocks or more that leaves at least 16 cycles.
+
+Fold contexts
+~~~~~~~~~~~~~
+
+The fold side keeps H and H squared of the epoch being folded in flops, for each stream.
+
+Cache-mem epochs come in issue order through an eight-entry epoch queue, one context number per epoch,
+pushed when the issue side starts the epoch. The fold side takes the head's context for its blocks, so a
+rekey changes H at exactly the epoch whose key changed. A second context register is read ahead for the
+next epoch in the queue, from the subkey store and the H squared regfiles in an odd cycle, and becomes
+current when its epoch reaches the head. The epoch queue is popped when an epoch's join is issued, or
+when it closes empty.
+
+At ``cm_force_switch`` the epochs issued ahead of the closed one were flushed by the top. The epoch queue
+keeps as many entries as there are ends still to come: ends in the cache-mem queue plus a join not yet
+issued. The rest is dropped, and the new context's first epoch is pushed behind them.
+
+The io fold context changes at a header block whose ``io_fold_ctx`` differs from the one held. The
+previous TLP's join must have been issued first, because it multiplies by the previous H. The read takes
+an odd cycle and the header waits two to four cycles meanwhile, which fills the io queue and lowers
+``io_fold_ready``.
+
+Retired contexts
+~~~~~~~~~~~~~~~~
+
+A context can be loaded again once it has left both slots of its stream, but epochs and TLPs issued under
+it can still be waiting to be folded. A fold context read after the new load takes the new H, and the MAC
+of such an epoch or TLP is then wrong. The interface specification does not forbid that load. Software
+must wait until what was issued under a retired context has left before loading it again.
+
+Verification
+~~~~~~~~~~~~
+
+The unit testbench (tests/mac) checks the partition against its own AES-256 and GHASH, written in the
+bench. It first checks that reference against the GCM specification's AES-256 test cases 13 to 18 (The
+Galois/Counter Mode of Operation (GCM), test vectors, as typed in tests/cases). Then it checks the
+partition on:
+
+* test cases 14 and 15 as cache-mem epochs, whose GHASH is the tag less the encrypted J0;
+* cache-mem epochs of 1 to 60 blocks, and a rekey with epochs issued ahead of the fold;
+* io TLPs of 0 to 16 payload beats on switching sub-streams, arms at once and pending, and drops;
+* both streams at random rates together, with ``fold_conflict`` counted;
+* six forced rekeys, with the close after some blocks, after none, or not sent, and the switch swept over
+  the cycles after the close;
+* key loads with H from a stubbed ``hreq``, loads refused for the same key and for a context in use, arms
+  of contexts not loaded, used or in use, and a reload of a retired context;
+* cache-mem alone with a block in every cycle but the tag slot, for eight epochs of 128 blocks, where the
+  last GHASH must come at most 8 cycles after the last block;
+* a core reset, after which no stream is active and no context is loaded.
+
+``tests/mac/run.sh`` runs it on six seeds and once more with a wrong H (``+bad_h``), which must fail.
