@@ -270,10 +270,14 @@ Registers
 ---------
 
 APB, 32-bit, no wait states beyond the crossing. Every register but ``ID`` lives in the core domain and is
-reached through a request and acknowledge handshake, so an access takes about 6 APB cycles. Accesses to
-core registers stall (``apb_pready`` low) while the core is in reset. An access to an address not listed,
-a write to a read-only register and a write of an illegal ``CM_EPOCH_LEN`` complete with
-``apb_pslverr`` = 1 and change nothing. Reserved bits read 0.
+reached through a request and acknowledge handshake, so an access takes about 6 APB cycles (``ID`` takes
+2). Every access but one to ``ID`` goes through the crossing, unlisted addresses included. Accesses through
+the crossing stall (``apb_pready`` low) from the third APB edge after ``core_rst_n`` falls until the core is
+out of reset; an access that completes before that edge was carried out and is then cleared by the reset,
+which ``STATUS.CORE_RESET`` shows. An access to an address not listed, a write to a read-only register and
+a write of an illegal ``CM_EPOCH_LEN`` (judged on bits 7:0, higher bits ignored) complete with
+``apb_pslverr`` = 1 and change nothing. A ``CM_CTX`` or ``IO_CTX`` write with ``ARM`` = 0 does nothing,
+and ``FORCE`` is ignored on ``IO_CTX``. Reserved bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +419,9 @@ crossing, and clears both ends of that crossing.
 
 40 ns is three APB periods for the crossing's far end plus the synchronizers and margin. While
 ``core_rst_n`` is low, ``cm_in_ready``, ``io_in_ready`` and ``ct_out_valid`` are 0. While ``apb_rst_n`` is
-low, ``apb_pready`` is 0. While ``mesh_rst_n`` is low, ``mesh_out_valid`` is 0. An APB access to a core
+low, ``apb_pready`` is 0, and an access in flight is ended; it has been applied at most once. While
+``mesh_rst_n`` is low, ``mesh_out_valid`` is 0, and a mesh beat presented before the second ``mesh_clk``
+edge after ``mesh_rst_n`` rises is dropped. An APB access to a core
 register that is outstanding when the core enters reset completes after the core leaves reset, on the
 reset state. After a core reset no context is active, so cache-mem waits for a load and an arm, and io TLPs
 are dropped until their sub-streams are armed.
