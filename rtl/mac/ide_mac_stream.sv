@@ -58,6 +58,7 @@ module ide_mac_stream #(
   logic         join_go;
   logic [127:0] source;
   logic         bypass;
+  logic [1:0]   granted_block;      // a block was granted one and two cycles ago
   logic [127:0] length_block;
   logic         result_mine;
   logic         result_block;
@@ -86,9 +87,19 @@ module ide_mac_stream #(
     assign length_block = {64'd0, 49'd0, count, 7'd0};
   end
 
-  // An accumulator whose last result leaves stage 2 now is added by the engine itself.
-  assign bypass = result_block && result_tag[0] == parity;
-  assign request_add_result = bypass && !fresh[parity];
+  // The accumulator read now took a block two cycles ago exactly when blocks were granted in
+  // both of the last two cycles, because blocks alternate and an epoch ends with a join. Its
+  // result then leaves stage 2 in this cycle and the engine adds it itself.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted_block <= 2'b00;
+    end else begin
+      granted_block <= {granted_block[0], block_go && grant};
+    end
+  end
+
+  assign bypass = granted_block == 2'b11;
+  assign request_add_result = bypass;
 
   always_comb begin
     source = accumulator[parity];
@@ -174,5 +185,15 @@ module ide_mac_stream #(
   end
 
   assign ghash = ghash_entry[0];
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n && request && bypass) begin
+      assert (result_block && result_tag[0] == parity);
+    end
+    if (rst_n && request && !bypass && !fresh[parity]) begin
+      assert (!(result_block && result_tag[0] == parity));
+    end
+  end
 
 endmodule

@@ -4,6 +4,7 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${MAC_BENCH_DIR:-$root/build/mac_rtl/bench}
 cd "$root"
+mkdir -p "$(dirname "$out")"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
   -f tests/mac/files.f --top-module ide_mac_tb -Mdir "$out" $MAC_BENCH_FLAGS > "$out.build.log" 2>&1 \
   || { echo "bench build failed, see $out.build.log"; exit 1; }
