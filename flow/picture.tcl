@@ -4,7 +4,7 @@ foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -width 1200 \
+save_image -width 800 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Layers/M5 false} \

@@ -16,8 +16,17 @@ name = "shift"
 sdc = ["flow/sdc/mac_shift.sdc"]
 
 # PORT BUDGETS
-# Each side of a spine path gets 40% of the core period (see the MAC partition's SDC); in shift the
+# Each side of a spine path gets 40% of the core period, and the fold inputs, which the egress
+# drives from its flops at the MAC's edge, 20% (see the MAC partition's SDC); in shift the
 # tester's ports get 2 ns of the 10 ns period.
+[[timing.port]]
+name = "*_fold_*"
+modes = ["func"]
+input_ns = [0.0, 0.148]
+output_ns = [0.0, 0.296]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

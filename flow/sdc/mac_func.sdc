@@ -22,8 +22,15 @@ set_load 4 [all_outputs]
 # pin's share of skew fit in it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set spine_inputs [delete_from_list [all_inputs] [get_ports core_clk]]
+set fold_inputs [get_ports {cm_fold_valid cm_fold_data* cm_fold_last cm_fold_close io_fold_valid io_fold_data* io_fold_first io_fold_last io_fold_ctx* io_fold_len*}]
+set spine_inputs [delete_from_list [all_inputs] [concat [get_ports core_clk] $fold_inputs]]
 set_input_delay {*}$outside -max 296 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 296 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# FOLD INTERFACE
+# The egress drives the fold inputs straight from its own flops, which stand at the MAC's spine
+# edge, so they get 20% of the period and the fold logic behind the pins the rest.
+set_input_delay {*}$outside -max 148 $fold_inputs
+set_input_delay {*}$outside -min 0 $fold_inputs
