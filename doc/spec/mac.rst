@@ -234,6 +234,33 @@ previous TLP's join must have been issued first, because it multiplies by the pr
 an odd cycle and the header waits two to four cycles meanwhile, which fills the io queue and lowers
 ``io_fold_ready``.
 
+Stepping B
+~~~~~~~~~~
+
+Stepping B (eco/stepping_b.patch, applied to a copy of the tree) adds a second engine that serves the io
+stream alone. The io stream keeps its own accumulators, queue and fold context, and its requests go to
+the new engine, which takes one in every cycle, so ``fold_conflict`` is tied to 0. The main engine serves
+cache-mem and the H squared of key loads. Pins, the port schedule and every other unit stay as in stepping
+A.
+
+A second schoolbook array would cost about as much as the first, so the io engine is one-level
+Karatsuba. With a = a1 x^64 + a0 and b = b1 x^64 + b0, three 64 by 64 products give
+
+    a b = a1 b1 x^128 + (a1 b1 + a0 b0 + (a0 + a1)(b0 + b1)) x^64 + a0 b0
+
+which is 12,288 partial products against 16,384. The stages and the recurrence are those of the main
+engine:
+
+* the operand is registered in two copies, one for each group of 32 columns. The multiplicand is
+  registered with its half sum b0 + b1 in two copies, one for each group of 32 rows, and the sum is
+  formed ahead of the register because H and H squared are known early;
+* stage 1 forms the three products in two row groups each (six 95-bit partial products, 570 flops),
+  the middle one from the operand copies' half sum;
+* stage 2 joins the groups, recombines the halves and reduces.
+
+The extra XORs of the half sums and the recombination cost stage 1 one gate and stage 2 one level of
+the reduction tree, against the main engine.
+
 Retired contexts
 ~~~~~~~~~~~~~~~~
 
@@ -263,3 +290,5 @@ partition on:
 * a core reset, after which no stream is active and no context is loaded.
 
 ``tests/mac/run.sh`` runs it on six seeds and once more with a wrong H (``+bad_h``), which must fail.
+Stepping A must show io folds waiting for the engine in the mixed run. With the stepping B patch the
+script passes ``+stepping_b``, and the bench then fails on any cycle of ``fold_conflict``.
