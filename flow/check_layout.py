@@ -164,8 +164,8 @@ def through_buffers(net, inverted=False):
         current, flipped = queue.pop()
         for inst, pin in members.get(current, []):
             master = cells.get(inst, {}).get("master", "")
-            if pin == "A" and re.match(r"(BUF|INV)", master) and (inst, "Y") in net_of:
-                item = (net_of[(inst, "Y")], flipped != master.startswith("INV"))
+            if pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", master) and (inst, "Y") in net_of:
+                item = (net_of[(inst, "Y")], flipped != bool(re.match(r"(INV|CKINV)", master)))
                 found.append(item)
                 queue.append(item)
     return [item for item, flipped in found if flipped == inverted]
