@@ -258,8 +258,8 @@ engine:
   the middle one from the operand copies' half sum;
 * stage 2 joins the groups, recombines the halves and reduces.
 
-The extra XORs of the half sums and the recombination cost stage 1 one gate and stage 2 one level of
-the reduction tree, against the main engine.
+Against the main engine, the middle product's rows pass one more gate in stage 1, and stage 2's XOR
+trees take more terms for the recombination.
 
 Retired contexts
 ~~~~~~~~~~~~~~~~
