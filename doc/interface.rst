@@ -246,7 +246,11 @@ registers, after which its hash subkey is derived by the AES bank. Streams are 0
 * Loading: software writes ``KEY_CTX``, ``KEY0`` to ``KEY7`` and ``IV0`` to ``IV2``, then writes 1 to
   ``KEY_CMD``. ``KEY_STATUS.BUSY`` is 1 until the load ends, at most 200 core cycles later. The result is
   one of: loaded; refused because the context is active or pending on a stream (in use); refused because
-  the new key equals the key that the context already holds (same key). A refused load changes nothing.
+  the new key equals the key that the context's row holds (same key), whether the context is loaded or
+  not, since the row keeps its key through a core reset. A refused load changes nothing. Software must not
+  load a retired context before the stream that retired it has sent the tag or MAC of every epoch or TLP
+  issued under it (``CM_EPOCHS`` and ``IO_TLPS`` show this), because those are folded with the context's
+  hash subkey.
   A ``KEY_CMD`` while ``BUSY`` is 1 is ignored.
 * Arming: writing ``CM_CTX`` or ``IO_CTX[s]`` with ``ARM`` = 1 puts the context into the stream's pending
   slot. The arm is refused (``ARM_STATUS.REFUSED`` = 1, nothing changes) if the context is not loaded, is

@@ -126,9 +126,9 @@ The load registers its context, key and IV and runs these steps. ``load_ready`` 
 step to ``load_done``.
 
 #. In use: refused with result 2 if the context is in any stream slot.
-#. Same key: the key row is read in the next odd cycle and compared in the following cycle. A loaded
-   context with an equal key is refused with result 1. Rows of contexts that are not loaded are not
-   compared, because after a core reset they hold an old key and at power-on no defined value.
+#. Same key: the key row is read in the next odd cycle and compared in the following cycle. A context
+   whose row holds an equal key is refused with result 1, whether it is loaded or not, because after a
+   core reset the row still holds the key used before the reset.
 #. The key row is written in the odd cycle after the compare, and the loaded bit falls.
 #. ``hreq_valid`` with the new key until ``hreq_ready``, then wait for ``hresp_valid`` and take H.
 #. H squared: one engine operation (H times H) when cache-mem leaves the engine free.

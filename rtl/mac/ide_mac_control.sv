@@ -398,9 +398,9 @@ module ide_mac_control (
 
   assign load_store = load_state == LOAD_STORE && !phase;
 
-  // The rows of contexts that are not loaded are never compared: after a core reset they
-  // hold an old key or, at power-on, no defined value.
-  assign same_key = loaded[load_ctx_q] && key_rdata == load_key_q;
+  // Unloaded rows are compared too: after a core reset the row still holds the key used before,
+  // and reloading it would repeat keystream.
+  assign same_key = key_rdata == load_key_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
