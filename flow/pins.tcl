@@ -74,19 +74,3 @@ proc place_spread {names slots edge_x} {
 }
 
 
-# A band along the pin edge is filled to half density at most, so that the pins' wires and the
-# port buffers find room to spread into the core. It stops half a micron short of the edge,
-# where the row end caps stand.
-proc pin_band {block edge width} {
-    set core [$block getCoreArea]
-    set band [ord::microns_to_dbu $width]
-    set caps [ord::microns_to_dbu 0.5]
-    if {$edge eq "east"} {
-        set blockage [odb::dbBlockage_create $block [expr {[$core xMax] - $caps - $band}] [$core yMin] \
-            [expr {[$core xMax] - $caps}] [$core yMax]]
-    } else {
-        set blockage [odb::dbBlockage_create $block [expr {[$core xMin] + $caps}] [$core yMin] \
-            [expr {[$core xMin] + $caps + $band}] [$core yMax]]
-    }
-    $blockage setMaxDensity 50
-}

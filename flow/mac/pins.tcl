@@ -31,5 +31,3 @@ dict for {base bits} $buses {
 
 place_spread $names [concat [free_tracks $block M6 $low $high west] [free_tracks $block M4 $low $high west]] \
     [ord::dbu_to_microns [$die xMin]]
-
-pin_band $block west 6.0
