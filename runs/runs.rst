@@ -1,0 +1,78 @@
+Runs
+====
+
+One row per run of the flow. Placement figures are from ``flow/report_place.tcl`` (slow corner for
+setup, fast corner for hold, ideal clocks before the tree, so hold is not yet repaired) and from a
+global route at placement that may overflow. Area is the router's design area, macros included.
+No run has reached routing yet, so there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command and commit
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow (tracks)
+     - DRC
+     - area (um2)
+   * - lane 1
+     - ``make lane-place``, 7216ea9 with pins from the automatic pin placer
+     - placement
+     - +35.0
+     - 0
+     - -9.7
+     - not recorded
+     - n/a
+     - 4334
+   * - lane 2
+     - ``make lane-place``, 40af9db
+     - placement
+     - +46.7
+     - 0
+     - -12.5
+     - 1
+     - n/a
+     - 4339
+   * - mac 1
+     - ``make mac-place``, 40af9db, MAC RTL of d6371c5
+     - placement
+     - -147.5
+     - -7371.9
+     - -3.3
+     - 41
+     - n/a
+     - 11475
+   * - mac 2
+     - ``make mac-place``, 2d7d1c9 without the pin-edge band, MAC RTL of d8f670e
+     - placement
+     - -4.6
+     - -38.9
+     - n/a
+     - 18
+     - n/a
+     - n/a
+   * - mac 3
+     - the same with a half-density band 6 um wide along the pin edge
+     - placement
+     - -32.2
+     - -937.9
+     - -0.1
+     - 17
+     - n/a
+     - 11425
+   * - mac 4
+     - ``make mac-place``, 2d7d1c9, MAC RTL of 7831f66
+     - placement
+     - -25.2
+     - -482.4
+     - -1.7
+     - 65
+     - n/a
+     - 11418
+
+Records: ``lane_place.rst`` (lane 1 and 2), ``mac_place.rst`` (mac 1 to 4). The pictures
+``lane_place.png`` and ``mac_place.png`` are written by ``make lane-picture`` and ``make mac-picture``
+(``flow/picture.tcl``) from the placed DEF of lane 2 and mac 4.
