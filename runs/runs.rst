@@ -36,6 +36,15 @@ No run has reached routing yet, so there is no DRC count.
      - 1
      - n/a
      - 4339
+   * - lane 3
+     - ``make lane-place``, work tree after 3d97abb, unit registers held in a U of regions
+     - placement
+     - -20.2
+     - -20.8
+     - -6.5
+     - 231
+     - n/a
+     - 4324
    * - mac 1
      - ``make mac-place``, 40af9db, MAC RTL of d6371c5
      - placement
@@ -73,6 +82,6 @@ No run has reached routing yet, so there is no DRC count.
      - n/a
      - 11418
 
-Records: ``lane_place.rst`` (lane 1 and 2), ``mac_place.rst`` (mac 1 to 4). The pictures
+Records: ``lane_place.rst`` (lane 1 and 2), ``lane_ring.rst`` (lane 3), ``mac_place.rst`` (mac 1 to 4). The pictures
 ``lane_place.png`` and ``mac_place.png`` are written by ``make lane-picture`` and ``make mac-picture``
 (``flow/picture.tcl``) from the placed DEF of lane 2 and mac 4.
