@@ -133,9 +133,10 @@ module ide_lane
     end
   end
 
-  // round key 0 is added on the way in
+  // Round key 0 is added on the way in. The register loads whenever it is ready, valid or
+  // not, so that the wide enable comes from a flop and not from entry_valid.
   always_ff @(posedge core_clk) begin
-    if (entry_accept) begin
+    if (entry_ready) begin
       held_addr <= entry_addr;
       held_write <= entry_write;
       held_tag <= entry_tag;
