@@ -64,4 +64,11 @@ edge::
 
   [INFO GRT-9011] Tightest area (0.0, 85.5) (2.3, 87.8) um: 109% of what detailed routing can fill
 
+LVT flops (mac 5)
+-----------------
+
+Synthesis had taken 334 SLVT flops. With every flop kept in LVT, the flow's first flavour, and the
+MAC RTL of 7831f66, worst setup slack at placement is +10.1 ps, TNS 0, and SLVT holds 2,031 of
+53,959 cells (3.8%). The global route at placement still overflows by 64 tracks at the pin edge.
+
 Not run yet: clock tree, routing, sign-off timing with parasitics.

@@ -81,7 +81,25 @@ No run has reached routing yet, so there is no DRC count.
      - 65
      - n/a
      - 11418
+   * - lane 4
+     - ``make lane-place``, a1579dd (flops kept in LVT), lane RTL of ddbce53
+     - placement
+     - -0.4
+     - -0.4
+     - -12.0
+     - 1
+     - n/a
+     - 4330
+   * - mac 5
+     - ``make mac-place``, a1579dd (flops kept in LVT), MAC RTL of 7831f66
+     - placement
+     - +10.1
+     - 0
+     - -10.6
+     - 64
+     - n/a
+     - 11398
 
 Records: ``lane_place.rst`` (lane 1 and 2), ``lane_ring.rst`` (lane 3), ``mac_place.rst`` (mac 1 to 4). The pictures
 ``lane_place.png`` and ``mac_place.png`` are written by ``make lane-picture`` and ``make mac-picture``
-(``flow/picture.tcl``) from the placed DEF of lane 2 and mac 4.
+(``flow/picture.tcl``) from the placed DEF of lane 4 and mac 5.
