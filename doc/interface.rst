@@ -467,7 +467,8 @@ is the slice's synchronized core reset, used synchronously.
    * - ``entry_valid``, ``entry_ready``
      - in, out
      - 1, 1
-     - block entry handshake; ``entry_ready`` is a flop output
+     - block entry handshake; ``entry_ready`` is a flop output, high when the entry register is empty or
+       its block moves into the ring at the end of the cycle
    * - ``entry_key``, ``entry_block``
      - in
      - 256, 128
@@ -489,7 +490,10 @@ is the slice's synchronized core reset, used synchronously.
      - 1, 128
      - read data, one cycle after acceptance
 
-Results leave in entry order. A result written at edge ``t`` is readable from edge ``t + 1``.
+Results leave in entry order, 30 cycles after entry in an idle lane at ``ROUND_UNITS`` = 4. A lane takes
+one block every ``PASSES`` cycles on average, but its free ring slots come in bursts, so ``entry_ready``
+can be high for several cycles in a row. A result written at edge ``t`` is readable from edge ``t + 1``.
+``entry_ready`` and ``read_ready`` rise in the second cycle after reset ends.
 
 ``ide_mac``
 ~~~~~~~~~~~
