@@ -1,0 +1,103 @@
+Khatanga-IDE specification
+==========================
+
+Khatanga-IDE is the transmit side of CXL integrity and data encryption for one x4 link of the host
+bridge. It encrypts cache-mem flits and io TLPs with AES-GCM under 256-bit keys, appends their MACs, and
+passes the coherent mesh's 576-bit data return bus through two flop stages. The bridge carries sixteen
+slices, one per x4 link. The slice is built in ASAP7 and closed at SS, 0.63 V, 100 C, with hold also at
+the fast corner. It ships in two steppings in one outline and one set of pins: stepping A with one GHASH
+fold engine, and stepping B with a second engine for io sub-streams.
+
+What is seen at the ports and registers is in the interface specification (doc/interface.rst). This note
+covers how the slice is built.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - name
+   * - top module and level
+     - ``ide_slice``, level ``slice``
+   * - AES lane partition
+     - ``ide_lane``, level ``lane``, instances ``u_lane0`` to ``u_lane3``
+   * - MAC partition
+     - ``ide_mac``, level ``mac``, instance ``u_mac``
+   * - stepping B configurations
+     - ``slice_b``, ``mac_b``; the lanes are shared
+   * - clocks (SDC name = port)
+     - ``core_clk``, ``mesh_clk``, ``apb_clk``
+   * - resets, active low
+     - ``core_rst_n``, ``mesh_rst_n``, ``apb_rst_n``
+   * - modes
+     - ``func``, ``shift``
+   * - sizing parameter
+     - ``ROUND_UNITS`` in ``ide_pkg``, planned 4, accepted 2 to 4
+
+A hardened partition is instantiated without a parameter override, so ``ROUND_UNITS`` is a package
+constant.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func period
+     - setup uncertainty
+     - shift period
+   * - ``core_clk``
+     - 740.7 ps (1.35 GHz)
+     - 22.3 ps
+     - 10 ns
+   * - ``mesh_clk``
+     - 666.6 ps (1.5 GHz)
+     - 20.0 ps
+     - 10 ns
+   * - ``apb_clk``
+     - 10 ns
+     - 300 ps
+     - 10 ns
+
+The three clocks are asynchronous. Hold uncertainty is 8 ps everywhere, and derates are 5% early and late
+on cells and nets. In ``shift`` every clock runs at 100 MHz with ``scan_en`` held at 1 by case analysis; in
+``func`` ``scan_en`` is 0. Port budgets outside the slice are in the interface specification's sense: 300 ps
+for ``cm_in_``, 370 ps for ``io_in_``, 260 ps for ``ct_out_``, 330 ps for ``mesh_in_`` and ``mesh_out_``,
+and 4 ns for the APB. Every port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with 4 fF.
+
+Partitions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - contents
+     - macros
+   * - ``ide_lane`` (four)
+     - a ring of ``ROUND_UNITS`` two-stage round units with the AES-256 key schedule in lockstep, the
+       entry register and the 2 KB keystream buffer
+     - two ``fakeram7_128x64``
+   * - ``ide_mac``
+     - the GHASH fold engine, the 64-context key store, hash subkeys and IVs, H squared, invocation
+       counters, stream and context state
+     - two ``fakeram7_64x256``, three ``fakeregfile_64x64``
+   * - top
+     - ingress staging, the 4 KB io hold buffer, the scheduler, keystream prefetch, egress, the register
+       file and its crossing, the mesh bus stages, reset synchronizers
+     - four ``fakeregfile_128x64``
+
+There are 17 macros. The kit's views for ``fakeram7_128x64`` and ``fakeram7_64x256`` have an empty
+model and the regfiles' model has wrong ports, so the project has its own behavioural models, written from
+the LEF pins (rtl/models). Every SRAM is instantiated behind a wrapper (rtl/mem) that asserts its port
+budget. Each SRAM counts 3 mW in the power and IR analysis.
+
+.. include:: spec/lane.rst
+.. include:: spec/mac.rst
+.. include:: spec/top.rst
+.. include:: spec/clocking.rst
+.. include:: spec/floorplan.rst
+.. include:: spec/model.rst
