@@ -1,8 +1,9 @@
 # OUTLINE FROM UTILIZATION
 # Utilization is standard-cell area with taps, flops counted at the size of their scan twin,
 # over the core area that macros leave free. The core height is the level's own rule; the
-# width follows, iterated because the tap count depends on it.
-proc outline_from_utilization {core_height target margin} {
+# width follows, iterated because the tap count depends on it. A pin edge may get a wider margin,
+# where the pins' wires spread before they enter the core.
+proc outline_from_utilization {core_height target margin {pin_edge ""} {pin_margin 0}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     foreach lib [$db getLibs] {
@@ -44,10 +45,12 @@ proc outline_from_utilization {core_height target margin} {
     }
     set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 
-    set die_width [expr {$core_width + 2 * $margin}]
+    set west [expr {$pin_edge eq "west" ? $pin_margin : $margin}]
+    set east [expr {$pin_edge eq "east" ? $pin_margin : $margin}]
+    set die_width [expr {$core_width + $west + $east}]
     set die_height [expr {$core_height + 2 * $margin}]
     set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
-    set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+    set ::env(CORE_AREA) [list $west $margin [expr {$west + $core_width}] [expr {$margin + $core_height}]]
     puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
         $cell_area $macro_area $core_width $core_height $die_width $die_height]
 }

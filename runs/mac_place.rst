@@ -71,4 +71,26 @@ Synthesis had taken 334 SLVT flops. With every flop kept in LVT, the flow's firs
 MAC RTL of 7831f66, worst setup slack at placement is +10.1 ps, TNS 0, and SLVT holds 2,031 of
 53,959 cells (3.8%). The global route at placement still overflows by 64 tracks at the pin edge.
 
+Pin-edge margin (mac 6)
+-----------------------
+
+The overflow sits within 3 um of the pin edge. Moving the core 6 um in from the west edge, in place
+of 2.16 um, gives the pins' wires room to spread before they enter the rows. On the same netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - west margin
+     - WNS (ps)
+     - overflow (tracks)
+     - die above 100%
+   * - 2.16 um (mac 5)
+     - +10.1
+     - 64
+     - 1.0%
+   * - 6 um (mac 6)
+     - +8.2
+     - 6
+     - 0.4%
+
 Not run yet: clock tree, routing, sign-off timing with parasitics.

@@ -99,7 +99,16 @@ No run has reached routing yet, so there is no DRC count.
      - 64
      - n/a
      - 11398
+   * - mac 6
+     - ``make mac-place``, mac 5 with a 6 um margin on the pin edge
+     - placement
+     - +8.2
+     - 0
+     - -10.4
+     - 6
+     - n/a
+     - 11389
 
-Records: ``lane_place.rst`` (lane 1 and 2), ``lane_ring.rst`` (lane 3), ``mac_place.rst`` (mac 1 to 4). The pictures
+Records: ``lane_place.rst`` (lane 1 and 2), ``lane_ring.rst`` (lane 3), ``mac_place.rst`` (mac 1 to 6). The pictures
 ``lane_place.png`` and ``mac_place.png`` are written by ``make lane-picture`` and ``make mac-picture``
-(``flow/picture.tcl``) from the placed DEF of lane 4 and mac 5.
+(``flow/picture.tcl``) from the placed DEF of lane 4 and mac 6.
