@@ -1,0 +1,36 @@
+export PLATFORM = asap7
+export DESIGN_NAME = ide_slice
+export DESIGN_NICKNAME = slice
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step, with the partitions as black boxes.
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/slice/synth/ide_slice.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/slice_func.sdc
+
+# LIBRARIES
+# LVT first: flops, clock buffers, taps and ties come from it. SLVT serves repair. The partitions
+# come as abstracts written from their placed databases, one view per corner.
+ABSTRACTS = $(PROJECT_ROOT)/build/slice/abstract
+export ASAP7_USE_VT = LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(ABSTRACTS)/ide_lane.lef $(ABSTRACTS)/ide_mac.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ABSTRACTS)/ide_lane_slow.lib $(ABSTRACTS)/ide_mac_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ABSTRACTS)/ide_lane_fast.lib $(ABSTRACTS)/ide_mac_fast.lib
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/slice/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/slice/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/slice/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/slice/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/slice/mesh.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/slice/scan_stitch.tcl

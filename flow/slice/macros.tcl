@@ -1,0 +1,63 @@
+# PARTITIONS AND REGISTER FILES
+source [file join [file dirname [info script]] geometry.tcl]
+
+set block [ord::get_db_block]
+set geometry [slice_geometry]
+dict with geometry {}
+
+proc instances_of {block module} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $module} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+proc place_fixed {block name x y orientation} {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    [$block findInst $name] setPlacementStatus FIRM
+    set box [[$block findInst $name] getBBox]
+    puts [format "macros: %s %s at (%.3f %.3f) to (%.3f %.3f)" $name $orientation \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+proc snap {value grid} {
+    return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# WEST COLUMN
+# Lanes 0 to 2 stand from north to south against the spine's west side, unmirrored, so that
+# their pins face the spine on their east edge.
+lassign [instances_of $block ide_lane] lane0 lane1 lane2 lane3
+set step [expr {$lane_height + $west_channel}]
+foreach name [list $lane2 $lane1 $lane0] index {0 1 2} {
+    place_fixed $block $name [expr {$spine_west - $lane_width}] [snap [expr {$column_bottom + $index * $step}] $grid] R0
+}
+
+# EAST COLUMN
+# The MAC partition stands on the corridor at the spine's east side, with its pins on its west
+# edge facing the spine. Lane 3 stands above it across the APB channel, mirrored so that its pins
+# face the spine too, with its pin edge in line with the MAC partition's.
+place_fixed $block [instances_of $block ide_mac] $spine_east $column_bottom R0
+place_fixed $block $lane3 $spine_east \
+    [snap [expr {$column_bottom + $mac_height + $east_channel}] $grid] MY
+
+# IO HOLD BUFFER
+# The four register files stand in a row across the middle of the spine, between the ingress at
+# the north end and the egress at the south end. Their pins are all on the west side, so each has
+# an 8 um channel in front of it.
+set regfiles [instances_of $block fakeregfile_128x64]
+set master [[$block findInst [lindex $regfiles 0]] getMaster]
+set width [ord::dbu_to_microns [$master getWidth]]
+set height [ord::dbu_to_microns [$master getHeight]]
+set channel 8.0
+set row_width [expr {[llength $regfiles] * ($width + $channel) - $channel}]
+set x [expr {($spine_west + $spine_east + $channel - $row_width) / 2}]
+set y [expr {$column_bottom + ($column - $height) / 2}]
+foreach name $regfiles {
+    place_fixed $block $name [snap $x $site_width] [snap $y $row] R0
+    set x [expr {$x + $width + $channel}]
+}
