@@ -39,10 +39,21 @@ orfs = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
 	PROJECT_ROOT=$(CURDIR) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS)
 results = $(B)/$(1)/flow/results/asap7/$(1)/base
 
+# A step's database as DEF and netlist for the other programs, and its timing and congestion.
+# $(1) level, $(2) database stem, $(3) step
+step_outputs = ODB_IN=$(call results,$(1))/$(2).odb DEF_OUT=$(B)/$(1)/$(3).def \
+	VERILOG_OUT=$(B)/$(1)/$(3).v $(def_command) && \
+	REPORT_STEP=$(3) $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=$(2)_report && \
+	cp $(B)/$(1)/flow/reports/asap7/$(1)/base/$(2)_timing.rpt $(B)/$(1)/$(3)_timing.rpt && \
+	cp $(B)/$(1)/flow/reports/asap7/$(1)/base/$(2)_congestion.rpt $(B)/$(1)/$(3)_congestion.rpt
+
+# The checks, early sign-off, equivalence and pictures read the last step that the flow reaches.
+LAST_STEP ?= cts
+
 # LEVEL RULES
 # $(1) level, $(2) top module, $(3) RTL files, $(4) macros
 define level_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check $(1)-early $(1)-equiv $(1)-bench $(1)-picture
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-check $(1)-early $(1)-equiv $(1)-bench $(1)-picture
 
 $(1)-synth:
 	mkdir -p $(B)/$(1)/synth
@@ -65,22 +76,27 @@ $(1)-floorplan: $(1)-synth
 $(1)-place: $(1)-floorplan
 	$(STAGE) --stamp $(B)/$(1)/place.stamp \
 		--input $(call results,$(1))/2_floorplan.odb flow/$(1)/config.mk flow/scan_stitch.tcl \
-			flow/report_place.tcl tools/write_def.tcl \
+			flow/report.tcl tools/write_def.tcl \
 		--output $(B)/$(1)/place.def $(B)/$(1)/place.v $(B)/$(1)/place_timing.rpt -- \
 		"$(call orfs,$(1)) do-place && \
-		ODB_IN=$(call results,$(1))/3_place.odb DEF_OUT=$(B)/$(1)/place.def VERILOG_OUT=$(B)/$(1)/place.v $(def_command) && \
-		$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place && \
-		cp $(B)/$(1)/flow/reports/asap7/$(1)/base/3_place_timing.rpt $(B)/$(1)/place_timing.rpt && \
-		cp $(B)/$(1)/flow/reports/asap7/$(1)/base/3_place_congestion.rpt $(B)/$(1)/place_congestion.rpt"
+		$(call step_outputs,$(1),3_place,place)"
 
-$(1)-check: $(1)-place
-	python3 flow/check_layout.py --level $(1) --def $(B)/$(1)/place.def
+$(1)-cts: $(1)-place
+	$(STAGE) --stamp $(B)/$(1)/cts.stamp \
+		--input $(call results,$(1))/3_place.odb flow/$(1)/config.mk flow/cts.tcl \
+			flow/report.tcl tools/write_def.tcl \
+		--output $(B)/$(1)/cts.def $(B)/$(1)/cts.v $(B)/$(1)/cts_timing.rpt -- \
+		"$(call orfs,$(1)) do-cts && \
+		$(call step_outputs,$(1),4_cts,cts)"
 
-$(1)-early: $(1)-place
-	signoff run signoff/$(1).toml --early $(B)/$(1)/place.def
+$(1)-check: $(1)-$(LAST_STEP)
+	python3 flow/check_layout.py --level $(1) --def $(B)/$(1)/$(LAST_STEP).def
 
-$(1)-equiv: $(1)-place
-	$(equiv_command) --top $(2) --netlist $(B)/$(1)/place.v --sources $(3) \
+$(1)-early: $(1)-$(LAST_STEP)
+	signoff run signoff/$(1).toml --early $(B)/$(1)/$(LAST_STEP).def
+
+$(1)-equiv: $(1)-$(LAST_STEP)
+	$(equiv_command) --top $(2) --netlist $(B)/$(1)/$(LAST_STEP).v --sources $(3) \
 		--libs $(slow_libs) $(call macro_libs,$(4)) --stages $(B)/$(1)/synth/stages \
 		--clock core_clk --remove-port scan_out --constant scan_en=0 \
 		--ignore-cells 'TAPCELL*' --out $(B)/$(1)/equiv --threads $(THREADS)
@@ -88,10 +104,10 @@ $(1)-equiv: $(1)-place
 $(1)-bench:
 	signoff run signoff/$(1).toml --only lock,design,bench
 
-$(1)-picture: $(1)-place
+$(1)-picture: $(1)-$(LAST_STEP)
 	mkdir -p $(B)/pictures
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS) $(call macro_lefs,$(4))" \
-		PICTURE_DEF=$(B)/$(1)/place.def PICTURE_PNG=$(B)/pictures/$(1)_place.png \
+		PICTURE_DEF=$(B)/$(1)/$(LAST_STEP).def PICTURE_PNG=$(B)/pictures/$(1)_$(LAST_STEP).png \
 		$(PICTURE_EXE) -exit -no_splash flow/picture.tcl
 endef
 
@@ -117,7 +133,7 @@ model:
 		timeout 300 $(B)/model/$$name; \
 	done
 
-signoff: $(addsuffix -place,$(LEVELS))
+signoff: $(addsuffix -$(LAST_STEP),$(LEVELS))
 	for level in $(LEVELS); do signoff run signoff/$$level.toml; done
 
 ci:
@@ -126,5 +142,3 @@ ci:
 .PHONY: clean
 clean:
 	rm -rf $(B)/lane $(B)/mac $(B)/slice
-
-include mk/slice.mk

@@ -39,3 +39,11 @@ export SCAN_CHAINS = 2
 export SCAN_PIN_EDGE = west
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
+
+# CLOCK TREE
+# The port budgets are read again once the tree exists (flow/cts.tcl), and timing is repaired
+# there, not in the stock step.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
+export SDC_FLOW = $(PROJECT_ROOT)/flow/sdc/mac_func.sdc
+export HOLD_SLACK_MARGIN = 10
