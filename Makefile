@@ -142,3 +142,5 @@ ci:
 .PHONY: clean
 clean:
 	rm -rf $(B)/lane $(B)/mac $(B)/slice
+
+include mk/slice.mk
