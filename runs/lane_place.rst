@@ -40,6 +40,14 @@ Congestion (global route at placement)::
 Utilization by the project's definition is 57.4% after placement (3,617 um2 of cells and taps over
 6,298 um2 that the SRAMs leave free); SLVT is 615 of 22,206 cells (2.8%).
 
+Current RTL (lane 4)
+--------------------
+
+With the lane RTL of ddbce53 (21,085 cells) and every flop kept in LVT, worst setup slack at
+placement is -0.4 ps on one endpoint, ``g_unit[1].u_unit.out_state[30]``, TNS -0.4 ps, within the
+-37 ps allowed on core_clk. The next endpoint has +13.9 ps. SLVT holds 35 of 22,234 cells (0.2%)
+and utilization is 57.3%. The clock tree step's repair clears the miss (lane 5).
+
 Layout check
 ------------
 

@@ -1,9 +1,9 @@
 Runs
 ====
 
-One row per run of the flow. Placement figures are from ``flow/report_place.tcl`` (slow corner for
-setup, fast corner for hold, ideal clocks before the tree, so hold is not yet repaired) and from a
-global route at placement that may overflow. Area is the router's design area, macros included.
+One row per run of the flow. Figures are from ``flow/report.tcl`` (slow corner for setup, fast corner
+for hold, estimated parasitics; ideal clocks before the tree, where hold is not yet repaired, and
+propagated clocks after it) and from a global route of the step's layout that may overflow. Area is the router's design area, macros included.
 No run has reached routing yet, so there is no DRC count.
 
 .. list-table::
@@ -108,7 +108,26 @@ No run has reached routing yet, so there is no DRC count.
      - 6
      - n/a
      - 11389
+   * - lane 5
+     - ``make lane-cts``, e210685, lane RTL of ddbce53
+     - clock tree
+     - +42.4
+     - 0
+     - +10.0
+     - 2
+     - n/a
+     - 4404
+   * - mac 6 tree
+     - ``make mac-cts``, e210685, MAC RTL of 7831f66
+     - clock tree
+     - +12.8
+     - 0
+     - +10.0
+     - 13
+     - n/a
+     - 11581
 
-Records: ``lane_place.rst`` (lane 1 and 2), ``lane_ring.rst`` (lane 3), ``mac_place.rst`` (mac 1 to 6). The pictures
+Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
+(lane 5, mac 6 tree), ``mac_place.rst`` (mac 1 to 6). The pictures
 ``lane_place.png`` and ``mac_place.png`` are written by ``make lane-picture`` and ``make mac-picture``
 (``flow/picture.tcl``) from the placed DEF of lane 4 and mac 6.

@@ -1,0 +1,43 @@
+Clock tree of the lane and the MAC partition
+============================================
+
+The clock tree step (``make lane-cts``, ``make mac-cts`` at e210685) builds the tree with the
+router's stock settings, then ``flow/cts.tcl`` reads the constraints again with
+``clock_tree_built`` set, so that the port budgets count from the mean arrival at the registers,
+and repairs setup and hold with a hold margin of 10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock buffers
+     - WNS (ps)
+     - hold (ps)
+     - setup skew (ps)
+     - overflow (tracks)
+   * - lane
+     - 147
+     - +42.4
+     - +10.0
+     - 142.4
+     - 2
+   * - MAC
+     - not counted
+     - +12.8
+     - +10.0
+     - 134.7
+     - 13
+
+Hold is repaired to the margin: 406 hold buffers in the lane. The skew comes from the SRAMs: their
+clock pins hang on a short branch of their own, so in the lane the SRAM clock arrives at 84 ps and
+the latest register at 213 ps, and in the MAC partition 149 ps against 273 ps::
+
+  Clock core_clk
+   272.60 source latency u_control.active_ctx[2][4]$_DFFE_PP_/CLK ^
+  -148.89 target latency u_key_store.u_macro/clk ^
+   134.67 setup skew
+
+The next step is to take the SRAMs' clock pins off the tree while it is built and join them to
+the register tree after it, so that SRAM and register clocks arrive together.
+
+Not run yet: routing, extraction, sign-off timing.
