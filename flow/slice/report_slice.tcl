@@ -80,8 +80,8 @@ for {set y [expr {$column_bottom + 5.0}]} {$y < $top} {set y [expr {$y + 5.0}]} 
     }
 }
 set need [expr {$worst / ($share * $columns_per_um)}]
-puts [format "worst cut: %d wires at y %.1f um; at 70%% of %.2f tracks/um they need %.1f um, the spine is %.1f um" \
-    $worst $worst_y $columns_per_um $need $spine]
+puts [format "worst cut: %d wires at y %.1f um; at %.0f%% of %.2f tracks/um they need %.1f um, the spine is %.1f um" \
+    $worst $worst_y [expr {100 * $share}] $columns_per_um $need $spine]
 if {$need > $spine} {
     error "cuts: the spine is [format %.1f [expr {$need - $spine}]] um too narrow for its worst cut"
 }
