@@ -126,8 +126,65 @@ No run has reached routing yet, so there is no DRC count.
      - 13
      - n/a
      - 11581
+   * - slice 1
+     - ``make slice-place``, work tree before 3ea2765, spine 222 um
+     - placement
+     - -34.1
+     - -259.7
+     - -8.6
+     - not recorded
+     - n/a
+     - 66346
+   * - slice 2
+     - the same with the north pins grouped over their logic, MAC abstract of a later MAC placement
+     - placement
+     - -67.2
+     - -5501.8
+     - -9.6
+     - not recorded
+     - n/a
+     - not recorded
+   * - slice 3
+     - the same with the spine 130.1 um wide, from its worst cut
+     - placement
+     - -12.3
+     - -17.6
+     - -2.3
+     - 3383
+     - n/a
+     - 66231
+   * - slice 4
+     - the same with the bus pins within the corridor's rows
+     - placement
+     - -23.9
+     - -27.5
+     - -2.7
+     - 3108
+     - n/a
+     - 66220
+   * - slice 5
+     - the same with the mesh stage flops spaced
+     - placement
+     - -38.6
+     - -352.3
+     - -2.7
+     - 96
+     - n/a
+     - 66235
+   * - slice 6
+     - ``make slice-place``, 3ea2765, lane and MAC databases copied as placed at 19:24
+     - placement
+     - +5.4
+     - 0
+     - -2.7
+     - 30
+     - n/a
+     - 66267
 
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
 (lane 5, mac 6 tree), ``mac_place.rst`` (mac 1 to 6). The pictures
 ``lane_place.png`` and ``mac_place.png`` are written by ``make lane-picture`` and ``make mac-picture``
 (``flow/picture.tcl``) from the placed DEF of lane 4 and mac 6.
+
+``slice_place.rst`` records slice 1 to 6. ``slice_place.png`` is written by ``make slice-picture``
+(``flow/slice/picture.tcl``) from the placed DEF of slice 6.
