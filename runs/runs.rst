@@ -172,7 +172,7 @@ No run has reached routing yet, so there is no DRC count.
      - n/a
      - 66235
    * - slice 6
-     - ``make slice-place``, 3ea2765, lane and MAC databases copied as placed at 19:24
+     - ``make slice-place``, c0424d1, lane and MAC databases copied as placed at 19:24
      - placement
      - +5.4
      - 0

@@ -11,10 +11,11 @@ of the five reset synchronizers keep their asynchronous clear and stay off the c
 
 Every run is ``make slice-place`` with ``SLICE_PARTITIONS=`` (the partitions' databases as they stood),
 ``CPUS=8-14 THREADS=7``. Runs slice 1 to 5 ran on the work tree before 3ea2765, while the MAC
-partition was being reworked, so their MAC abstracts differ. Slice 6 ran at 3ea2765 (the work tree
-differed by a comment in the func constraints) with the lane and MAC databases copied as placed at
-19:24 and given by ``SLICE_DB_lane`` and ``SLICE_DB_mac``, so that later runs can be compared on the
-same partitions. Placement is repeatable: slice 6 gave the same figures four times.
+partition was being reworked, so their MAC abstracts differ. Slice 6 ran on the flow as committed in
+c0424d1 (3ea2765 still gave ``scan_en`` an input delay on each clock, which timed it from one clock
+into the others and failed by 4.1 ns), with the lane and MAC databases copied as placed at 19:24 and
+given by ``SLICE_DB_lane`` and ``SLICE_DB_mac``, so that later runs can be compared on the same
+partitions. Placement is repeatable: slice 6 gave the same figures four times.
 
 Outline and spine (slice 1 to 3)
 --------------------------------
