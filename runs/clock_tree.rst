@@ -37,7 +37,38 @@ the latest register at 213 ps, and in the MAC partition 149 ps against 273 ps::
   -148.89 target latency u_key_store.u_macro/clk ^
    134.67 setup skew
 
-The next step is to take the SRAMs' clock pins off the tree while it is built and join them to
-the register tree after it, so that SRAM and register clocks arrive together.
+Macro clock pins on the register tree
+-------------------------------------
+
+We then took the macros' clock pins off the clock net while the tree was built and joined each to
+the leaf net whose driver stood nearest to it (work tree after 3ec7eb0, same placements):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - WNS (ps)
+     - setup skew (ps)
+     - hold buffers
+   * - lane, stock tree
+     - +42.4
+     - 142.4
+     - 406
+   * - lane, pins on the nearest leaf
+     - +55.8
+     - 64.0
+     - 915
+   * - MAC, stock tree
+     - +12.8
+     - 134.7
+     - not counted
+   * - MAC, pins on the nearest leaf
+     - +1.5
+     - 147.9
+     - 2,289
+
+In the MAC partition four register-file clock pins joined one leaf, which then arrived at 326 ps
+against 178 ps for the registers; in both levels hold buffers doubled. The change was not kept. A
+leaf of its own for each macro, balanced by the tree builder, is the next thing to try.
 
 Not run yet: routing, extraction, sign-off timing.
