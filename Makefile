@@ -113,6 +113,7 @@ endef
 
 $(eval $(call level_rules,lane,ide_lane,$(LANE_RTL),$(LANE_MACROS)))
 $(eval $(call level_rules,mac,ide_mac,$(MAC_RTL),$(MAC_MACROS)))
+include mk/checks.mk
 
 # PROJECT TARGETS
 LEVELS := lane mac
