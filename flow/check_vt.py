@@ -1,6 +1,9 @@
 import argparse
+import hashlib
+import os
 import re
 import sys
+import time
 
 # The specification's limit on SLVT, in percent of the standard cells
 SLVT_LIMIT = 32.0
@@ -23,8 +26,10 @@ def count(path):
     modules = {}
     try:
         text = open(path).read()
+        written = time.strftime("%Y-%m-%d %H:%M:%S", time.gmtime(os.path.getmtime(path)))
     except OSError as error:
         sys.exit("FAIL  %s" % error)
+    print("      %s, written %s, md5 %s" % (path, written, hashlib.md5(text.encode()).hexdigest()[:12]))
     for match in MODULE.finditer(text):
         flavours, others = {name: 0 for name in FLAVOURS}, {}
         for master, _ in INSTANCE.findall(match.group(2)):
