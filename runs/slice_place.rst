@@ -15,7 +15,7 @@ partition was being reworked, so their MAC abstracts differ. Slice 6 ran on the 
 c0424d1 (3ea2765 still gave ``scan_en`` an input delay on each clock, which timed it from one clock
 into the others and failed by 4.1 ns), with the lane and MAC databases copied as placed at 19:24 and
 given by ``SLICE_DB_lane`` and ``SLICE_DB_mac``, so that later runs can be compared on the same
-partitions. Placement is repeatable: slice 6 gave the same figures four times.
+partitions. Placement is repeatable: slice 6 gave the same figures each of the five times it ran.
 
 Outline and spine (slice 1 to 3)
 --------------------------------
@@ -87,6 +87,20 @@ paths that set these figures are the same few, all inside the spine and all deep
   in slice 1, with lane 3 across the spine).
 
 Each would gain a cycle's margin from a registered select; they are RTL changes, not floorplan ones.
+
+Lane orientation (trial on slice 6)
+-----------------------------------
+
+A lane's entry pins stand in the upper third of its spine edge. Mirroring lane 0 about the
+horizontal axis and turning lane 3 by 180 degrees brings their entry pins towards the middle of the
+spine. On the partitions of slice 6 that gave -9.8 ps (TNS -38.6 ps) in place of +5.4 ps, and a worst
+cut of 3,081 wires, which the cut check failed::
+
+  worst cut: 3081 wires at y 141.5 um; at 70% of 32.94 tracks/um they need 133.6 um, the spine is 130.1 um
+  Error: report_slice.tcl, 87 cuts: the spine is 3.5 um too narrow for its worst cut
+
+The lanes keep R0 in the west and MY for lane 3. A mirrored lane would also need a height that is a
+multiple of 0.192 um for its pins to meet the top's M4 and M6 tracks, which 69.39 um is not.
 
 Current state (slice 6)
 -----------------------
