@@ -8,16 +8,16 @@ corridor along the south edge, so lane traffic never crosses it:
 ::
 
    north: cm_in_ and io_in_ pins over the spine
-   +--------+--------------+------------+----------------------+--------+
-   |        | lane 0       |            | lane 3 (mirrored)    |        |
-   |        +--------------+   spine    +----------------------+        |  east: apb_ pins
-   |        | lane 1       |            +=== APB channel ======+========|  at the channel
-   |  free  +--------------+  ingress   |                      |  free  |
+   +--------+--------------+------------+--------------+-------+--------+
+   |        | lane 0       |            | lane 3       |       |        |
+   |        +--------------+            +--------------+       |        |
+   |        | lane 1       |   spine    +======================+========|  east: apb_ pins
+   |  free  +--------------+  ingress   |                      |  free  |  at the channel
    |        | lane 2       |  hold buf  | MAC partition        |        |
    |        |              |  egress    |                      |        |
-   +--------+--------------+------------+----------------------+--------+
-   | mesh corridor: stage 1 ....................................... stage 2 |
-   +---------------------------------------------------------------------+
+   +--------+--------------+------------+--------------+-------+--------+
+   | mesh corridor: stage 1 ................................... stage 2 |
+   +--------------------------------------------------------------------+
    south: ct_out_ pins under the spine, mesh_clk at the corridor's middle
 
 Every size below is derived by ``flow/slice/geometry.tcl`` from the partitions' abstracts, the port
@@ -132,9 +132,10 @@ Spine
 
 The spine must be as wide as its worst horizontal cut needs at 70% of the north-south tracks.
 ``flow/slice/report_slice.tcl`` counts, after every placement, the signal nets whose pins lie on
-both sides of a line across the spine, every 5 um. The first placements gave 2,667 to 2,979 wires,
-always about 140 um above the die's south edge, between lane 1 and the MAC partition. We take 3,000,
-which needs 3,000 / 23.06 = 130.1 um, and the check fails the placement if a cut ever needs more.
+both sides of a line across the spine, every 5 um. Placements with the partitions as below gave
+2,667 to 2,979 wires, always about 140 um above the die's south edge, between lane 1 and the MAC
+partition. We take 3,000, which needs 3,000 / 23.06 = 130.1 um, and the check fails the placement if
+a cut ever needs more (a trial with lanes 0 and 3 turned upside down reached 3,081 and failed).
 
 The outline's height is fixed by the corridor and the columns, so its width is 2 x 252.72 =
 505.44 um, of which the columns and the spine take 408.8 um. The rest, 46.17 um on each side, stands
