@@ -22,13 +22,13 @@ and repairs setup and hold with a hold margin of 10 ps.
      - 142.4
      - 2
    * - MAC
-     - not counted
+     - 265
      - +12.8
      - +10.0
      - 134.7
      - 13
 
-Hold is repaired to the margin: 406 hold buffers in the lane. The skew comes from the SRAMs: their
+Hold is repaired to the margin: 406 hold buffers in the lane, 1,229 in the MAC partition. The skew comes from the SRAMs: their
 clock pins hang on a short branch of their own, so in the lane the SRAM clock arrives at 84 ps and
 the latest register at 213 ps, and in the MAC partition 149 ps against 273 ps::
 
@@ -61,14 +61,14 @@ the leaf net whose driver stood nearest to it (work tree after 3ec7eb0, same pla
    * - MAC, stock tree
      - +12.8
      - 134.7
-     - not counted
+     - 1,229
    * - MAC, pins on the nearest leaf
      - +1.5
      - 147.9
      - 2,289
 
 In the MAC partition four register-file clock pins joined one leaf, which then arrived at 326 ps
-against 178 ps for the registers; in both levels hold buffers doubled. The change was not kept. A
+against 178 ps for the registers; in both levels hold buffers about doubled. The change was not kept. A
 leaf of its own for each macro, balanced by the tree builder, is the next thing to try.
 
 Not run yet: routing, extraction, sign-off timing.
