@@ -69,7 +69,7 @@ job = [
     "  - ['in/net.v', 'in/ref.v.boxes']",
     "verilog_design1_top: '%s'" % args.top,
     "verilog_design2_top: '%s'" % args.top,
-    "liberty_files: [%s]" % ", ".join("'%s'" % lib for lib in args.libs),
+    "liberty_files: [%s]" % ", ".join("'%s'" % os.path.realpath(lib) for lib in args.libs),
     "mode: replace",
     "golden_x: free",
     "coarse_cells: true",
