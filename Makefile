@@ -115,6 +115,22 @@ $(eval $(call level_rules,lane,ide_lane,$(LANE_RTL),$(LANE_MACROS)))
 $(eval $(call level_rules,mac,ide_mac,$(MAC_RTL),$(MAC_MACROS)))
 include mk/checks.mk
 
+# SLICE SIGN-OFF STEPS
+# The slice's flow stages come from mk/slice.mk; it stops at placement for now.
+.PHONY: slice-bench slice-early slice-equiv
+slice-bench:
+	signoff run signoff/slice.toml --only lock,design,bench
+
+slice-early: slice-place
+	signoff run signoff/slice.toml --early $(B)/slice/place.def
+
+slice-equiv: slice-place
+	$(equiv_command) --top ide_slice --netlist $(B)/slice/place.v --sources $(SLICE_RTL) \
+		--libs $(slow_libs) $(call macro_libs,$(SLICE_MACROS)) $(addsuffix _slow.lib,$(SLICE_BOXES)) \
+		--stages $(B)/slice/synth/stages --blackbox ide_lane ide_mac \
+		--clock core_clk mesh_clk apb_clk --remove-port scan_out --constant scan_en=0 \
+		--ignore-cells 'TAPCELL*' --out $(B)/slice/equiv --threads $(THREADS)
+
 # PROJECT TARGETS
 LEVELS := lane mac
 

@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=link_rate",
+      "+test=linkrate",
       "+test=backpressure",
       "+test=rekey",
       "+test=resets",
