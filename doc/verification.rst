@@ -182,7 +182,7 @@ From the repository root, since the bench reads its vectors by relative path::
     build/bench/obj_dir/tb +test=rekey +seed=1 +period_ns=0.7407
 
 ``+verbose`` adds a line at each context switch and each dropped TLP. The build takes about three
-minutes and all eleven runs about 18 seconds. The same files and plusargs run in the four-state
+minutes and all eleven runs about 21 seconds. The same files and plusargs run in the four-state
 simulator (the command line of its own short check is in tools/), where unknown register contents show up
 that two-state simulation hides.
 
