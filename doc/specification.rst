@@ -99,5 +99,6 @@ budget. Each SRAM counts 3 mW in the power and IR analysis.
 .. include:: spec/mac.rst
 .. include:: spec/top.rst
 .. include:: spec/clocking.rst
+.. include:: spec/dft.rst
 .. include:: spec/floorplan.rst
 .. include:: spec/model.rst
