@@ -161,3 +161,4 @@ clean:
 	rm -rf $(B)/lane $(B)/mac $(B)/slice
 
 include mk/slice.mk
+include mk/stepping_b.mk

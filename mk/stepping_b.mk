@@ -1,0 +1,67 @@
+# STEPPING B
+# Stepping B is eco/stepping_b.patch applied to a copy of the committed tree (HEAD), never to
+# the checkout, so that the frozen stepping A still builds from it. The MAC partition of that
+# copy is synthesized and placed into its own build folder, in stepping A's outline and with
+# A's pins, which flow/mac_b reads from A's placed DEF. STEPPING_A_STAGE names the stage that
+# makes that DEF; set it empty to take the DEF as it stands.
+B_TREE := $(B)/b/tree
+B_MAC := $(B)/b/mac
+STEPPING_A_STAGE ?= mac-place
+STEPPING_A_DEF ?= $(B)/mac/place.def
+mac_b_results = $(B_MAC)/flow/results/asap7/mac_b/base
+mac_b_reports = $(B_MAC)/flow/reports/asap7/mac_b/base
+
+# The tree's file list is read when a recipe runs, after the tree is made.
+MAC_B_RTL = $(addprefix $(B_TREE)/,$(shell cd $(B_TREE) && ls rtl/ide_pkg.sv rtl/mac/*.sv rtl/mem/*.sv))
+
+orfs_b = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(B_TREE)/flow/mac_b/config.mk WORK_HOME=$(CURDIR)/$(B_MAC)/flow \
+	PROJECT_ROOT=$(CURDIR)/$(B_TREE) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) \
+	MAC_B_NETLIST=$(CURDIR)/$(B_MAC)/synth/ide_mac.v STEPPING_A_DEF=$(abspath $(STEPPING_A_DEF))
+
+.PHONY: b-tree mac_b-synth mac_b-floorplan mac_b-place mac_b-check
+
+# PATCHED TREE
+# The copy is made afresh from HEAD each time; later stages rerun only where a file's content
+# changed. The patch must apply without fuzz.
+b-tree:
+	rm -rf $(B_TREE)
+	mkdir -p $(B_TREE)
+	git archive --format=tar HEAD | tar -x -C $(B_TREE)
+	patch -p1 -F 0 -d $(B_TREE) < eco/stepping_b.patch
+	git rev-parse HEAD > $(B)/b/head.txt
+
+# MAC PARTITION
+mac_b-synth: b-tree
+	mkdir -p $(B_MAC)/synth
+	$(STAGE) --stamp $(B_MAC)/synth/stamp \
+		--input $(MAC_B_RTL) $(B_TREE)/flow/sdc/mac_func.sdc $(B_TREE)/tools/synth.tcl $(B_TREE)/tools/tools.mk \
+		--output $(B_MAC)/synth/ide_mac.v -- \
+		"cd $(B_TREE) && $(call synth_command,ide_mac,$(patsubst $(B_TREE)/%,%,$(MAC_B_RTL)),,,$(slow_libs) $(call macro_libs,$(MAC_MACROS)),$(CELL_LEFS) $(call macro_lefs,$(MAC_MACROS)),flow/sdc/mac_func.sdc,$(CURDIR)/$(B_MAC)/synth/ide_mac.v,$(CURDIR)/$(B_MAC)/synth)"
+	grep -E 'FLOW-040' $(B_MAC)/synth/synth.log
+
+mac_b-floorplan: mac_b-synth $(STEPPING_A_STAGE)
+	$(STAGE) --stamp $(B_MAC)/floorplan.stamp \
+		--input $(B_MAC)/synth/ide_mac.v $(STEPPING_A_DEF) $(B_TREE)/flow $(B_TREE)/tools/tools.mk \
+		--output $(mac_b_results)/2_floorplan.odb -- \
+		"mkdir -p $(mac_b_results) && \
+		cp $(B_MAC)/synth/ide_mac.v $(mac_b_results)/1_2_yosys.v && \
+		cp $(B_TREE)/flow/sdc/mac_func.sdc $(mac_b_results)/1_2_yosys.sdc && \
+		$(orfs_b) do-1_synth do-floorplan"
+
+mac_b-place: mac_b-floorplan
+	$(STAGE) --stamp $(B_MAC)/place.stamp \
+		--input $(mac_b_results)/2_floorplan.odb $(B_TREE)/flow/mac_b/config.mk $(B_TREE)/flow/mac/config.mk \
+			$(B_TREE)/flow/scan_stitch.tcl $(B_TREE)/flow/report.tcl $(B_TREE)/tools/write_def.tcl \
+		--output $(B_MAC)/place.def $(B_MAC)/place.v $(B_MAC)/place_timing.rpt -- \
+		"$(orfs_b) do-place && \
+		ODB_IN=$(mac_b_results)/3_place.odb DEF_OUT=$(B_MAC)/place.def VERILOG_OUT=$(B_MAC)/place.v \
+			$(PNR_EXE) -exit -no_splash $(B_TREE)/tools/write_def.tcl && \
+		REPORT_STEP=place $(orfs_b) run RUN_SCRIPT=$(CURDIR)/$(B_TREE)/flow/report.tcl RUN_LOG_NAME_STEM=3_place_report && \
+		cp $(mac_b_reports)/3_place_timing.rpt $(B_MAC)/place_timing.rpt && \
+		cp $(mac_b_reports)/3_place_congestion.rpt $(B_MAC)/place_congestion.rpt"
+
+# The floorplan check holds stepping A's band; its utilization line gives stepping B's figure.
+mac_b-check: mac_b-place
+	python3 $(B_TREE)/flow/check_layout.py --level mac --def $(B_MAC)/place.def \
+		--config $(B_TREE)/flow/mac_b/config.mk
