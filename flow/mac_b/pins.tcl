@@ -18,10 +18,10 @@ if {$built_die ne [dict get $::stepping_a die] || $built_core ne [stepping_a_cor
 }
 
 set placed 0
-set names {}
+set names [dict create]
 foreach pin [dict get $::stepping_a pins] {
     set name [dict get $pin name]
-    lappend names $name
+    dict set names $name 1
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
         error "stepping A: pin $name has no port in stepping B"
@@ -39,7 +39,8 @@ foreach pin [dict get $::stepping_a pins] {
         set layer [$tech findLayer $layer_name]
         odb::dbBox_create $bpin $layer [expr {$x + $x_low}] [expr {$y + $y_low}] [expr {$x + $x_high}] [expr {$y + $y_high}]
     }
-    $bpin setPlacementStatus [dict get $pin status]
+    # the database calls DEF's FIXED firm
+    $bpin setPlacementStatus [dict get {FIXED FIRM PLACED PLACED} [dict get $pin status]]
     incr placed
 }
 
@@ -47,7 +48,7 @@ foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
         continue
     }
-    if {[lsearch -exact $names [$bterm getName]] < 0} {
+    if {![dict exists $names [$bterm getName]]} {
         error "stepping A: port [$bterm getName] of stepping B has no pin in A"
     }
 }
