@@ -444,7 +444,11 @@ Partition ports
 ---------------
 
 The lanes and the MAC partition are hardened. All their ports are on ``core_clk``; their ``core_rst_n``
-is the slice's synchronized core reset, used synchronously.
+is the slice's synchronized core reset, used synchronously. In ``func`` every partition port has 40% of
+the core period outside the partition (296 ps), except the MAC's fold inputs (``cm_fold_*``,
+``io_fold_*``), which have 20% (148 ps) because the top drives them from flops beside the MAC. In
+``shift`` every port has 2 ns. Each partition has two scan chains on ``core_clk``; ASAP7's scan flop has
+only an inverted output, so a chain inverts at every flop.
 
 ``ide_lane``
 ~~~~~~~~~~~~
