@@ -62,6 +62,7 @@ mac_b-place: mac_b-floorplan
 		cp $(mac_b_reports)/3_place_congestion.rpt $(B_MAC)/place_congestion.rpt"
 
 # The floorplan check holds stepping A's band; its utilization line gives stepping B's figure.
+# Stepping B takes its routing layers from stepping A's configuration, which the check reads.
 mac_b-check: mac_b-place
 	python3 $(B_TREE)/flow/check_layout.py --level mac --def $(B_MAC)/place.def \
-		--config $(B_TREE)/flow/mac_b/config.mk
+		--config $(B_TREE)/flow/mac/config.mk
