@@ -272,6 +272,18 @@ diff -ruN a/rtl/mac/ide_mac_fold.sv b/rtl/mac/ide_mac_fold.sv
  
    // CHECKS
    always_ff @(posedge clk) begin
+diff -ruN a/rtl/top/ide_apb_bridge.sv b/rtl/top/ide_apb_bridge.sv
+--- a/rtl/top/ide_apb_bridge.sv
++++ b/rtl/top/ide_apb_bridge.sv
+@@ -25,7 +25,7 @@
+ );
+ 
+   // Stepping B changes this value and nothing else
+-  localparam logic [31:0] ID_VALUE = 32'h4B49_4441;
++  localparam logic [31:0] ID_VALUE = 32'h4B49_4442;
+ 
+   typedef enum logic [1:0] {
+     IDLE,
 diff -ruN a/tests/mac/files.f b/tests/mac/files.f
 --- a/tests/mac/files.f
 +++ b/tests/mac/files.f
