@@ -19,7 +19,7 @@ orfs_b = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefil
 	PROJECT_ROOT=$(CURDIR)/$(B_TREE) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) \
 	MAC_B_NETLIST=$(CURDIR)/$(B_MAC)/synth/ide_mac.v STEPPING_A_DEF=$(abspath $(STEPPING_A_DEF))
 
-.PHONY: b-tree mac_b-synth mac_b-floorplan mac_b-place mac_b-check
+.PHONY: b-tree mac_b-synth mac_b-floorplan mac_b-place mac_b-cts mac_b-check
 
 # PATCHED TREE
 # The copy is made afresh from HEAD each time; later stages rerun only where a file's content
@@ -60,6 +60,18 @@ mac_b-place: mac_b-floorplan
 		REPORT_STEP=place $(orfs_b) run RUN_SCRIPT=$(CURDIR)/$(B_TREE)/flow/report.tcl RUN_LOG_NAME_STEM=3_place_report && \
 		cp $(mac_b_reports)/3_place_timing.rpt $(B_MAC)/place_timing.rpt && \
 		cp $(mac_b_reports)/3_place_congestion.rpt $(B_MAC)/place_congestion.rpt"
+
+mac_b-cts: mac_b-place
+	$(STAGE) --stamp $(B_MAC)/cts.stamp \
+		--input $(mac_b_results)/3_place.odb $(B_TREE)/flow/mac_b/config.mk $(B_TREE)/flow/mac/config.mk \
+			$(B_TREE)/flow/cts.tcl $(B_TREE)/flow/report.tcl $(B_TREE)/tools/write_def.tcl \
+		--output $(B_MAC)/cts.def $(B_MAC)/cts.v $(B_MAC)/cts_timing.rpt -- \
+		"$(orfs_b) do-cts && \
+		ODB_IN=$(mac_b_results)/4_cts.odb DEF_OUT=$(B_MAC)/cts.def VERILOG_OUT=$(B_MAC)/cts.v \
+			$(PNR_EXE) -exit -no_splash $(B_TREE)/tools/write_def.tcl && \
+		REPORT_STEP=cts $(orfs_b) run RUN_SCRIPT=$(CURDIR)/$(B_TREE)/flow/report.tcl RUN_LOG_NAME_STEM=4_cts_report && \
+		cp $(mac_b_reports)/4_cts_timing.rpt $(B_MAC)/cts_timing.rpt && \
+		cp $(mac_b_reports)/4_cts_congestion.rpt $(B_MAC)/cts_congestion.rpt"
 
 # The floorplan check holds stepping A's band; its utilization line gives stepping B's figure.
 # Stepping B takes its routing layers from stepping A's configuration, which the check reads.
