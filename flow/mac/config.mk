@@ -41,8 +41,11 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 
 # CLOCK TREE
-# The port budgets are read again once the tree exists (flow/cts.tcl), and timing is repaired
-# there, not in the stock step.
+# Without a skew limit the tree builder hangs the macro clock pins on a short branch of their
+# own and keeps it early, which clocked the SRAMs over 100 ps before the registers. The limit
+# makes it balance the macros with the registers. The port budgets are read again once the
+# tree exists (flow/cts.tcl), and timing is repaired there, not in the stock step.
+export CTS_ARGS = -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
 export SDC_FLOW = $(PROJECT_ROOT)/flow/sdc/mac_func.sdc
