@@ -180,6 +180,24 @@ No run has reached routing yet, so there is no DRC count.
      - 30
      - n/a
      - 66267
+   * - mac_b 1
+     - ``make mac_b-place``, 819cfb2 with eco/stepping_b.patch, in stepping A's outline and pins
+     - placement
+     - -28.0
+     - -206.0
+     - -11.6
+     - 65
+     - n/a
+     - 14855
+   * - mac_b 1 tree
+     - ``make mac_b-cts``, the same
+     - clock tree
+     - +6.4
+     - 0
+     - +9.9
+     - 71
+     - n/a
+     - 15056
 
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
 (lane 5, mac 6 tree), ``mac_place.rst`` (mac 1 to 6). The pictures
@@ -188,3 +206,6 @@ Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clo
 
 ``slice_place.rst`` records slice 1 to 6. ``slice_place.png`` is written by ``make slice-picture``
 (``flow/slice/picture.tcl``) from the placed DEF of slice 6.
+
+``mac_b_place.rst`` records mac_b 1 and its tree: stepping B's MAC partition, built from the
+patched tree by ``mk/stepping_b.mk``.
