@@ -28,6 +28,14 @@ LANE_MACROS := fakeram7_128x64
 MAC_RTL := $(PACKAGE) $(sort $(wildcard rtl/mac/*.sv)) $(sort $(wildcard rtl/mem/*.sv))
 MAC_MACROS := fakeram7_64x256 fakeregfile_64x64
 
+# One corner's cell libraries: $(1) is SS, TT or FF.
+corner_libs = $(foreach vt,LVT SLVT,\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
 macro_libs = $(foreach macro,$(1),$(LIB_DIR)/$(macro).lib)
 macro_lefs = $(foreach macro,$(1),$(PLATFORM_DIR)/lef/$(macro).lef)
 
@@ -47,13 +55,22 @@ step_outputs = ODB_IN=$(call results,$(1))/$(2).odb DEF_OUT=$(B)/$(1)/$(3).def \
 	cp $(B)/$(1)/flow/reports/asap7/$(1)/base/$(2)_timing.rpt $(B)/$(1)/$(3)_timing.rpt && \
 	cp $(B)/$(1)/flow/reports/asap7/$(1)/base/$(2)_congestion.rpt $(B)/$(1)/$(3)_congestion.rpt
 
+# A partition's timing view of one corner, in a session of its own.
+# $(1) level, $(2) module, $(3) macros, $(4) corner, $(5) library corner
+view_session = env VIEW_ODB=$(call results,$(1))/6_final.odb \
+	VIEW_LIBS='$(call corner_libs,$(5)) $(call macro_libs,$(3))' VIEW_SDC=$(B)/$(1)/views/$(1)_func.sdc \
+	VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_CORNER=$(4) VIEW_LIB=$(B)/$(1)/views/$(2)_$(4).lib \
+	$(if $(filter slow,$(4)),VIEW_LEF=$(B)/$(1)/views/$(2).lef) \
+	taskset -c $(CPUS) $(PNR_EXE) -exit -no_splash flow/views.tcl > $(B)/$(1)/views/$(2)_$(4).log 2>&1
+
 # The checks, early sign-off, equivalence and pictures read the last step that the flow reaches.
-LAST_STEP ?= cts
+LAST_STEP ?= final
 
 # LEVEL RULES
 # $(1) level, $(2) top module, $(3) RTL files, $(4) macros
 define level_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-check $(1)-early $(1)-equiv $(1)-bench $(1)-picture
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-views \
+	$(1)-check $(1)-check-route $(1)-early $(1)-equiv $(1)-bench $(1)-picture
 
 $(1)-synth:
 	mkdir -p $(B)/$(1)/synth
@@ -89,6 +106,59 @@ $(1)-cts: $(1)-place
 		"$(call orfs,$(1)) do-cts && \
 		$(call step_outputs,$(1),4_cts,cts)"
 
+# Global routing and its repair are judged before detailed routing: overflow and slack.
+$(1)-grt: $(1)-cts
+	$(STAGE) --stamp $(B)/$(1)/grt.stamp \
+		--input $(call results,$(1))/4_cts.odb flow/$(1)/config.mk flow/report.tcl tools/write_def.tcl \
+		--output $(B)/$(1)/grt.def $(B)/$(1)/grt.v $(B)/$(1)/grt_timing.rpt -- \
+		"$(call orfs,$(1)) do-grt && \
+		$(call step_outputs,$(1),5_1_grt,grt)"
+
+$(1)-route: $(1)-grt
+	$(STAGE) --stamp $(B)/$(1)/route.stamp \
+		--input $(call results,$(1))/5_1_grt.odb flow/$(1)/config.mk flow/report.tcl tools/write_def.tcl \
+		--output $(B)/$(1)/route.def $(B)/$(1)/route.v $(B)/$(1)/route_timing.rpt -- \
+		"$(call orfs,$(1)) do-5_2_route && \
+		$(call step_outputs,$(1),5_2_route,route)"
+
+# The timing ECO on the routed database, then the fill cells: 5_route is the flow's routed result.
+$(1)-eco: $(1)-route
+	$(STAGE) --stamp $(B)/$(1)/eco.stamp \
+		--input $(call results,$(1))/5_2_route.odb flow/$(1)/config.mk flow/eco.tcl flow/report.tcl \
+			tools/write_def.tcl \
+		--output $(call results,$(1))/5_route.odb $(B)/$(1)/eco.def $(B)/$(1)/eco.v $(B)/$(1)/eco_timing.rpt -- \
+		"$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco && \
+		$(call step_outputs,$(1),5_route,eco)"
+
+# The final database, DEF, netlist and the merged GDS; the DEF is the one that the GDS is streamed from.
+$(1)-final: $(1)-eco
+	$(STAGE) --stamp $(B)/$(1)/final.stamp \
+		--input $(call results,$(1))/5_route.odb $(call results,$(1))/5_route.sdc flow/$(1)/config.mk \
+			flow/report.tcl \
+		--output $(B)/$(1)/final.def $(B)/$(1)/final.gds $(B)/$(1)/final.v $(B)/$(1)/final_timing.rpt -- \
+		"$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+		cp $(call results,$(1))/6_final.def $(B)/$(1)/final.def && \
+		cp $(call results,$(1))/6_final.gds $(B)/$(1)/final.gds && \
+		cp $(call results,$(1))/6_final.v $(B)/$(1)/final.v && \
+		REPORT_STEP=final $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=6_final_report && \
+		cp $(B)/$(1)/flow/reports/asap7/$(1)/base/6_final_timing.rpt $(B)/$(1)/final_timing.rpt"
+
+# Liberty of each corner and the LEF abstract, for the slice.
+$(1)-views: $(1)-final
+	mkdir -p $(B)/$(1)/views
+	$(STAGE) --stamp $(B)/$(1)/views.stamp \
+		--input $(call results,$(1))/6_final.odb flow/sdc/$(1)_func.sdc flow/views.tcl \
+		--output $(B)/$(1)/views/$(2).lef $(B)/$(1)/views/$(2)_slow.lib $(B)/$(1)/views/$(2)_typical.lib \
+			$(B)/$(1)/views/$(2)_fast.lib -- \
+		"grep -v set_driving_cell flow/sdc/$(1)_func.sdc > $(B)/$(1)/views/$(1)_func.sdc && \
+		$(call view_session,$(1),$(2),$(4),slow,SS) && \
+		$(call view_session,$(1),$(2),$(4),typical,TT) && \
+		$(call view_session,$(1),$(2),$(4),fast,FF)"
+
+$(1)-check-route: $(1)-final
+	CHECK_STEM=6_final CHECK_LEVEL=$(1) $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_route.tcl \
+		RUN_LOG_NAME_STEM=6_check_route
+
 $(1)-check: $(1)-$(LAST_STEP)
 	python3 flow/check_layout.py --level $(1) --def $(B)/$(1)/$(LAST_STEP).def
 
@@ -116,20 +186,10 @@ $(eval $(call level_rules,mac,ide_mac,$(MAC_RTL),$(MAC_MACROS)))
 include mk/checks.mk
 
 # SLICE SIGN-OFF STEPS
-# The slice's flow stages come from mk/slice.mk; it stops at placement for now.
-.PHONY: slice-bench slice-early slice-equiv
+# The slice's flow stages, its layout check, early sign-off and equivalence come from mk/slice.mk.
+.PHONY: slice-bench
 slice-bench:
 	signoff run signoff/slice.toml --only lock,design,bench
-
-slice-early: slice-place
-	signoff run signoff/slice.toml --early $(B)/slice/place.def
-
-slice-equiv: slice-place
-	$(equiv_command) --top ide_slice --netlist $(B)/slice/place.v --sources $(SLICE_RTL) \
-		--libs $(slow_libs) $(call macro_libs,$(SLICE_MACROS)) $(addsuffix _slow.lib,$(SLICE_BOXES)) \
-		--stages $(B)/slice/synth/stages --blackbox ide_lane ide_mac \
-		--clock core_clk mesh_clk apb_clk --remove-port scan_out --constant scan_en=0 \
-		--ignore-cells 'TAPCELL*' --out $(B)/slice/equiv --threads $(THREADS)
 
 # PROJECT TARGETS
 LEVELS := lane mac

@@ -45,3 +45,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
 export SDC_FLOW = $(PROJECT_ROOT)/flow/sdc/lane_func.sdc
 export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+# The kit's SRAMs and register files have no layout, so the GDS merge takes them as empty cells.
+export GDS_ALLOW_EMPTY = fake.*
