@@ -19,7 +19,7 @@ orfs_b = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefil
 	PROJECT_ROOT=$(CURDIR)/$(B_TREE) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) \
 	MAC_B_NETLIST=$(CURDIR)/$(B_MAC)/synth/ide_mac.v STEPPING_A_DEF=$(abspath $(STEPPING_A_DEF))
 
-.PHONY: b-tree mac_b-synth mac_b-floorplan mac_b-place mac_b-cts mac_b-check
+.PHONY: b-tree mac_b-synth mac_b-floorplan mac_b-place mac_b-cts mac_b-check mac_b-early mac_b-bench slice_b-bench
 
 # PATCHED TREE
 # The copy is made afresh from HEAD each time; later stages rerun only where a file's content
@@ -78,3 +78,14 @@ mac_b-cts: mac_b-place
 mac_b-check: mac_b-place
 	python3 $(B_TREE)/flow/check_layout.py --level mac --def $(B_MAC)/place.def \
 		--config $(B_TREE)/flow/mac/config.mk
+
+# SIGN-OFF STEPS
+# The configurations name the patched tree's sources, so the tree is made first.
+mac_b-early: mac_b-place
+	signoff run signoff/mac_b.toml --early $(B_MAC)/place.def
+
+mac_b-bench: b-tree
+	signoff run signoff/mac_b.toml --only lock,design,bench
+
+slice_b-bench: b-tree
+	signoff run signoff/slice_b.toml --only lock,design,bench

@@ -133,6 +133,13 @@ overflow is the io engine's and the pins' together::
 
   [INFO GRT-9011] Tightest area (18.2, 51.3) (20.5, 53.6) um: 109% of what detailed routing can fill; 1.4% of the die is above 100%.
 
+Early sign-off
+--------------
+
+``signoff run signoff/mac_b.toml --early build/b/mac/place.def`` (``make mac_b-early``, on the
+placement at 819cfb2) gave SIGNOFF PARTIAL: lock, placement (taps), sdc, constrained and
+exceptions passed, over 33,134 timed endpoints.
+
 Open
 ----
 
