@@ -19,7 +19,7 @@ orfs_b = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefil
 	PROJECT_ROOT=$(CURDIR)/$(B_TREE) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) \
 	MAC_B_NETLIST=$(CURDIR)/$(B_MAC)/synth/ide_mac.v STEPPING_A_DEF=$(abspath $(STEPPING_A_DEF))
 
-.PHONY: b-tree mac_b-synth mac_b-floorplan mac_b-place mac_b-cts mac_b-check mac_b-early mac_b-bench slice_b-bench
+.PHONY: b-tree mac_b-synth mac_b-floorplan mac_b-place mac_b-cts mac_b-check mac_b-early mac_b-bench slice_b-bench mac_b-picture
 
 # PATCHED TREE
 # The copy is made afresh from HEAD each time; later stages rerun only where a file's content
@@ -78,6 +78,12 @@ mac_b-cts: mac_b-place
 mac_b-check: mac_b-place
 	python3 $(B_TREE)/flow/check_layout.py --level mac --def $(B_MAC)/place.def \
 		--config $(B_TREE)/flow/mac/config.mk
+
+mac_b-picture: mac_b-place
+	mkdir -p $(B)/pictures
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS) $(call macro_lefs,$(MAC_MACROS))" \
+		PICTURE_DEF=$(B_MAC)/place.def PICTURE_PNG=$(B)/pictures/mac_b_place.png \
+		$(PICTURE_EXE) -exit -no_splash $(B_TREE)/flow/picture.tcl
 
 # SIGN-OFF STEPS
 # The configurations name the patched tree's sources, so the tree is made first.

@@ -208,4 +208,5 @@ Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clo
 (``flow/slice/picture.tcl``) from the placed DEF of slice 6.
 
 ``mac_b_place.rst`` records mac_b 1 and its tree: stepping B's MAC partition, built from the
-patched tree by ``mk/stepping_b.mk``.
+patched tree by ``mk/stepping_b.mk``. ``mac_b_place.png`` is written by ``make mac_b-picture``
+(``flow/picture.tcl``) from the placed DEF of mac_b 1.
