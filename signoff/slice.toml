@@ -15,6 +15,22 @@ sdc = ["flow/sdc/scan_off.sdc", "flow/sdc/slice_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/slice_shift.sdc"]
 
+# PORT BUDGETS
+# In func every scan port keeps at least the 40% of the mesh_clk period that the slice's SDC gives
+# the mesh chains; the core chains get 40% of the core_clk period and the APB chain 4 ns. In shift
+# the tester's ports get 2 ns of the 10 ns period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.266]
+output_ns = [0.0, 0.266]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # HARDENED PARTITIONS
 [[macro]]
 name = "ide_lane"

@@ -34,3 +34,18 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/slice/mesh.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/slice/scan_stitch.tcl
+
+# CLOCK TREE
+# core_clk reaches the partitions' clock pins, whose views carry their insertion delay, and the
+# builder balances the top's registers against it. The port budgets are read again once the tree
+# exists (flow/cts.tcl), and timing is repaired there, not in the stock step.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
+export SDC_FLOW = $(PROJECT_ROOT)/flow/sdc/slice_func.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+# The partitions' own GDS are merged in. The kit's register files have no layout, so the merge
+# takes them as empty cells.
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/lane/final.gds $(PROJECT_ROOT)/build/mac/final.gds
+export GDS_ALLOW_EMPTY = fake.*
