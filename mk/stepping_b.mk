@@ -19,7 +19,7 @@ orfs_b = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefil
 	PROJECT_ROOT=$(CURDIR)/$(B_TREE) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) \
 	MAC_B_NETLIST=$(CURDIR)/$(B_MAC)/synth/ide_mac.v STEPPING_A_DEF=$(abspath $(STEPPING_A_DEF))
 
-.PHONY: b-tree mac_b-synth mac_b-floorplan mac_b-place mac_b-cts mac_b-check mac_b-early mac_b-bench slice_b-bench mac_b-picture
+.PHONY: b-tree mac_b-synth mac_b-floorplan mac_b-place mac_b-cts mac_b-grt mac_b-route mac_b-eco mac_b-final mac_b-check mac_b-early mac_b-bench slice_b-bench mac_b-picture
 
 # PATCHED TREE
 # The copy is made afresh from HEAD each time; later stages rerun only where a file's content
@@ -72,6 +72,47 @@ mac_b-cts: mac_b-place
 		REPORT_STEP=cts $(orfs_b) run RUN_SCRIPT=$(CURDIR)/$(B_TREE)/flow/report.tcl RUN_LOG_NAME_STEM=4_cts_report && \
 		cp $(mac_b_reports)/4_cts_timing.rpt $(B_MAC)/cts_timing.rpt && \
 		cp $(mac_b_reports)/4_cts_congestion.rpt $(B_MAC)/cts_congestion.rpt"
+
+# A stage's database as DEF and netlist, and its timing and congestion: $(1) database stem, $(2) step
+mac_b_outputs = ODB_IN=$(mac_b_results)/$(1).odb DEF_OUT=$(B_MAC)/$(2).def VERILOG_OUT=$(B_MAC)/$(2).v \
+	$(PNR_EXE) -exit -no_splash $(B_TREE)/tools/write_def.tcl && \
+	REPORT_STEP=$(2) $(orfs_b) run RUN_SCRIPT=$(CURDIR)/$(B_TREE)/flow/report.tcl RUN_LOG_NAME_STEM=$(1)_report && \
+	cp $(mac_b_reports)/$(1)_timing.rpt $(B_MAC)/$(2)_timing.rpt && \
+	cp $(mac_b_reports)/$(1)_congestion.rpt $(B_MAC)/$(2)_congestion.rpt
+
+mac_b-grt: mac_b-cts
+	$(STAGE) --stamp $(B_MAC)/grt.stamp \
+		--input $(mac_b_results)/4_cts.odb $(B_TREE)/flow/mac_b/config.mk $(B_TREE)/flow/mac/config.mk \
+			$(B_TREE)/flow/report.tcl $(B_TREE)/tools/write_def.tcl \
+		--output $(B_MAC)/grt.def $(B_MAC)/grt.v $(B_MAC)/grt_timing.rpt -- \
+		"$(orfs_b) do-grt && $(call mac_b_outputs,5_1_grt,grt)"
+
+mac_b-route: mac_b-grt
+	$(STAGE) --stamp $(B_MAC)/route.stamp \
+		--input $(mac_b_results)/5_1_grt.odb $(B_TREE)/flow/mac_b/config.mk $(B_TREE)/flow/mac/config.mk \
+			$(B_TREE)/flow/report.tcl $(B_TREE)/tools/write_def.tcl \
+		--output $(B_MAC)/route.def $(B_MAC)/route.v $(B_MAC)/route_timing.rpt -- \
+		"$(orfs_b) do-5_2_route && $(call mac_b_outputs,5_2_route,route)"
+
+mac_b-eco: mac_b-route
+	$(STAGE) --stamp $(B_MAC)/eco.stamp \
+		--input $(mac_b_results)/5_2_route.odb $(B_TREE)/flow/mac_b/config.mk $(B_TREE)/flow/mac/config.mk \
+			$(B_TREE)/flow/eco.tcl $(B_TREE)/flow/report.tcl $(B_TREE)/tools/write_def.tcl \
+		--output $(mac_b_results)/5_route.odb $(B_MAC)/eco.def $(B_MAC)/eco.v $(B_MAC)/eco_timing.rpt -- \
+		"$(orfs_b) run RUN_SCRIPT=$(CURDIR)/$(B_TREE)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco && \
+		$(call mac_b_outputs,5_route,eco)"
+
+mac_b-final: mac_b-eco
+	$(STAGE) --stamp $(B_MAC)/final.stamp \
+		--input $(mac_b_results)/5_route.odb $(mac_b_results)/5_route.sdc $(B_TREE)/flow/mac_b/config.mk \
+			$(B_TREE)/flow/mac/config.mk $(B_TREE)/flow/report.tcl \
+		--output $(B_MAC)/final.def $(B_MAC)/final.gds $(B_MAC)/final.v $(B_MAC)/final_timing.rpt -- \
+		"$(orfs_b) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+		cp $(mac_b_results)/6_final.def $(B_MAC)/final.def && \
+		cp $(mac_b_results)/6_final.gds $(B_MAC)/final.gds && \
+		cp $(mac_b_results)/6_final.v $(B_MAC)/final.v && \
+		REPORT_STEP=final $(orfs_b) run RUN_SCRIPT=$(CURDIR)/$(B_TREE)/flow/report.tcl RUN_LOG_NAME_STEM=6_final_report && \
+		cp $(mac_b_reports)/6_final_timing.rpt $(B_MAC)/final_timing.rpt"
 
 # The floorplan check holds stepping A's band; its utilization line gives stepping B's figure.
 # Stepping B takes its routing layers from stepping A's configuration, which the check reads.
