@@ -342,7 +342,7 @@ and ``FORCE`` is ignored on ``IO_CTX``. Reserved bits read 0.
      - RW
      - 0
      - write: [5:0] context, [8] ``ARM``, [9] ``FORCE``. read: [5:0] pending context, [8] pending armed,
-       [21:16] active context, [24] active
+       [21:16] active context, [24] active; a context field reads 0 while its flag is 0
    * - 054h
      - ``ARM_STATUS``
      - RO

@@ -167,9 +167,9 @@ module ide_core_regs (
       read_value = key_stage[~cmd_addr[2:0]];
     end else if (io_ctx_word) begin
       read_stream = {1'b0, cmd_addr[2:0]} + 4'd1;
-      read_value[5:0] = stream_pending_ctx[6 * read_stream +: 6];
+      read_value[5:0] = stream_armed[read_stream] ? stream_pending_ctx[6 * read_stream +: 6] : 6'd0;
       read_value[8] = stream_armed[read_stream];
-      read_value[21:16] = stream_active_ctx[6 * read_stream +: 6];
+      read_value[21:16] = stream_active[read_stream] ? stream_active_ctx[6 * read_stream +: 6] : 6'd0;
       read_value[24] = stream_active[read_stream];
     end else begin
       case (cmd_addr)
@@ -194,9 +194,9 @@ module ide_core_regs (
         WORD_IV1: read_value = iv_stage[1];
         WORD_IV2: read_value = iv_stage[0];
         WORD_CM_CTX: begin
-          read_value[5:0] = stream_pending_ctx[5:0];
+          read_value[5:0] = stream_armed[0] ? stream_pending_ctx[5:0] : 6'd0;
           read_value[8] = stream_armed[0];
-          read_value[21:16] = stream_active_ctx[5:0];
+          read_value[21:16] = stream_active[0] ? stream_active_ctx[5:0] : 6'd0;
           read_value[24] = stream_active[0];
         end
         WORD_ARM_STATUS: begin

@@ -407,9 +407,9 @@ module ide_regs_tb;
   function automatic logic [31:0] stream_word(input int stream);
     logic [31:0] value;
     value = 32'd0;
-    value[5:0] = stream_pending_ctx[6 * stream +: 6];
+    value[5:0] = stream_armed[stream] ? stream_pending_ctx[6 * stream +: 6] : 6'd0;
     value[8] = stream_armed[stream];
-    value[21:16] = stream_active_ctx[6 * stream +: 6];
+    value[21:16] = stream_active[stream] ? stream_active_ctx[6 * stream +: 6] : 6'd0;
     value[24] = stream_active[stream];
     return value;
   endfunction
