@@ -19,7 +19,7 @@ orfs_b = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefil
 	PROJECT_ROOT=$(CURDIR)/$(B_TREE) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) \
 	MAC_B_NETLIST=$(CURDIR)/$(B_MAC)/synth/ide_mac.v STEPPING_A_DEF=$(abspath $(STEPPING_A_DEF))
 
-.PHONY: b-tree mac_b-synth mac_b-floorplan mac_b-place mac_b-cts mac_b-grt mac_b-route mac_b-eco mac_b-final mac_b-check mac_b-early mac_b-bench slice_b-bench mac_b-picture
+.PHONY: b-tree mac_b-synth mac_b-floorplan mac_b-place mac_b-cts mac_b-grt mac_b-route mac_b-eco mac_b-final mac_b-check-route mac_b-check mac_b-early mac_b-bench slice_b-bench mac_b-picture
 
 # PATCHED TREE
 # The copy is made afresh from HEAD each time; later stages rerun only where a file's content
@@ -113,6 +113,10 @@ mac_b-final: mac_b-eco
 		cp $(mac_b_results)/6_final.v $(B_MAC)/final.v && \
 		REPORT_STEP=final $(orfs_b) run RUN_SCRIPT=$(CURDIR)/$(B_TREE)/flow/report.tcl RUN_LOG_NAME_STEM=6_final_report && \
 		cp $(mac_b_reports)/6_final_timing.rpt $(B_MAC)/final_timing.rpt"
+
+mac_b-check-route: mac_b-final
+	CHECK_STEM=6_final CHECK_LEVEL=mac_b $(orfs_b) run RUN_SCRIPT=$(CURDIR)/$(B_TREE)/flow/check_route.tcl \
+		RUN_LOG_NAME_STEM=6_check_route
 
 # The floorplan check holds stepping A's band; its utilization line gives stepping B's figure.
 # Stepping B takes its routing layers from stepping A's configuration, which the check reads.
