@@ -198,6 +198,15 @@ No run has reached routing yet, so there is no DRC count.
      - 71
      - n/a
      - 15056
+   * - mac_b 1 route
+     - ``make mac_b-final``, 7039a00, the same placement
+     - final (routed, ECO, fill)
+     - +24.7
+     - 0
+     - +13.1
+     - 46 at global routing
+     - 0
+     - 15272
 
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
 (lane 5, mac 6 tree), ``mac_place.rst`` (mac 1 to 6). The pictures
@@ -207,6 +216,6 @@ Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clo
 ``slice_place.rst`` records slice 1 to 6. ``slice_place.png`` is written by ``make slice-picture``
 (``flow/slice/picture.tcl``) from the placed DEF of slice 6.
 
-``mac_b_place.rst`` records mac_b 1 and its tree: stepping B's MAC partition, built from the
+``mac_b_place.rst`` records mac_b 1, its tree and its route: stepping B's MAC partition, built from the
 patched tree by ``mk/stepping_b.mk``. ``mac_b_place.png`` is written by ``make mac_b-picture``
 (``flow/picture.tcl``) from the placed DEF of mac_b 1.
