@@ -65,10 +65,11 @@ These hold in every run. Each is reported at its first failure and counted after
   been high since t.
 * ``cm_in_ready`` is 0 while ``CTRL.CM_EN`` is known to be 0, while the stream has had no arm since a
   core reset, and for 48 cycles after the first arm, since the window cannot fill faster.
-* ``io_in_ready`` is 1 from five cycles after the core reset ends whenever fewer than 256 words are held,
-  counting each held payload beat and each held TLP's header.
-* ``mesh_out_`` shows ``mesh_in_`` two mesh cycles later. A beat that the bus held when the mesh reset
-  fell never leaves, and a beat that enters once the reset has been high for five cycles always leaves.
+* ``io_in_ready`` is 1 from five cycles after the core reset ends whenever fewer than 256 words and
+  fewer than 15 TLPs are held, counting each held payload beat and each held TLP's header.
+* ``mesh_out_valid`` equals ``mesh_in_valid`` two mesh cycles before, and ``mesh_out_data`` follows it,
+  except that a beat presented while ``mesh_rst_n`` is low or before the second edge after it rises is
+  dropped.
 
 Runs
 ----
@@ -130,22 +131,26 @@ times are from the RTL in Verilator on this machine, seed 1.
      - about 50,000
    * - ``test=crossing``
      - A core reset, an APB reset and both together at the minimum length, asserted in each APB cycle of a
-       ``CTRL`` write and of a ``CTRL`` read and at two points within each cycle; then arms cut by an APB
-       reset in each cycle, where ``ARM_STATUS`` must show that no arm was applied twice.
+       ``CTRL`` write and of a ``CTRL`` read and at two points within each cycle. An access that completes
+       before the third APB edge after the core reset falls must have been carried out on the old state; a
+       later one must stall until the core is out of reset and read the reset value. Then arms cut by an
+       APB reset in each cycle, where ``ARM_STATUS`` must show that no arm was applied twice.
      - R5
      - 80,000
    * - ``test=registers``
      - Reset values of every register, the byte address bits, unlisted addresses and writes to read-only
-       registers (``pslverr``), read and write with reserved bits, the ``CM_EPOCH_LEN`` range, ``STATUS``
-       write one to clear, loads (loaded, same key, in use), arms (not loaded, in use, used since load,
-       pending), a second ``KEY_CMD`` while busy, ``ID`` during a core reset, core registers across a core
-       reset and an APB reset.
+       registers (``pslverr``), read and write with reserved bits, the ``CM_EPOCH_LEN`` range judged on
+       bits 7:0, ``STATUS`` write one to clear, loads (loaded, same key, in use, same key after a core
+       reset), arms (not loaded, in use, used since load, pending, ``ARM`` = 0, ``FORCE`` on ``IO_CTX``),
+       a second ``KEY_CMD`` while busy, ``ID`` during a core reset, core registers across a core reset and
+       an APB reset.
      - R4, S4
      - 26,000
    * - ``test=io``
      - TLPs of length 0, 1, 16 and 17 to 31 on every sub-stream, one sub-stream disabled and one without
-       context, ``IO_EN`` changed under traffic, a TLP number crossing the 64-bit wrap, mixed with
-       cache-mem and random ``ct_out_ready``.
+       context, ``IO_EN`` changed under traffic, a TLP number crossing the 64-bit wrap, TLPs cut short by a
+       first beat and beats without a first beat where one is due, mixed with cache-mem and random
+       ``ct_out_ready``.
      - R15, S1, S2
      - 19,900
    * - ``test=mesh``
@@ -197,15 +202,14 @@ decides.
 * Whether a TLP dropped for ``IO_EN`` or its length takes a TLP number of its sub-stream. Either is
   accepted.
 * Whether a write outstanding when the core enters reset is applied after the reset or dropped. Either
-  is accepted, and a read returns the value before the reset or the reset value.
-* The fate of a TLP cut short by an unexpected ``io_in_first``. Not tested.
+  is accepted.
 * An arm while the stream's pending slot is taken. Not tested.
 * Whether a ``ct_out_`` beat must stay unchanged while ``ct_out_ready`` is low. Not checked.
-* A read of ``KEY_CMD``, ``FORCE`` in an ``IO_CTX`` write, a ``CM_EPOCH_LEN`` write with bits above 7 set,
-  an unlisted address during a core reset, and ``apb_prdata`` with ``apb_pslverr``. Not tested.
-* The load result for a context that is in use and holds the same key, and the same-key check for a
-  context that a core reset unloaded. Not tested; the bench loads a new key after every core reset.
+* A read of ``KEY_CMD`` and ``apb_prdata`` with ``apb_pslverr``. Not tested.
+* The load result for a context that is in use and holds the same key. Not tested.
 * Whether ``CTRL.CM_EN`` = 0 discards the keystream window. Not checked.
+* When a TLP's descriptor is freed. The bench counts a TLP as held until its MAC has left, or until the
+  output passes it if it was dropped.
 
 Known misses
 ------------
@@ -221,6 +225,8 @@ Known misses
   bench cannot tell from outside whether the load had ended.
 * The io ready check counts dropped TLPs as held until the output passes them, which makes it weaker in
   runs with drops.
+* Reloading a retired context is done only once every tag and MAC under it has left, as the
+  specification requires of software; a reload before that is not tried.
 * Scan inputs are held at 0. Scan shift is covered by its own simulation.
 * ``io_fold_conflict_cycles`` and the stepping-B rules run only once a design reads ``4B494442h`` from
   ``ID``.
