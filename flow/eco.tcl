@@ -1,14 +1,14 @@
 # TIMING ECO ON THE ROUTED DATABASE
 # The misses that detailed routing leaves are repaired on extracted parasitics, and the touched
-# nets are routed again. Hold keeps the flow's margin. The rows are filled only afterwards, so
-# that the repair has room to place its cells.
+# nets are routed again. The rows are filled only afterwards, so that the repair has room to place
+# its cells.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 repair_routed_timing \
-    -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -hold_margin $::env(ECO_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 # FILL

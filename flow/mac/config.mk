@@ -51,6 +51,12 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
 export SDC_FLOW = $(PROJECT_ROOT)/flow/sdc/mac_func.sdc
 export HOLD_SLACK_MARGIN = 10
 
+# ROUTED ECO
+# Hold on extracted wires came within 1 ps of sign-off's, so the ECO on the routed database
+# keeps 5 ps, the margin that flat timing of the slice may take from hold inside a partition. At
+# the flow's 10 ps it added 937 hold buffers to the routed MAC partition for a gain of 2 ps.
+export ECO_HOLD_MARGIN = 5
+
 # FINISH
 # The kit's SRAMs and register files have no layout, so the GDS merge takes them as empty cells.
 export GDS_ALLOW_EMPTY = fake.*
