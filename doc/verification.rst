@@ -90,7 +90,8 @@ times are from the RTL in Verilator on this machine, seed 1.
        payload beats on all eight sub-streams filling the rest, ``ct_out_ready`` high. Prints
        ``keystream_per_kcycle`` over 8,000 cycles after warm-up and fails under 950; in stepping B prints
        ``io_fold_conflict_cycles`` from ``FOLD_CONFLICTS`` over the window and fails above 0. It is the
-       activity for power.
+       activity for power, and prints the window's bounds as ``workload_window_start_ns`` and
+       ``workload_window_end_ns``.
      - R8, R9, R15, S6
      - 18,800
    * - ``test=latency``
@@ -113,8 +114,9 @@ times are from the RTL in Verilator on this machine, seed 1.
    * - ``test=rekey``
      - Rekey at the next epoch with an IV 2 below the 64-bit wrap; io rekeys on two sub-streams, one across
        the wrap; forced rekeys with keystream buffered, with the stream idle and a part epoch open, close
-       together, and as an epoch ends; ``CM_EN`` off and on under traffic; key loads under traffic within
-       200 cycles.
+       together, and as an epoch ends, each followed by at least 48 cycles of ``cm_in_ready`` low while the
+       new window is issued; ``CM_EN`` off and on under traffic; key loads under traffic within 200
+       cycles.
      - R6, S3
      - 22,900
    * - ``test=resets``
@@ -147,8 +149,8 @@ times are from the RTL in Verilator on this machine, seed 1.
      - R4, S4
      - 26,000
    * - ``test=io``
-     - TLPs of length 0, 1, 16 and 17 to 31 on every sub-stream, one sub-stream disabled and one without
-       context, ``IO_EN`` changed under traffic, a TLP number crossing the 64-bit wrap, TLPs cut short by a
+     - TLPs of length 0, 1, 16 and 17 to 31 on every sub-stream, one sub-stream disabled and one enabled
+       without a context, ``IO_EN`` changed under traffic, a TLP number crossing the 64-bit wrap, TLPs cut short by a
        first beat and beats without a first beat where one is due, mixed with cache-mem and random
        ``ct_out_ready``.
      - R15, S1, S2
@@ -227,6 +229,7 @@ Known misses
   runs with drops.
 * Reloading a retired context is done only once every tag and MAC under it has left, as the
   specification requires of software; a reload before that is not tried.
-* Scan inputs are held at 0. Scan shift is covered by its own simulation.
+* Scan inputs are held at 0, and ``scan_out`` is not checked, because once scan is inserted it follows the
+  chains' flops in functional mode. Scan shift is covered by its own simulation.
 * ``io_fold_conflict_cycles`` and the stepping-B rules run only once a design reads ``4B494442h`` from
   ``ID``.
