@@ -118,7 +118,7 @@ times are from the RTL in Verilator on this machine, seed 1.
        new window is issued; ``CM_EN`` off and on under traffic; key loads under traffic within 200
        cycles.
      - R6, S3
-     - 22,900
+     - 23,100
    * - ``test=resets``
      - Eight resets in an order drawn from the seed, in mid-traffic at the minimum lengths: core alone,
        core between edges with a beat offered, APB alone with an access in flight, mesh alone, all three
@@ -147,14 +147,14 @@ times are from the RTL in Verilator on this machine, seed 1.
        a second ``KEY_CMD`` while busy, ``ID`` during a core reset, core registers across a core reset and
        an APB reset.
      - R4, S4
-     - 26,000
+     - 28,300
    * - ``test=io``
      - TLPs of length 0, 1, 16 and 17 to 31 on every sub-stream, one sub-stream disabled and one enabled
        without a context, ``IO_EN`` changed under traffic, a TLP number crossing the 64-bit wrap, TLPs cut short by a
        first beat and beats without a first beat where one is due, mixed with cache-mem and random
        ``ct_out_ready``.
      - R15, S1, S2
-     - 19,900
+     - 21,400
    * - ``test=mesh``
      - Mesh traffic at 60% and 100% with twelve mesh resets of 10 ns at random phases, and a core and an
        APB reset that the bus must not see.
@@ -189,7 +189,7 @@ From the repository root, since the bench reads its vectors by relative path::
     build/bench/obj_dir/tb +test=rekey +seed=1 +period_ns=0.7407
 
 ``+verbose`` adds a line at each context switch and each dropped TLP. The build takes about three
-minutes and all eleven runs about 21 seconds. The same files and plusargs run in the four-state
+minutes and all eleven runs about 18 seconds one after another. The same files and plusargs run in the four-state
 simulator (the command line of its own short check is in tools/), where unknown register contents show up
 that two-state simulation hides.
 
