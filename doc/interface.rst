@@ -175,7 +175,8 @@ Slice ports
      - shift
      - scan chains, see the DFT section of the specification
 
-Outputs other than the ready signals and ``ct_out_valid`` are don't-care while their valid is low.
+Outputs other than the ready signals and ``ct_out_valid`` are don't-care while their valid is low. A
+beat on ``ct_out_`` stays unchanged while ``ct_out_valid`` is high and ``ct_out_ready`` is low.
 
 Cache-mem stream
 ----------------
@@ -200,7 +201,8 @@ slice lowers ``cm_in_ready`` for a cycle where a tag needs the output slot, so a
 beat past the bound. Latency is counted from the acceptance edge to the output edge; a beat accepted at
 edge 10 and taken at edge 13 has latency 3.
 
-``cm_in_ready`` is low while the core is in reset, while ``CTRL.CM_EN`` is 0, while the stream has no
+``CTRL.CM_EN`` = 0 keeps the buffered keystream. ``cm_in_ready`` is low while the core is in reset, while
+``CTRL.CM_EN`` is 0, while the stream has no
 active context, while a forced rekey is in progress, and after a reset, an enable or a rekey until the
 keystream window (48 blocks) is full. Beyond that, it is low only where the latency bound or a full output
 queue requires it.
@@ -226,6 +228,10 @@ activation of the context that is active on ``s``.
   The first output beat of the TLP has ``ct_out_hdr_valid`` = 1 with the header and ``N``; for ``N`` = 0
   that is the MAC beat itself. No output beat carries a header alone, and every output beat consumes
   exactly one keystream block.
+* The hold buffer keeps each TLP's header beside its payload, so a TLP of ``N`` payload beats takes
+  ``N + 1`` of its 256 words. A TLP's words and its descriptor are freed when its MAC beat leaves.
+* A dropped TLP takes no TLP number, except a TLP cut short by ``io_in_first`` whose keystream was already
+  issued: its number is used and its keystream discarded.
 * TLPs leave in input order. Beats of one TLP leave in order, and no beat of another io TLP comes between
   them. Cache-mem beats may come between any two io beats.
 * A TLP is dropped (all its beats are accepted and nothing leaves) when its sub-stream has no active
@@ -251,12 +257,15 @@ registers, after which its hash subkey is derived by the AES bank. Streams are 0
   load a retired context before the stream that retired it has sent the tag or MAC of every epoch or TLP
   issued under it (``CM_EPOCHS`` and ``IO_TLPS`` show this), because those are folded with the context's
   hash subkey.
-  A ``KEY_CMD`` while ``BUSY`` is 1 is ignored.
+  A ``KEY_CMD`` while ``BUSY`` is 1 is ignored. A context that is in use and also holds the same key is
+  refused as in use.
 * Arming: writing ``CM_CTX`` or ``IO_CTX[s]`` with ``ARM`` = 1 puts the context into the stream's pending
   slot. The arm is refused (``ARM_STATUS.REFUSED`` = 1, nothing changes) if the context is not loaded, is
   active or pending on any stream, or has been active since its last load. A context is therefore used by
   at most one stream and at most once per load, so no (key, IV, counter) repeats while software loads each
   key once.
+* An arm on a stream whose pending slot is already armed replaces the pending context; the replaced
+  context stays loaded and unused.
 * Activation: a pending context becomes active at the stream's next epoch boundary in issue order. For the
   cache-mem stream that is the first epoch whose J0 block the slice issues after the arm; for an io
   sub-stream it is the first TLP of that sub-stream whose keystream issue starts after the arm. A stream
@@ -276,7 +285,7 @@ Registers
 APB, 32-bit, no wait states beyond the crossing. Every register but ``ID`` lives in the core domain and is
 reached through a request and acknowledge handshake, so an access takes about 6 APB cycles (``ID`` takes
 2). Every access but one to ``ID`` goes through the crossing, unlisted addresses included. Accesses through
-the crossing stall (``apb_pready`` low) from the third APB edge after ``core_rst_n`` falls until the core is
+the crossing stall (``apb_pready`` low) from the fourth APB edge after ``core_rst_n`` falls until the core is
 out of reset; an access that completes before that edge was carried out and is then cleared by the reset,
 which ``STATUS.CORE_RESET`` shows. An access to an address not listed, a write to a read-only register and
 a write of an illegal ``CM_EPOCH_LEN`` (judged on bits 7:0, higher bits ignored) complete with
