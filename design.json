@@ -92,7 +92,8 @@
       "+test=linkrate",
       "+test=backpressure",
       "+test=rekey",
-      "+test=resets",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
       "+test=crossing",
       "+test=registers",
       "+test=io",
