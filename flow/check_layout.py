@@ -30,7 +30,7 @@ SLICE_PINS = [
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
 SLICE_ORIENT = {"u_lane0": "N", "u_lane1": "N", "u_lane2": "N", "u_lane3": "FN", "u_mac": "N"}
 CHANNEL_LIMIT_UM = 12.0
-STAGE_REACH_UM = 30.0
+STAGE_REACH_UM = 40.0
 MACRO_HALO_UM = 2.0
 SLVT_LIMIT_PCT = 32.0
 

@@ -175,11 +175,11 @@ slice-equiv: slice-$(SLICE_LAST_STEP)
 		--ignore-cells 'TAPCELL*' --out $(B)/slice/equiv --threads $(THREADS)
 
 # LAYOUT PICTURE
-slice-picture: slice-place
+slice-picture: slice-$(SLICE_LAST_STEP)
 	mkdir -p $(B)/pictures
 	QT_QPA_PLATFORM=offscreen \
 		PICTURE_LEFS="$(CELL_LEFS) $(call macro_lefs,$(SLICE_MACROS)) $(addsuffix .lef,$(SLICE_BOXES))" \
-		PICTURE_DEF=$(B)/slice/place.def PICTURE_PNG=$(B)/pictures/slice_place.png \
+		PICTURE_DEF=$(B)/slice/$(SLICE_LAST_STEP).def PICTURE_PNG=$(B)/pictures/slice_$(SLICE_LAST_STEP).png \
 		$(PICTURE_EXE) -exit -no_splash flow/slice/picture.tcl
 
-slice-flow: slice-place slice-picture
+slice-flow: slice-final slice-picture

@@ -39,10 +39,17 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/slice/scan_stitch.tcl
 # core_clk reaches the partitions' clock pins, whose views carry their insertion delay, and the
 # builder balances the top's registers against it. The port budgets are read again once the tree
 # exists (flow/cts.tcl), and timing is repaired there, not in the stock step.
+# Without a bound the builder spends skew on timing: the partitions' registers then came 15 to
+# 80 ps before the top's. The bound also holds for the repairs after it.
+export CTS_ARGS = -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
 export SDC_FLOW = $(PROJECT_ROOT)/flow/sdc/slice_func.sdc
 export HOLD_SLACK_MARGIN = 10
+
+# ROUTED ECO
+# The ECO on the routed database (flow/eco.tcl) keeps 5 ps of hold, as the partitions' do.
+export ECO_HOLD_MARGIN = 5
 
 # FINISH
 # The partitions' own GDS are merged in. The kit's register files have no layout, so the merge

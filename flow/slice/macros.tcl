@@ -24,6 +24,10 @@ proc place_fixed {block name x y orientation} {
         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
 
+proc gcd {a b} {
+    return [expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]}]
+}
+
 proc snap {value grid} {
     return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
@@ -48,7 +52,9 @@ place_fixed $block $lane3 $spine_east \
 # IO HOLD BUFFER
 # The four register files stand in a row across the middle of the spine, between the ingress at
 # the north end and the egress at the south end. Their pins are all on the west side, so each has
-# an 8 um channel in front of it.
+# an 8 um channel in front of it. The pins lie on M4 at multiples of 48 nm from the macro's
+# origin, so the row stands on 2.16 um, the common grid of the rows and the M4 tracks; off it the
+# router finds no access to any pin.
 set regfiles [instances_of $block fakeregfile_128x64]
 set master [[$block findInst [lindex $regfiles 0]] getMaster]
 set width [ord::dbu_to_microns [$master getWidth]]
@@ -57,7 +63,9 @@ set channel 8.0
 set row_width [expr {[llength $regfiles] * ($width + $channel) - $channel}]
 set x [expr {($spine_west + $spine_east + $channel - $row_width) / 2}]
 set y [expr {$column_bottom + ($column - $height) / 2}]
+set m4_pitch [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer M4] getPitch]]
+set track_grid [expr {$row * $m4_pitch / [gcd [expr {round($row * 1000)}] [expr {round($m4_pitch * 1000)}]] * 1000}]
 foreach name $regfiles {
-    place_fixed $block $name [snap $x $site_width] [snap $y $row] R0
+    place_fixed $block $name [snap $x $site_width] [snap $y $track_grid] R0
     set x [expr {$x + $width + $channel}]
 }

@@ -50,8 +50,11 @@ proc free_at {spans x width} {
 }
 
 # Each flop goes into the row that holds its pin's height, at the next free place from the edge.
-# A flop's width is left free after it: packed flops overflowed the horizontal tracks of their
-# band, which carry each bit's wire in and out and the clock and scan enable along every row.
+# Two flop widths are left free after each flop: packed flops overflowed the horizontal tracks of
+# their band, which carry each bit's wire in and out and the clock and scan enable along every row,
+# and with one width free the routed slice still overflowed there by 94 tracks.
+# The first flop of a row stands 3 um in from the edge, which leaves the port buffers and, at the
+# east edge, the inverters behind the flops' QN outputs room beside the pins.
 # Rows that the partitions' halos cut short of the edge are passed over.
 proc place_stage {block pairs edge} {
     set core [$block getCoreArea]
@@ -65,6 +68,7 @@ proc place_stage {block pairs edge} {
     set rows [lsort -integer -index 0 $rows]
     set site [[lindex $rows 0 1] getSite]
     set site_width [$site getWidth]
+    set room [expr {[ord::microns_to_dbu 3.0] / $site_width * $site_width}]
     set next {}
     set spans {}
     foreach pair $pairs {
@@ -79,7 +83,7 @@ proc place_stage {block pairs edge} {
         if {![dict exists $spans $key]} {
             dict set spans $key [row_spans $block $chosen]
             set box [$chosen getBBox]
-            dict set next $key [expr {$edge eq "west" ? [$box xMin] : [$box xMax]}]
+            dict set next $key [expr {$edge eq "west" ? [$box xMin] + $room : [$box xMax] - $room}]
         }
         set width [[$inst getMaster] getWidth]
         set x [dict get $next $key]
@@ -92,7 +96,7 @@ proc place_stage {block pairs edge} {
         $inst setOrient [$chosen getOrient]
         $inst setLocation $x [[$chosen getBBox] yMin]
         $inst setPlacementStatus LOCKED
-        dict set next $key [expr {$edge eq "west" ? $x + 2 * $width : $x - $width}]
+        dict set next $key [expr {$edge eq "west" ? $x + 3 * $width : $x - 2 * $width}]
     }
     puts "mesh: [llength $pairs] stage flops against the $edge edge"
 }

@@ -11,7 +11,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# A pair of M5 straps on a partition's pin edge, with its vias down to the rails and up to M6,
+# shuts in the pins there (292 router violations at the MAC partition's edge). The pairs are
+# therefore shifted so that both columns' pin edges fall near the middle of the 5.09 um between
+# two pairs.
+source [file join [file dirname [info script]] geometry.tcl]
+set geometry [slice_geometry]
+set pitch 5.4
+set pair [expr {2 * 0.12 + 0.072}]
+set west_phase [expr {fmod([dict get $geometry spine_west] - [dict get $geometry margin], $pitch)}]
+set east_phase [expr {fmod([dict get $geometry spine_east] - [dict get $geometry margin], $pitch)}]
+set apart [expr {fmod($east_phase - $west_phase + $pitch, $pitch)}]
+set middle [expr {$apart <= $pitch / 2 ? $west_phase + $apart / 2 : $east_phase + ($pitch - $apart) / 2}]
+set offset [expr {fmod($middle - $pair - ($pitch - $pair) / 2 + 2 * $pitch, $pitch)}]
+set offset [expr {round($offset / 0.048) * 0.048}]
+puts [format "pdn: M5 pairs at %.3f um from the core edge and every %.1f um" $offset $pitch]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset $offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
