@@ -71,7 +71,9 @@ foreach inst [$block getInsts] {
 finding [expr {$loose == 0}] "supply pins off their nets: $loose"
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
-        finding [expr {[catch {check_power_grid -net [$net getName]} message] == 0}] \
+        # A net without supply pins is fed at points that sign-off's power sources give.
+        set options [expr {[llength [$net getBTerms]] ? {} : {-dont_require_terminals}}]
+        finding [expr {[catch {check_power_grid -net [$net getName] {*}$options} message] == 0}] \
             "grid of [$net getName] in one piece"
     }
 }
@@ -100,12 +102,31 @@ foreach inst [$block getInsts] {
 finding [expr {[catch {check_placement} message] == 0}] "placement legal"
 
 # CONSTRAINTS
+# CHECK_SDC adds the sign-off mode's own files, such as the case analysis that holds scan_en.
+# An input port that drives nothing has no path to constrain and is left out.
+if {[info exists ::env(CHECK_SDC)]} {
+    foreach sdc $::env(CHECK_SDC) {
+        read_sdc $sdc
+    }
+}
 set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-with_output_to_variable open_ends {check_setup -verbose -unconstrained_endpoints -no_clock}
-finding [expr {[string trim $open_ends] eq ""}] "every endpoint constrained and clocked"
-if {[string trim $open_ends] ne ""} {
-    puts [join [lrange [split $open_ends "\n"] 0 10] "\n"]
+with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -no_clock}
+set open_ends {}
+foreach line [split $report "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name] || [string match {\[*} $name]} {
+        continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+        continue
+    }
+    lappend open_ends $name
+}
+finding [expr {[llength $open_ends] == 0}] "every endpoint constrained and clocked: [llength $open_ends] open"
+if {[llength $open_ends]} {
+    puts [join [lrange $open_ends 0 10] "\n"]
 }
 
 # SLACK

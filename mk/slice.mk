@@ -157,7 +157,7 @@ slice-final: slice-eco $(SLICE_GDS_STAGES)
 SLICE_LAST_STEP ?= final
 .PHONY: slice-check-route slice-early slice-equiv
 slice-check-route: slice-final
-	CHECK_STEM=6_final CHECK_LEVEL=slice $(call orfs,slice) run RUN_SCRIPT=$(CURDIR)/flow/check_route.tcl \
+	CHECK_STEM=6_final CHECK_LEVEL=slice CHECK_SDC=$(CURDIR)/flow/sdc/scan_off.sdc $(call orfs,slice) run RUN_SCRIPT=$(CURDIR)/flow/check_route.tcl \
 		RUN_LOG_NAME_STEM=6_check_route
 
 slice-check: slice-$(SLICE_LAST_STEP)
