@@ -48,8 +48,11 @@ export SDC_FLOW = $(PROJECT_ROOT)/flow/sdc/slice_func.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTED ECO
-# The ECO on the routed database (flow/eco.tcl) keeps 5 ps of hold, as the partitions' do.
+# The ECO on the routed database (flow/eco.tcl) keeps 5 ps of hold, as the partitions' do, and
+# 5 ps of setup: without it the slice's worst path (a MAC partition scan output to its port) came
+# out of the ECO at 0.0 ps.
 export ECO_HOLD_MARGIN = 5
+export ECO_SETUP_MARGIN = 5
 
 # FINISH
 # The partitions' own GDS are merged in. The kit's register files have no layout, so the merge

@@ -116,11 +116,20 @@ set die_left [ord::dbu_to_microns [$die xMin]]
 set die_top [ord::dbu_to_microns [$die yMax]]
 
 # MESH BUS
-# Both sides take the same tracks, so bit i enters and leaves at one height. The pins keep to the
+# Both sides take the same tracks, so bit i enters and leaves at one height: a track counts only if
+# it is free at both edges, since the straps need not end alike at the two. The pins keep to the
 # corridor's rows, which hold the stage flops, and the mesh chains' scan ports sit with them.
+set west_slots [edge_slots $block west {M4 M6} $margin $column_bottom]
+set east_slots [edge_slots $block east {M4 M6} $margin $column_bottom]
+set slots {}
+foreach slot $west_slots {
+    if {$slot in $east_slots} {
+        lappend slots $slot
+    }
+}
 foreach edge {west east} side {in out} chain {14 15} {
     set names [concat [pins_in_order $block [list mesh_${side}_valid mesh_${side}_data*]] [scan_ports $chain]]
-    spread_on_edge $names [edge_slots $block $edge {M4 M6} $margin $column_bottom] $edge
+    spread_on_edge $names $slots $edge
 }
 
 # APB
