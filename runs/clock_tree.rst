@@ -71,4 +71,65 @@ In the MAC partition four register-file clock pins joined one leaf, which then a
 against 178 ps for the registers; in both levels hold buffers about doubled. The change was not kept. A
 leaf of its own for each macro, balanced by the tree builder, is the next thing to try.
 
-Not run yet: routing, extraction, sign-off timing.
+Skew limit
+----------
+
+Traced from the SRAM clock pins in the lane's tree (stock settings), each SRAM had a leaf buffer of
+its own on the first branch below the root, three buffers from the port, while every register sat
+six buffers deep. The builder reported the spread as skew that it had chosen::
+
+  [INFO CTS-0901]  Latency 92.4 - 202.9 ps, skew 110.5 ps
+
+With no limit on skew, the tree builder spends skew where it sees a gain, and it kept the macro
+branch early. The register arrivals alone spread by 6 ps in the lane, so the whole skew was the
+macros. In the MAC partition the key store was clocked 108 ps and the register files 75 to 97 ps
+before the register mean.
+
+``CTS_ARGS = -max_skew 30`` in both configurations (819cfb2) has the builder balance the macros with
+the registers. ``make lane-cts`` at a968226 and ``make mac-cts`` at 819cfb2 give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - tree latency (ps)
+     - macro clock pins against the register mean (ps)
+     - setup skew (ps)
+     - WNS (ps)
+     - hold (ps)
+     - hold buffers
+   * - lane, stock tree
+     - 92.4 to 202.9
+     - -120
+     - 142.4
+     - +42.4
+     - +10.0
+     - 406
+   * - lane, skew limit
+     - 160.1 to 169.5
+     - -6 and -7
+     - 46.0
+     - +38.4
+     - +10.0
+     - 640
+   * - MAC, stock tree
+     - 163.1 to 262.3
+     - -108 to -41
+     - 134.7
+     - +12.8
+     - +10.0
+     - 1,229
+   * - MAC, skew limit
+     - 197.5 to 208.1
+     - -1 to +8
+     - 52.2
+     - +7.5
+     - +10.0
+     - 1,062
+
+The setup skew that remains is between registers, derates and CRPR included. The lane's SRAMs now
+need hold buffers on their inputs (the macro asks for 50 ps of hold), which costs 234 more buffers
+than the early branch did. In the MAC partition hold repair took 167 fewer buffers. Balanced SRAM
+clocks were needed in any case: the lane's SRAM outputs drive ``read_data`` directly, and sign-off
+holds the registers of port paths near the mean clock arrival. Routing and sign-off of these trees
+are in ``route.rst``.

@@ -3,8 +3,10 @@ Runs
 
 One row per run of the flow. Figures are from ``flow/report.tcl`` (slow corner for setup, fast corner
 for hold, estimated parasitics; ideal clocks before the tree, where hold is not yet repaired, and
-propagated clocks after it) and from a global route of the step's layout that may overflow. Area is the router's design area, macros included.
-No run has reached routing yet, so there is no DRC count.
+propagated clocks after it; extracted parasitics once routed) and from a global route of the step's
+layout that may overflow. For a routed run, overflow is that of the flow's own global route and DRC
+the router's violation count on the run's last database. Area is the router's design area, macros
+included.
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +128,69 @@ No run has reached routing yet, so there is no DRC count.
      - 13
      - n/a
      - 11581
+   * - lane 5 skew
+     - ``make lane-cts``, a968226, tree skew bounded at 30 ps
+     - clock tree
+     - +38.4
+     - 0
+     - +10.0
+     - 3
+     - n/a
+     - 4414
+   * - mac 6 skew
+     - ``make mac-cts``, 819cfb2, tree skew bounded at 30 ps
+     - clock tree
+     - +7.5
+     - 0
+     - +10.0
+     - 1
+     - n/a
+     - 11566
+   * - lane route 1
+     - detailed route of lane 5 skew's tree before the SRAM gap (819cfb2)
+     - detailed route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 3
+     - 1
+     - 4440
+   * - lane 6
+     - ``make lane-final``, 2c7580b
+     - final
+     - +46.8
+     - 0
+     - +11.9
+     - 3
+     - 0
+     - 4459
+   * - mac 7
+     - ``make mac-final``, 2c7580b
+     - final
+     - +38.8
+     - 0
+     - +11.9
+     - 1
+     - 0
+     - 11737
+   * - lane 7
+     - ``make lane-final``, bbdb08d (port buffers, ECO hold margin 5 ps, M5 straps every 2.7 um and 1.08 um over macros)
+     - final
+     - +40.5
+     - 0
+     - +9.2
+     - 6
+     - 0
+     - 4438
+   * - mac 8
+     - ``make mac-final``, bbdb08d, as lane 7
+     - final
+     - +32.2
+     - 0
+     - +8.9
+     - 22
+     - 0
+     - 11670
    * - slice 1
      - ``make slice-place``, work tree before 3ea2765, spine 222 um
      - placement
@@ -207,13 +272,89 @@ No run has reached routing yet, so there is no DRC count.
      - 46 at global routing
      - 0
      - 15272
+   * - slice 7
+     - ``make slice-route``, 227ca9b, partitions' views from their clock tree databases
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - stopped: no access to 630 register file pins
+     - n/a
+     - n/a
+   * - slice 8
+     - the same with the register files on the grid of rows and M4 tracks
+     - detailed route
+     - +34.2
+     - 0
+     - +8.7
+     - 149
+     - 292
+     - 69052
+   * - slice 9
+     - the same with the M5 strap pairs off the partitions' pin edges
+     - detailed route
+     - +10.6
+     - 0
+     - +2.8
+     - 95
+     - 0
+     - not recorded
+   * - slice 10
+     - the same with two flop widths free in the mesh corridor
+     - detailed route
+     - +13.2
+     - 0
+     - +8.0
+     - 77
+     - 0
+     - not recorded
+   * - slice 11
+     - ``make slice-final``, the same with the first stage flop 3 um in, e238c61's port buffers
+     - final
+     - +3.7
+     - 0
+     - +10.1
+     - 75
+     - 0
+     - 69026
+   * - slice 12
+     - ``make slice-final``, 6639d53, tree skew bound 30 ps
+     - final
+     - +6.5
+     - 0
+     - +10.0
+     - 76
+     - 0
+     - 68742
+   * - slice 13
+     - the same with the bus pins on tracks free at both edges
+     - final
+     - 0.0
+     - 0
+     - +10.1
+     - 72
+     - 0
+     - not recorded
+   * - slice 14
+     - ``make slice-final``, 72ed9f6, ECO keeps 5 ps of setup
+     - final
+     - +6.6
+     - 0
+     - +10.1
+     - 72
+     - 0
+     - 68804
 
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
-(lane 5, mac 6 tree), ``mac_place.rst`` (mac 1 to 6). The pictures
+(lane 5, mac 6 tree, lane 5 skew, mac 6 skew), ``mac_place.rst`` (mac 1 to 6), ``route.rst`` (lane
+route 1, lane 6 and 7, mac 7 and 8, with their sign-off runs). ``lane_route.png`` and
+``mac_route.png`` are written by ``make lane-picture`` and ``make mac-picture`` from the final DEF
+of lane 7 and mac 8. The pictures
 ``lane_place.png`` and ``mac_place.png`` are written by ``make lane-picture`` and ``make mac-picture``
 (``flow/picture.tcl``) from the placed DEF of lane 4 and mac 6.
 
-``slice_place.rst`` records slice 1 to 6. ``slice_place.png`` is written by ``make slice-picture``
+``slice_place.rst`` records slice 1 to 6 and ``slice_route.rst`` slice 7 to 14, with
+``slice_route.png`` (``make slice-picture``, the final DEF of slice 14). ``slice_place.png`` is written by ``make slice-picture``
 (``flow/slice/picture.tcl``) from the placed DEF of slice 6.
 
 ``mac_b_place.rst`` records mac_b 1, its tree and its route: stepping B's MAC partition, built from the

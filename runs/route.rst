@@ -1,0 +1,223 @@
+Routing and sign-off of the lane and the MAC partition
+======================================================
+
+Both partitions go from the clock tree to GDS through ``make lane-final`` and ``make mac-final``:
+global route with repair (``-grt``), detailed route (``-route``), the timing ECO on the routed
+database with the fill cells after it (``-eco``, ``flow/eco.tcl``), and the final database, DEF,
+netlist and merged GDS (``-final``). ``make lane-views`` and ``make mac-views`` write the Liberty
+of each corner, each in a session of its own from the SDC without ``set_driving_cell``, and the LEF
+abstract (``flow/views.tcl``). Each stage keeps its database (``5_1_grt``, ``5_2_route``,
+``5_route``, ``6_final``) and reruns only where an input changed in content.
+
+Figures of the flow are from ``flow/report.tcl``: slow corner for setup, both corners for hold,
+global-route parasitics at ``grt`` and extracted ones after it. Sign-off figures are from
+``signoff run`` with ``--record`` (``runs/signoff.csv``).
+
+First route
+-----------
+
+The first routed lane (2c7580b, before the SRAM gap) left one violation that the router could not
+close::
+
+  violation type: Metal Spacing
+        srcs: net:net640 inst:u_buffer_low.u_macro
+        bbox = (93.3860, 23.7600) - (93.4100, 23.8080) on Layer M4
+  [WARNING DRT-9910] 1 violations are left after 11 rounds; this layout does not close.
+
+``net640`` ends at ``rd_out[0]`` of the high SRAM half, whose pin lies 48 nm above the macro's lower
+edge, and the low half stood flush beneath it with an M4 obstruction over its whole area.
+``flow/lane/macros.tcl`` now leaves eight rows (2.16 um) between the halves. A gap of 0.54 um was
+tried first and put the high half's pins off the M4 tracks, which stopped global routing
+(DRT-0073). With the gap the lane routes with no violation. The MAC partition routed clean at once.
+
+Port buffers
+------------
+
+The first whole sign-off of the MAC partition (2c7580b) failed one electrical item::
+
+  FAIL  electrical   12 of 13 items passed
+        fail port_buffers: 23 ports meet logic with no buffer or pad between: hresp_data[100], ...
+
+The flow's port buffers were inserted before global placement, and the timing-driven placement
+had already taken them off 46 inputs (counted on ``3_3_place_gp``). ``flow/cts.tcl`` now buffers
+every input again that meets logic after the tree's repair (43 inputs in the MAC partition, none
+in the lane) and keeps all input buffers from later repairs. Electrical then passed.
+
+Hold margin of the ECO
+----------------------
+
+With the flow's hold margin of 10 ps at every step, the routed ECO of the MAC partition added 937
+hold buffers to raise hold from +7.7 to +11.9 ps. The flow's hold on extracted wires was within
+1 ps of sign-off's (lane +11.9 against +11.4, MAC +11.9 against +12.4), so the ECO now keeps 5 ps,
+the margin that flat timing of the slice may take from a partition. Since then the ECO adds no
+hold buffer at either level.
+
+Static IR drop
+--------------
+
+The whole sign-off cannot yet judge power and IR, because the workload run fails on the bench
+(see below). We judged the grid instead on the bench's link-rate run, which passes and keeps the
+lanes busy at the link's rate, with ``signoff run --only power,ir`` on configurations in the build
+folder that name that run as ``power.workload`` (the committed configurations keep the workload
+run). Each partition may drop 1.0%, fed at its own M6 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - lane power (mW)
+     - lane drop
+     - MAC power (mW)
+     - MAC drop
+   * - M5 straps every 5.4 um (2c7580b)
+     - 40.5
+     - 0.756%, at ``u_buffer_low``
+     - 81.5
+     - 2.035% (VDD), 2.065% (VSS), at ``u_invocation``
+   * - M5 every 2.7 um
+     - 40.3
+     - 0.451%, at ``u_buffer_low``
+     - not run
+     - not run
+   * - M5 every 2.7 um and every 1.08 um over the macros (bbdb08d)
+     - 40.4
+     - 0.417%
+     - 81.6
+     - 0.548%
+
+The worst point lay at a macro in both partitions, since each counts 3 mW on top of its Liberty
+power. The first row is from the layouts that had their whole sign-off at 2c7580b; the middle row
+and the MAC figure of the last row from trial layouts of the same configuration in the build
+folder; the lane figure of the last row from the final lane layout. With the extra straps, the
+global route of the MAC partition overflows by 22 tracks (3 horizontal, 1 vertical at the worst
+gcell, 0.4% of the die above 100%, at the pin edge) against 1 before; detailed routing still
+closes with no violation.
+
+Final layouts
+-------------
+
+``make lane-final`` and ``make mac-final`` at bbdb08d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - step
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow or violations
+   * - lane
+     - global route
+     - +38.2
+     - 0
+     - +10.0
+     - 6 tracks (3 horizontal at the worst gcell)
+   * - lane
+     - detailed route
+     - +40.5
+     - 0
+     - +9.1
+     - 0 violations
+   * - lane
+     - ECO and final
+     - +40.5
+     - 0
+     - +9.2
+     - 0 violations
+   * - MAC
+     - global route
+     - +27.7
+     - 0
+     - +10.0
+     - 22 tracks (3 horizontal at the worst gcell)
+   * - MAC
+     - detailed route
+     - +32.3
+     - 0
+     - +8.9
+     - 0 violations
+   * - MAC
+     - ECO and final
+     - +32.2
+     - 0
+     - +8.9
+     - 0 violations
+
+Hold buffers: 666 after the tree and 206 at global route in the lane, 1,104 and 967 in the MAC
+partition, none in the ECO. The worst setup paths stay inside a lane's round ring, and in the MAC
+partition run from the ``io_iss_sid`` input into ``u_control.used``::
+
+  Startpoint: io_iss_sid[2] (input port clocked by core_clk)
+  Endpoint: u_control.used[6]$_SDFFE_PP0P_
+                             836.4   data arrival time
+                             868.6   data required time
+
+``make lane-check-route`` and ``make mac-check-route`` (``flow/check_route.tcl``) pass on both final
+databases. On the lane's global-routed database (``CHECK_STEM=5_1_grt``) the same check fails, as
+it must::
+
+  FAIL  router violations: 23721
+  FAIL  every net routed
+  FAIL  supply pins off their nets: 4
+  FAIL  hold slack -5.0 ps, not listed in signoff/pending as lane:slack:hold/func/*
+  check_route lane: FAIL, 4 findings
+
+``make lane-equiv`` and ``make mac-equiv`` prove the final netlists equal to the RTL (eqcheck exit 0,
+2 and 5 macros compared at their pins).
+
+Sign-off
+--------
+
+Whole runs, one at a time, ``signoff run signoff/lane.toml --record`` and ``signoff run
+signoff/mac.toml --record`` on the final layouts of bbdb08d, the MAC partition first and before
+``signoff/pending`` existed, then the lane. Every layout, timing, logic and deck check passes at both levels::
+
+  lane: PASS lock design placement grid size structure lvs parasitics electrical slack corners
+        macros equiv routing exceptions constrained clocks sdc crossings rtl drc
+  SIGNOFF FAIL lane (not signed off): 21 passed; failed: bench, gatesim; open: coverage, mutants,
+        power, ir
+  mac:  SIGNOFF FAIL mac (not signed off): 21 passed; failed: bench, coverage, mutants, gatesim,
+        power, ir
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup slack (ps)
+     - hold slack (ps)
+     - router violations
+     - DRC beyond stock markers
+     - cells placed
+     - cell area (um2)
+   * - lane
+     - +58.7
+     - +8.6
+     - 0
+     - 0
+     - 23,216
+     - 3,686
+   * - MAC
+     - +31.8
+     - +8.8
+     - 0
+     - 0
+     - 56,199
+     - 7,763
+
+Sign-off's setup slack lies 18 ps above the flow's in the lane and 0.4 ps below it in the MAC
+partition; hold lies within 1 ps. The antenna check is not applicable (the kit has no antenna
+rules), and the flow's own check finds none. Every failing item comes from the bench, which both
+levels run as the slice's testbench::
+
+  fail run/test=workload: BENCH FAIL: 1 errors, after: BENCH ERROR cycle 18838: sustained mixed
+       workload gives 888 beats per 1000 cycles, below 950
+  fail run/test=crossing: BENCH FAIL: 6 errors, after: BENCH ERROR cycle 2703: an APB access
+       completed at the APB edge 3 after core_rst_n fell, before the core was out of reset
+
+Coverage, mutants, power and IR cannot run while the workload run fails, and gatesim fails on the
+same two runs. The crossing run passed in the later lane run, whose stale pending rows for it were
+then removed. ``signoff/pending`` lists the rest with their figures, and the link-rate estimates
+of power and drop above stand in for power and IR until the workload passes.
+
+Not run: flat timing of the slice with these partitions, and power and IR on the workload run.
