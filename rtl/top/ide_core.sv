@@ -110,11 +110,9 @@ module ide_core (
   logic [3:0]       io_done_j0;
   logic [3:0]       hash_done_lane;
   logic             hash_done;
-  logic [127:0]     hash_data;
   logic [3:0][127:0] read_data;
 
   always_comb begin
-    hash_data = lane_done_data[127:0];
     for (int lane = 0; lane < 4; lane++) begin
       cm_done_data[lane] = lane_done_valid[lane] && lane_done_tag[4*lane +: 4] == {cm_gen, KIND_CM_DATA};
       cm_done_j0[lane] = lane_done_valid[lane] && lane_done_tag[4*lane +: 4] == {cm_gen, KIND_CM_J0};
@@ -122,9 +120,6 @@ module ide_core (
       io_done_j0[lane] = lane_done_valid[lane] && lane_done_tag[4*lane +: 3] == KIND_IO_J0;
       hash_done_lane[lane] = lane_done_valid[lane] && lane_done_tag[4*lane +: 3] == KIND_HASH;
       read_data[lane] = lane_read_data[128*lane +: 128];
-      if (hash_done_lane[lane]) begin
-        hash_data = lane_done_data[128*lane +: 128];
-      end
     end
   end
 
@@ -208,7 +203,7 @@ module ide_core (
     .hreq_ready          (hreq_ready),
     .hreq_key            (hreq_key),
     .hash_done           (hash_done),
-    .hash_data           (hash_data),
+    .lane_done_data      (lane_done_data),
     .hresp_valid         (hresp_valid),
     .hresp_data          (hresp_data),
     .issue_lane          (issue_lane)
@@ -269,7 +264,8 @@ module ide_core (
   ide_core_fetch #(
     .DATA_BASE (7'd0),
     .J0_BASE   (7'd56),
-    .INFO_W    (8)
+    .INFO_W    (8),
+    .PREFETCH  (3)
   ) u_cm_fetch (
     .clk              (core_clk),
     .rst_n            (core_rst_n),

@@ -2,7 +2,8 @@
 module ide_core_fetch #(
   parameter logic [6:0] DATA_BASE = 7'd0,
   parameter logic [6:0] J0_BASE = 7'd56,
-  parameter int INFO_W = 8
+  parameter int INFO_W = 8,
+  parameter int PREFETCH = 2
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -90,13 +91,24 @@ module ide_core_fetch #(
   end
 
   // ISSUE ORDER OF DATA BLOCKS
+  // The first three lane numbers of the queue are also held in flops, so the head's
+  // keystream select and the prefetch depth do not decode the queue's read pointer. The
+  // issue comes late from the lanes' entry_ready, so it only selects between values formed
+  // without it.
   logic [1:0] order_lane [ORDER_DEPTH];
   logic [5:0] order_head;
   logic [5:0] order_tail;
   logic [6:0] order_count;
+  logic [6:0] order_count_up;
+  logic [6:0] order_count_down;
+  logic [1:0] head_lane [3];
+  logic [1:0] head_shift [3];
   logic [1:0] lane0;
   logic [1:0] lane1;
   logic [1:0] lane2;
+
+  assign order_count_down = order_count - 7'(pop);
+  assign order_count_up = order_count + 7'd1 - 7'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -110,7 +122,7 @@ module ide_core_fetch #(
       if (pop) begin
         order_head <= order_head + 1'b1;
       end
-      order_count <= order_count + 7'(issue_data) - 7'(pop);
+      order_count <= issue_data ? order_count_up : order_count_down;
     end
   end
 
@@ -120,9 +132,23 @@ module ide_core_fetch #(
     end
   end
 
-  assign lane0 = order_lane[order_head];
-  assign lane1 = order_lane[order_head + 6'd1];
-  assign lane2 = order_lane[order_head + 6'd2];
+  assign head_shift[0] = head_lane[1];
+  assign head_shift[1] = head_lane[2];
+  assign head_shift[2] = order_lane[order_head + 6'd3];
+
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < 3; position++) begin
+      if (issue_data && order_count_down == 7'(position)) begin
+        head_lane[position] <= issue_lane;
+      end else if (pop) begin
+        head_lane[position] <= head_shift[position];
+      end
+    end
+  end
+
+  assign lane0 = head_lane[0];
+  assign lane1 = head_lane[1];
+  assign lane2 = head_lane[2];
   assign data_outstanding = order_count;
 
   // RESULTS IN THE BUFFERS
@@ -157,14 +183,23 @@ module ide_core_fetch #(
   end
 
   // PER-LANE PREFETCH
-  // Two blocks per lane, so a lane whose buffer port is taken by a ring write never holds
+  // PREFETCH blocks per lane, so a lane whose buffer port is taken by a ring write never holds
   // up the blocks of the other lanes.
-  logic [127:0]    lane_entry [4][2];
-  logic [3:0]      lane_write;
-  logic [3:0]      lane_read;
-  logic [3:0][1:0] lane_count;
-  logic [3:0][1:0] lane_flight;
-  logic [3:0]      lane_pop;
+  localparam int ENTRY_W = $clog2(PREFETCH);
+
+  logic [127:0]            lane_entry [4][PREFETCH];
+  logic [3:0][ENTRY_W-1:0] lane_write;
+  logic [3:0][ENTRY_W-1:0] lane_read;
+  logic [3:0][1:0]         lane_count;
+  logic [3:0][1:0]         lane_flight;
+  logic [3:0]              lane_pop;
+
+  function automatic logic [ENTRY_W-1:0] next_entry(input logic [ENTRY_W-1:0] entry);
+    if (entry == ENTRY_W'(PREFETCH - 1)) begin
+      return '0;
+    end
+    return entry + 1'b1;
+  endfunction
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -181,10 +216,10 @@ module ide_core_fetch #(
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         if (ret_data[lane]) begin
-          lane_write[lane] <= !lane_write[lane];
+          lane_write[lane] <= next_entry(lane_write[lane]);
         end
         if (lane_pop[lane]) begin
-          lane_read[lane] <= !lane_read[lane];
+          lane_read[lane] <= next_entry(lane_read[lane]);
         end
         lane_count[lane] <= lane_count[lane] + 2'(ret_data[lane]) - 2'(lane_pop[lane]);
         lane_flight[lane] <= lane_flight[lane] + 2'(data_grant[lane]) - 2'(ret_data[lane]);
@@ -202,7 +237,8 @@ module ide_core_fetch #(
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      data_request[lane] = (data_avail[lane] != '0) && (3'(lane_count[lane]) + 3'(lane_flight[lane]) < 3'd2);
+      data_request[lane] = (data_avail[lane] != '0)
+                           && (3'(lane_count[lane]) + 3'(lane_flight[lane]) < 3'(PREFETCH));
     end
   end
 

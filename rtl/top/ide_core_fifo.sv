@@ -29,6 +29,13 @@ module ide_core_fifo #(
   endfunction
 
   // POINTERS
+  // push is often the late signal, so it only selects between counts formed without it
+  logic [COUNT_W-1:0] count_up;
+  logic [COUNT_W-1:0] count_down;
+
+  assign count_down = count - COUNT_W'(pop);
+  assign count_up = count + 1'b1 - COUNT_W'(pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       read_index <= '0;
@@ -41,7 +48,7 @@ module ide_core_fifo #(
       if (pop) begin
         read_index <= next_index(read_index);
       end
-      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+      count <= push ? count_up : count_down;
     end
   end
 

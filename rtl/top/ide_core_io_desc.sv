@@ -56,6 +56,14 @@ module ide_core_io_desc (
 
   assign last_index = alloc_index - 4'd1;
 
+  // issue_next comes late from the lanes' entry_ready, so it only selects between counts
+  // formed from flops
+  logic [4:0] unissued_same;
+  logic [4:0] unissued_down;
+
+  assign unissued_same = unissued + 5'(alloc);
+  assign unissued_down = unissued + 5'(alloc) - 5'd1;
+
   // POINTERS AND FLAGS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -90,7 +98,7 @@ module ide_core_io_desc (
         head_index <= head_index + 1'b1;
       end
       used <= used + 5'(alloc) - 5'(head_next);
-      unissued <= unissued + 5'(alloc) - 5'(issue_next);
+      unissued <= issue_next ? unissued_down : unissued_same;
     end
   end
 

@@ -1,5 +1,7 @@
 // Scheduler: issues cache-mem, io and hash-subkey blocks to the four lanes.
-module ide_core_issue (
+module ide_core_issue
+  import ide_pkg::*;
+(
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -58,7 +60,7 @@ module ide_core_issue (
   output logic                  hreq_ready,
   input  logic [255:0]          hreq_key,
   input  logic                  hash_done,
-  input  logic [127:0]          hash_data,
+  input  logic [511:0]          lane_done_data,
   output logic                  hresp_valid,
   output logic [127:0]          hresp_data,
 
@@ -75,23 +77,108 @@ module ide_core_issue (
   localparam logic [2:0] KIND_IO_J0 = 3'd3;
   localparam logic [2:0] KIND_HASH = 3'd4;
 
-  // SLOT AND LANE
-  // A lane that is being offered a block is left out even when it takes it in this cycle.
-  logic [3:0] lane_free;
-  logic       bus_free;
-  logic       slot;
-  logic [1:0] lane_pick;
-  logic [1:0] lane_next;
+  // LANE MODEL
+  // A lane's ring is a loop of 2 * ROUND_UNITS slots, and a block holds its slot for PASSES
+  // laps. The scheduler mirrors each lane's entry register and the slots on their way to its
+  // entry from the handshake alone, so it knows a cycle ahead whether a lane can take a block.
+  // A wrong guess only holds the offer until the lane takes it.
+  localparam int RING_SLOTS = 2 * ROUND_UNITS;
+  localparam int BUSY_W = $clog2(PASSES);
 
-  assign lane_free = lane_entry_ready & ~lane_entry_valid;
+  logic [3:0]                             entry_held;
+  logic [3:0]                             lane_take;
+  logic [3:0][RING_SLOTS-1:0][BUSY_W-1:0] slot_busy;      // laps left on the slot that reaches the entry in k cycles
+
+  assign lane_take = entry_held & lane_entry_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_held <= '0;
+      slot_busy <= '0;
+    end else begin
+      entry_held <= (lane_entry_valid & lane_entry_ready) | (entry_held & ~lane_entry_ready);
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int k = 0; k < RING_SLOTS - 1; k++) begin
+          slot_busy[lane][k] <= slot_busy[lane][k + 1];
+        end
+        if (lane_take[lane]) begin
+          slot_busy[lane][RING_SLOTS - 1] <= BUSY_W'(PASSES - 1);
+        end else if (slot_busy[lane][0] != '0) begin
+          slot_busy[lane][RING_SLOTS - 1] <= slot_busy[lane][0] - 1'b1;
+        end else begin
+          slot_busy[lane][RING_SLOTS - 1] <= '0;
+        end
+      end
+    end
+  end
+
+  // DEADLINES
+  // The cycle in which a lane's next free slot reaches its entry, two to RING_SLOTS cycles
+  // ahead, from flops only. A block offered now can fill the slots from two cycles ahead on.
+  logic [3:0][3:0] deadline;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      deadline[lane] = 4'(RING_SLOTS + 1);
+      if (slot_busy[lane][0] == BUSY_W'(1) || (slot_busy[lane][0] == '0 && !entry_held[lane])) begin
+        deadline[lane] = 4'(RING_SLOTS);
+      end
+      for (int k = RING_SLOTS - 1; k >= 2; k--) begin
+        if (slot_busy[lane][k] == '0) begin
+          deadline[lane] = 4'(k);
+        end
+      end
+    end
+  end
+
+  // SLOT AND LANE
+  // A lane can take a block in the next cycle when its entry register will be empty or its
+  // next slot is free. Of those lanes, the one with the earliest deadline is fed, and lanes
+  // with equal deadlines are taken in rotation. Without that order the lanes' free slots
+  // bunch, and the bank settles at eight blocks in nine cycles.
+  logic [3:0]      lane_free;
+  logic            bus_free;
+  logic            slot;
+  logic [1:0]      lane_pick;
+  logic [1:0]      lane_next;
+  logic [3:0][3:0] lane_beats;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_free[lane] = (slot_busy[lane][1] == '0)
+                        || (lane_entry_ready[lane] ? !lane_entry_valid[lane] : !entry_held[lane]);
+    end
+  end
+
   assign bus_free = (lane_entry_valid == '0) || ((lane_entry_valid & lane_entry_ready) != '0);
   assign slot = bus_free && (lane_free != '0);
 
+  // the lane that beats every other lane of a set
+  function automatic logic [1:0] first_lane(input logic [3:0] lanes, input logic [3:0][3:0] beats);
+    logic [3:0] first;
+    logic [1:0] pick;
+    for (int i = 0; i < 4; i++) begin
+      first[i] = lanes[i];
+      for (int j = 0; j < 4; j++) begin
+        if (j != i && lanes[j] && !beats[i][j]) begin
+          first[i] = 1'b0;
+        end
+      end
+    end
+    pick = '0;
+    for (int i = 1; i < 4; i++) begin
+      if (first[i]) begin
+        pick = 2'(i);
+      end
+    end
+    return pick;
+  endfunction
+
   always_comb begin
-    lane_pick = lane_next;
-    for (int step = 3; step >= 0; step--) begin
-      if (lane_free[2'(lane_next + 2'(step))]) begin
-        lane_pick = 2'(lane_next + 2'(step));
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        lane_beats[i][j] = (deadline[i] < deadline[j])
+                           || (deadline[i] == deadline[j] && 2'(i - lane_next) < 2'(j - lane_next));
       end
     end
   end
@@ -144,9 +231,30 @@ module ide_core_issue (
   assign hash_urgent = hash_want && (hash_age == 5'd31);
 
   // ARBITRATION
-  assign io_grant = slot && io_want && !cm_want && !hash_urgent;
-  assign hash_grant = slot && hash_want && (hash_urgent || (!cm_want && !io_want));
-  assign cm_grant = slot && !hash_urgent && (cm_want || (cm_spare && !io_want && !hash_want));
+  // Two cache-mem data blocks in a row never go to one lane, because the fetch keeps the
+  // next three blocks read ahead and a lane's buffer returns one block per cycle. A cache-mem
+  // block that finds only that lane free leaves the slot to the other classes.
+  logic [1:0] cm_last_lane;
+  logic [3:0] cm_lanes;
+  logic       cm_slot;
+  logic       cm_first;
+
+  assign cm_lanes = lane_free & ~((cm_j0_next ? 4'b0000 : 4'b0001) << cm_last_lane);
+  assign cm_slot = bus_free && (cm_lanes != '0);
+  assign cm_first = cm_slot && cm_want;
+
+  assign io_grant = slot && io_want && !cm_first && !hash_urgent;
+  assign hash_grant = slot && hash_want && (hash_urgent || (!cm_first && !io_want));
+  assign cm_grant = cm_slot && !hash_urgent && (cm_want || (cm_spare && !io_want && !hash_want));
+  assign lane_pick = cm_grant ? first_lane(cm_lanes, lane_beats) : first_lane(lane_free, lane_beats);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cm_last_lane <= '0;
+    end else if (cm_issue_data) begin
+      cm_last_lane <= lane_pick;
+    end
+  end
 
   assign cm_issue_data = cm_grant && !cm_j0_next;
   assign cm_issue_j0 = cm_grant && cm_j0_next;
@@ -191,6 +299,14 @@ module ide_core_issue (
     end
   end
 
+  // The grant comes late from the lanes' entry_ready, so it only selects between counts
+  // formed from flops.
+  logic [6:0] cm_window_up;
+  logic [6:0] cm_window_down;
+
+  assign cm_window_down = cm_window - 7'(cm_accept);
+  assign cm_window_up = cm_window + 7'd1 - 7'(cm_accept);
+
   // CACHE-MEM EPOCHS
   // The epoch-done pulse is a flop, so the partition presents the next epoch's IV from the
   // cycle after it; no block is issued while it is high.
@@ -216,7 +332,7 @@ module ide_core_issue (
           cm_iss_epoch_done <= 1'b1;
         end
       end
-      cm_window <= cm_window + 7'(cm_issue_data) - 7'(cm_accept);
+      cm_window <= cm_issue_data ? cm_window_up : cm_window_down;
     end
   end
 
@@ -284,6 +400,10 @@ module ide_core_issue (
                      || (io_grant && (io_j0_next ? (io_remaining == '0) : (io_remaining == 5'd1)));
 
   // HASH REQUESTS
+  // One request is outstanding at a time, so its lane is known at issue and the result is
+  // selected by a flop. hresp_data is valid with hresp_valid only.
+  logic [1:0] hash_lane;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hreq_ready <= 1'b1;
@@ -311,9 +431,10 @@ module ide_core_issue (
     if (hreq_valid && hreq_ready) begin
       hash_key <= hreq_key;
     end
-    if (hash_done) begin
-      hresp_data <= hash_data;
+    if (hash_grant) begin
+      hash_lane <= lane_pick;
     end
+    hresp_data <= lane_done_data[128*hash_lane +: 128];
   end
 
 endmodule

@@ -1,3 +1,4 @@
+rtl/ide_pkg.sv
 rtl/models/fakeregfile_128x64.v
 rtl/mem/ide_regfile_128x64.sv
 rtl/top/ide_core_fifo.sv

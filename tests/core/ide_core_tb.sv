@@ -151,8 +151,16 @@ module ide_core_tb;
     logic [3:0]   tag;
   } ring_entry_t;
 
+  // The ring has RING_SLOTS slots that pass the entry in turn, and a block holds its slot
+  // for RING_LAPS laps, as in the lane. entry_ready is a flop, as in the lane.
+  localparam int RING_SLOTS = 8;
+  localparam int RING_LAPS = 4;
+
   ring_entry_t  ring [4][$];
   logic [3:0]   entry_full;
+  logic [3:0]   entry_take;
+  logic [3:0]   entry_ready;
+  int           slot_laps [4][RING_SLOTS];
   logic [255:0] held_key [4];
   logic [127:0] held_block [4];
   logic [6:0]   held_addr [4];
@@ -160,7 +168,7 @@ module ide_core_tb;
   logic [3:0]   held_tag [4];
   logic [127:0] buffer [4][128];
 
-  assign lane_entry_ready = ~entry_full;
+  assign lane_entry_ready = entry_ready;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -171,8 +179,15 @@ module ide_core_tb;
   always @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       ring_entry_t item;
+      logic full_next;
+      logic slot_free_next;
       if (!rst_n) begin
         entry_full[lane] <= 1'b0;
+        entry_take[lane] <= 1'b0;
+        entry_ready[lane] <= 1'b0;
+        for (int slot = 0; slot < RING_SLOTS; slot++) begin
+          slot_laps[lane][slot] = 0;
+        end
         lane_done_valid[lane] <= 1'b0;
         lane_read_data_valid[lane] <= 1'b0;
         ring[lane].delete();
@@ -184,7 +199,17 @@ module ide_core_tb;
         if (lane_read_valid[lane] && lane_read_ready[lane]) begin
           lane_read_data[128*lane +: 128] <= buffer[lane][lane_read_addr[7*lane +: 7]];
         end
-        if (entry_full[lane] && (cycle % 4) == lane) begin
+        full_next = (lane_entry_valid[lane] && lane_entry_ready[lane]) || (entry_full[lane] && !entry_take[lane]);
+        slot_free_next = slot_laps[lane][(cycle + 1) % RING_SLOTS] == 0;
+        entry_full[lane] <= full_next;
+        entry_take[lane] <= full_next && slot_free_next;
+        entry_ready[lane] <= !full_next || slot_free_next;
+        if (entry_take[lane]) begin
+          slot_laps[lane][cycle % RING_SLOTS] = RING_LAPS - 1;
+        end else if (slot_laps[lane][cycle % RING_SLOTS] != 0) begin
+          slot_laps[lane][cycle % RING_SLOTS]--;
+        end
+        if (entry_take[lane]) begin
           item.exit_cycle = cycle + RING_LATENCY;
           item.data = keystream(held_key[lane], held_block[lane]);
           if (inject != 0 && held_tag[lane][2:0] == 3'd0 && (cycle % 97) == 5) begin
@@ -194,10 +219,8 @@ module ide_core_tb;
           item.write = held_write[lane];
           item.tag = held_tag[lane];
           ring[lane].push_back(item);
-          entry_full[lane] <= 1'b0;
         end
         if (lane_entry_valid[lane] && lane_entry_ready[lane]) begin
-          entry_full[lane] <= 1'b1;
           held_key[lane] <= lane_entry_key;
           held_block[lane] <= lane_entry_block;
           held_addr[lane] <= lane_entry_addr;
