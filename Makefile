@@ -131,14 +131,15 @@ $(1)-eco: $(1)-route
 		$(call step_outputs,$(1),5_route,eco)"
 
 # The final database, DEF, netlist and the merged GDS; the DEF is the one that the GDS is streamed from.
+# The GDS gets its pin shapes as drawn metal too, for the wires of the slice that end on them.
 $(1)-final: $(1)-eco
 	$(STAGE) --stamp $(B)/$(1)/final.stamp \
 		--input $(call results,$(1))/5_route.odb $(call results,$(1))/5_route.sdc flow/$(1)/config.mk \
-			flow/report.tcl \
+			flow/report.tcl flow/gds_pins.py \
 		--output $(B)/$(1)/final.def $(B)/$(1)/final.gds $(B)/$(1)/final.v $(B)/$(1)/final_timing.rpt -- \
 		"$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 		cp $(call results,$(1))/6_final.def $(B)/$(1)/final.def && \
-		cp $(call results,$(1))/6_final.gds $(B)/$(1)/final.gds && \
+		python3 flow/gds_pins.py --gds $(call results,$(1))/6_final.gds --out $(B)/$(1)/final.gds && \
 		cp $(call results,$(1))/6_final.v $(B)/$(1)/final.v && \
 		REPORT_STEP=final $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=6_final_report && \
 		cp $(B)/$(1)/flow/reports/asap7/$(1)/base/6_final_timing.rpt $(B)/$(1)/final_timing.rpt"
