@@ -220,6 +220,61 @@ the stage 1 flops at the west edge and the stage 2 flops at the east edge by the
 between the stages. Only the valid bits have a synchronous reset, and ``mesh_out_valid`` is also ANDed
 with the synchronized mesh reset.
 
+Clock trees at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters on the north edge over the spine. Its tree drives the clock pins of the four lanes
+and the MAC partition, the top's registers and the eight clock pins of the io hold buffer's register
+files. Each register file clock pin hangs on a leaf buffer of its own in the register tree, so there is
+no separate macro tree. A partition's view carries its own tree's insertion delay as a clock tree path
+(159 ps for a lane and 191 ps for the MAC partition at the slow corner, in the views of their routed
+databases), and the tree builder balances the partition's pin that much earlier than the top's
+registers. The views are written one corner a session and from constraints without
+``set_driving_cell``, which would otherwise count the port's driving cell into every arc.
+
+Without a bound the builder spends skew on timing, and the partitions' registers then came 15 to
+80 ps before the top's (run slice 11 in the run table). The tree is therefore built with a skew bound
+of 30 ps, which also binds the repairs after it. ``flow/slice/report_clocks.tcl`` measures the
+arrivals after each step. On the sign-off database (run slice 15, extracted parasitics, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - arrival at the pin (ps)
+     - insertion inside (ps)
+     - registers behind it (ps)
+     - against the top's mean (ps)
+   * - ``u_lane0`` to ``u_lane3``
+     - 189.3 to 202.1
+     - 158.8 to 159.5
+     - 348.1 to 361.1
+     - -11.8 to +1.1
+   * - ``u_mac``
+     - 168.6
+     - 191.3
+     - 359.9
+     - -0.1
+   * - register files, ``wclk`` and ``rclk``
+     - 356.5 to 369.7
+     -
+     - 356.5 to 369.7
+     - -3.4 to +9.8
+   * - the top's 10,036 registers
+     - 351.2 to 373.4, mean 359.9
+     -
+     -
+     -
+
+The views written from the partitions' clock tree databases gave 40 to 60 ps more insertion (198 ps
+for a lane, 250 ps for the MAC partition). A top balanced on those clocks the routed partitions'
+registers that much early, so the slice is rebuilt whenever a partition's views change.
+The register files' views are typical only, so figures that touch them are estimates.
+
+``mesh_clk`` enters at the middle of the south edge and its tree reaches the stage 1 flops at the west
+end of the corridor and the stage 2 flops at the east end: 1,156 sinks at 228.2 to 234.7 ps. ``apb_clk``
+enters with the APB pins on the east edge and reaches its 88 registers at 349.8 to 364.4 ps.
+
 Scan
 ~~~~
 

@@ -21,9 +21,9 @@ corridor along the south edge, so lane traffic never crosses it:
    south: ct_out_ pins under the spine, mesh_clk at the corridor's middle
 
 Every size below is derived by ``flow/slice/geometry.tcl`` from the partitions' abstracts, the port
-counts and the track pitches, and the placement scripts read it from there. Figures of the placed
-slice are from run slice 6 in the run table (lane and MAC partitions as placed at the same time,
-with their abstracts written from those databases).
+counts and the track pitches, and the placement scripts read it from there. Placed figures are from
+run slice 6 in the run table and routed ones from run slice 15, whose MAC partition is 3.84 um wider
+than slice 6's.
 
 Tracks after the grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -71,11 +71,17 @@ M4 and M6, so the corridor must be 577 / 23.90 = 24.14 um tall, which is 90 rows
 pins keep to those rows: 579 pins a side (the bus and one mesh scan chain's two ports) on 825 free
 tracks, 70%. Bit ``i`` enters and leaves at the same height, so the bus runs straight.
 
-The stage 1 flops stand against the west core edge and the stage 2 flops against the east core edge,
-each in the row of its own bus pin, with one flop's width left free after each flop. Packed flops
-overflowed the corridor's horizontal tracks at both ends, where every bit's wire in and out and the
-clock and scan enable of every row meet (124 to 129% of what detailed routing can fill, runs slice 3
-and 4). Spaced, they take about 20 um at each end, and the corridor's overflow went away (slice 5).
+The stage 1 flops stand at the west core edge and the stage 2 flops at the east core edge, each in
+the row of its own bus pin. The first flop of a row stands 3 um in from the edge, which leaves the
+port buffers and the inverters behind the flops' QN outputs room beside the pins, and two flop widths
+are left free after each flop. Packed flops overflowed the corridor's horizontal tracks at both ends,
+where every bit's wire in and out and the clock and scan enable of every row meet (124 to 129% of what
+detailed routing can fill, runs slice 3 and 4). With one width free the placed corridor no longer
+overflowed (slice 5), but the global route of the routed slice still did, most of its 95 tracks at
+the corridor's ends (slice 9). With two widths free and the 3 um the slice overflows by 69 tracks
+(slice 15), about a third of them at the corridor's ends and the rest in the spine beside the
+register files. The stages now reach 32 um in from each edge. Detailed routing leaves no violation
+in either place.
 Placed, the stage-to-stage path over the full width has +88.3 ps of slack and ``mesh_out_valid``
 +94.4 ps, both with ideal clocks.
 
@@ -86,7 +92,7 @@ use. No SRAM stands in the corridor.
 Columns and channels
 ~~~~~~~~~~~~~~~~~~~~
 
-The lane is 112.266 x 69.390 um and the MAC partition 166.374 x 150.930 um, as their own levels
+The lane is 112.266 x 69.390 um and the MAC partition 170.214 x 150.930 um, as their own levels
 place them. The channel between lane 3 and the MAC partition carries the 83 ``apb_`` ports' wires
 from the east edge to the register file, at 70% of the west-to-east tracks: 83 / 23.90 = 3.47 um.
 The east column is then 69.39 + 3.47 + 150.93 = 223.79 um tall. The west column has to match it
@@ -104,24 +110,24 @@ M4 and M6 tracks), so that their pins meet the top's tracks, which makes the pla
      - upper right (um)
    * - ``u_lane0``
      - R0
-     - 48.330, 180.864
-     - 160.596, 250.254
+     - 46.386, 180.864
+     - 158.652, 250.254
    * - ``u_lane1``
      - R0
-     - 48.330, 103.680
-     - 160.596, 173.070
+     - 46.386, 103.680
+     - 158.652, 173.070
    * - ``u_lane2``
      - R0
-     - 48.330, 26.496
-     - 160.596, 95.886
+     - 46.386, 26.496
+     - 158.652, 95.886
    * - ``u_lane3``
      - MY
-     - 290.736, 180.864
-     - 403.002, 250.254
+     - 288.840, 180.864
+     - 401.106, 250.254
    * - ``u_mac``
      - R0
-     - 290.736, 26.496
-     - 457.110, 177.426
+     - 288.840, 26.496
+     - 459.054, 177.426
 
 The lane has its pins on its east edge, so lanes 0 to 2 stand unmirrored and lane 3 is mirrored
 about the vertical axis. The MAC partition has its pins on its west edge. Every partition's pin edge
@@ -138,7 +144,7 @@ partition. We take 3,000, which needs 3,000 / 23.06 = 130.1 um, and the check fa
 a cut ever needs more (a trial with lanes 0 and 3 turned upside down reached 3,081 and failed).
 
 The outline's height is fixed by the corridor and the columns, so its width is 2 x 252.72 =
-505.44 um, of which the columns and the spine take 408.8 um. The rest, 46.17 um on each side, stands
+505.44 um, of which the columns and the spine take 412.7 um. The rest, 44.23 um on each side, stands
 free at the west and east edges beside the columns. With the whole width given to the spine (222 um,
 runs slice 1 and 2) the logic gathered near the MAC partition, 150 um from the west lanes' pins, and
 the paths from the lanes' outputs through the scheduler missed by up to 67 ps. With the spine at
@@ -146,8 +152,10 @@ the paths from the lanes' outputs through the scheduler missed by up to 67 ps. W
 trials of the placement density), set by paths inside the spine.
 
 The four register files of the io hold buffer stand in a row across the middle of the spine, each
-with an 8 um channel in front of its west side, where all its pins are. Their lower left corners
-are at x = 200.934, 217.296, 233.658 and 250.020 um, y = 121.500 um.
+with an 8 um channel in front of its west side, where all its pins are. Their pins lie on M4 at
+multiples of 48 nm from the macro's origin, so the row stands on 2.16 um, the common grid of the rows
+and the M4 tracks. Off that grid (slice 7) the global router found no access to any of their 630
+pins. Their lower left corners are at x = 198.990, 215.352, 231.714 and 248.076 um, y = 120.960 um.
 
 Pins
 ~~~~
@@ -178,13 +186,13 @@ Pins
    * - north
      - ``cm_in_``, ``io_in_``, ``core_clk``, ``core_rst_n``, ``scan_en``, the other scan ports
      - M5, M7
-     - over the spine, 160.60 to 290.74 um
-     - 426 of 4,544
+     - over the spine, 158.65 to 288.84 um
+     - 426 of 4,555
    * - south
      - ``ct_out_``, ``mesh_clk``, ``mesh_rst_n``
      - M5, M7
      - under the spine
-     - 271 of 4,138
+     - 271 of 4,152
 
 The io inputs stand over the west half of the spine, above the io ingress and the hold buffer, and
 the cache-mem inputs over the east half, above the cache-mem path. Each bus has its valid and ready
@@ -196,14 +204,18 @@ Power grid
 ~~~~~~~~~~
 
 The top's own area has the partitions' grid: rails on M1 and M2 along the rows, M5 straps every
-5.4 um and M6 straps every 5.4 um. Each partition's grid ends in its M6 straps, which are its supply
+5.4 um and M6 straps every 5.4 um. A pair of M5 straps on a partition's pin edge, with its vias down
+to the rails and up to M6, shut in the pins there: slice 8 ended detailed routing with 292
+violations, nearly all at the MAC partition's pin edge. ``flow/slice/pdn.tcl`` therefore shifts the
+M5 pairs (to 2.736 um from the core edge) so that both columns' pin edges fall near the middle of the
+5.09 um between two pairs, and slice 9 routed with none. Each partition's grid ends in its M6 straps, which are its supply
 pins. M7 straps (0.544 um, a pair every 10.8 um) run north to south over the whole die, partitions
 included, and join the partitions' M6 straps wherever they cross them. The register files bring
 their supplies on M4, which the M5 straps pick up.
 
 The bridge's grid above the slice is not ours. We stand for it by feed points on the M7 straps, one
-on each strap of a net every 21.6 um, about 515 a net, which ``flow/slice/sources.tcl`` lists from
-the placed database for the sign-off configuration. Static IR drop may take 2.0% of the supply at
+on each strap of a net every 21.6 um, 517 a net, which ``flow/slice/sources.tcl`` lists from the
+floorplan database for the sign-off configuration's power sources. Static IR drop may take 2.0% of the supply at
 the top and 1.0% in each partition.
 
 Utilization
