@@ -48,6 +48,43 @@ module ide_mac_fold (
 );
 
   localparam logic [1:0] KIND_DERIVE = 2'd2;
+  localparam int IO_DEPTH = 3;
+
+  // INPUT REGISTERS
+  // The fold inputs have 20% of the period outside, so they are registered at the pins.
+  // The data registers load in every cycle, and only the valids have a reset.
+  logic         cm_pin_valid;
+  logic [127:0] cm_pin_data;
+  logic         cm_pin_last;
+  logic         cm_pin_close;
+  logic         io_pin_valid;
+  logic [127:0] io_pin_data;
+  logic         io_pin_first;
+  logic         io_pin_last;
+  logic [5:0]   io_pin_ctx;
+  logic [4:0]   io_pin_len;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cm_pin_valid <= 1'b0;
+      cm_pin_close <= 1'b0;
+      io_pin_valid <= 1'b0;
+    end else begin
+      cm_pin_valid <= cm_fold_valid;
+      cm_pin_close <= cm_fold_close;
+      io_pin_valid <= io_fold_valid && io_fold_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cm_pin_data <= cm_fold_data;
+    cm_pin_last <= cm_fold_last;
+    io_pin_data <= io_fold_data;
+    io_pin_first <= io_fold_first;
+    io_pin_last <= io_fold_last;
+    io_pin_ctx <= io_fold_ctx;
+    io_pin_len <= io_fold_len;
+  end
 
   // CACHE-MEM QUEUE
   // cm_fold_ has no ready, so blocks wait here while a join takes the engine.
@@ -63,8 +100,8 @@ module ide_mac_fold (
   logic         cm_take;
   logic         cm_take_end;
 
-  assign cm_push = cm_fold_valid || cm_fold_close;
-  assign cm_push_end = cm_fold_last || cm_fold_close;
+  assign cm_push = cm_pin_valid || cm_pin_close;
+  assign cm_push_end = cm_pin_last || cm_pin_close;
   assign cm_take_end = cm_take && cm_end[cm_read_pointer];
 
   always_ff @(posedge clk) begin
@@ -85,9 +122,9 @@ module ide_mac_fold (
   // not fan out to the entry's enables.
   always_ff @(posedge clk) begin
     if (cm_count != 3'd4) begin
-      cm_data[cm_write_pointer] <= cm_fold_data;
+      cm_data[cm_write_pointer] <= cm_pin_data;
       cm_end[cm_write_pointer] <= cm_push_end;
-      cm_has_data[cm_write_pointer] <= cm_fold_valid;
+      cm_has_data[cm_write_pointer] <= cm_pin_valid;
     end
   end
 
@@ -187,39 +224,49 @@ module ide_mac_fold (
   end
 
   // IO QUEUE
-  logic [127:0] io_data [2];
-  logic [1:0]   io_first;
-  logic [1:0]   io_last;
-  logic [5:0]   io_ctx [2];
-  logic [4:0]   io_length [2];
-  logic         io_read_pointer;
-  logic         io_write_pointer;
+  // io_fold_ready counts the block in the input register, and the third entry keeps one
+  // block per cycle flowing behind it.
+  logic [127:0] io_data [IO_DEPTH];
+  logic [IO_DEPTH-1:0] io_first;
+  logic [IO_DEPTH-1:0] io_last;
+  logic [5:0]   io_ctx [IO_DEPTH];
+  logic [4:0]   io_length [IO_DEPTH];
+  logic [1:0]   io_read_pointer;
+  logic [1:0]   io_write_pointer;
   logic [1:0]   io_count;
   logic         io_push;
   logic         io_take;
 
-  assign io_fold_ready = io_count != 2'd2;
-  assign io_push = io_fold_valid && io_fold_ready;
+  function automatic logic [1:0] io_next(input logic [1:0] pointer);
+    return (pointer == 2'(IO_DEPTH - 1)) ? 2'd0 : pointer + 2'd1;
+  endfunction
+
+  assign io_fold_ready = 3'(io_count) + 3'(io_pin_valid) < 3'(IO_DEPTH);
+  assign io_push = io_pin_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      io_read_pointer <= 1'b0;
-      io_write_pointer <= 1'b0;
+      io_read_pointer <= '0;
+      io_write_pointer <= '0;
       io_count <= '0;
     end else begin
-      io_read_pointer <= io_read_pointer ^ io_take;
-      io_write_pointer <= io_write_pointer ^ io_push;
+      if (io_take) begin
+        io_read_pointer <= io_next(io_read_pointer);
+      end
+      if (io_push) begin
+        io_write_pointer <= io_next(io_write_pointer);
+      end
       io_count <= io_count + 2'(io_push) - 2'(io_take);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (io_count != 2'd2) begin
-      io_data[io_write_pointer] <= io_fold_data;
-      io_first[io_write_pointer] <= io_fold_first;
-      io_last[io_write_pointer] <= io_fold_last;
-      io_ctx[io_write_pointer] <= io_fold_ctx;
-      io_length[io_write_pointer] <= io_fold_len;
+    if (io_count != 2'(IO_DEPTH)) begin
+      io_data[io_write_pointer] <= io_pin_data;
+      io_first[io_write_pointer] <= io_pin_first;
+      io_last[io_write_pointer] <= io_pin_last;
+      io_ctx[io_write_pointer] <= io_pin_ctx;
+      io_length[io_write_pointer] <= io_pin_len;
     end
   end
 
@@ -453,6 +500,7 @@ module ide_mac_fold (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(cm_push && cm_count == 3'd4 && !cm_take));
+      assert (!(io_push && io_count == 2'(IO_DEPTH) && !io_take));
       assert (!(epoch_push && epoch_count == 4'd8 && !epoch_pop && !epoch_flush));
       assert (!(fold_read && !phase));
     end
