@@ -19,7 +19,9 @@ have tripled the lane's area for a depth that the tower form meets.
 A block enters from the entry register into a free slot that leaves the last unit, with round key 0
 already added. It loops ``PASSES = ceil(14 / ROUND_UNITS)`` times around the ring. Round 14 omits the
 column mix and leaves through a result register in unit ``13 mod ROUND_UNITS``; its slot goes on empty.
-All blocks take the same number of cycles, so results leave in entry order.
+All blocks take the same number of cycles, so results leave in entry order. The top's scheduler relies
+on this structure: the ring has ``2 * ROUND_UNITS`` slots, and a block holds its slot for ``PASSES`` laps,
+so the cycle in which each slot comes free again follows from the entry handshake alone.
 
 .. list-table::
    :header-rows: 1

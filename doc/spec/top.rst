@@ -73,9 +73,16 @@ queue of records (lane, slot and, for cache-mem, the epoch length; 8 deep per cl
 Scheduler
 ~~~~~~~~~
 
-The scheduler loads the entry bus in every cycle in which some lane is ready and some class has credit.
-A lane is offered a block only when its ``entry_ready`` is high, the offer is held until the lane takes
-it, and the lane being offered is skipped when the next block is chosen. Lanes are chosen in rotation.
+The scheduler loads the entry bus in every cycle in which some lane can take a block and some class has
+credit. It keeps a model of each lane's entry register and of its ring of ``2 * ROUND_UNITS`` slots, in
+which a block holds its slot for ``PASSES`` laps, driven by the entry handshake alone. From the model it
+offers the block to the lane whose next free ring slot comes first, with rotation between ties, so a lane
+can be fed in two cycles in a row. An offer is held until the lane takes it, so a wrong model would cost
+cycles but never a block. Two cache-mem data blocks in a row never go to the same lane.
+
+An earlier rule offered only lanes already showing ``entry_ready`` and never one lane twice in a row. The
+lanes' free slots then bunched, and the bank settled at eight blocks in nine cycles: the sustained mixed
+workload gave 888 beats per 1000 cycles (bench at cec8962) against 956 with the model (c92c33e).
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +129,7 @@ leaves the ring.
 Prefetch
 ~~~~~~~~
 
-Each class has two prefetch entries per lane, filled in that lane's order as soon as its results are
+Cache-mem has three prefetch entries per lane and io two, filled in that lane's order as soon as its results are
 back. A lane whose buffer port is taken by a ring write (``read_ready`` low) delays only its own entries.
 Data keystream is used from the head of the lane that the order queue names. A read request is a flop,
 held until the lane takes it, and cache-mem reads go first on a lane's port.
@@ -227,8 +234,9 @@ The window then refills under the new context from epoch 0, and ``cm_in_ready`` 
 Unit testbench
 ~~~~~~~~~~~~~~
 
-tests/core holds a bench of ``ide_core`` alone, with behavioural lanes (a keyed XOR mix, a 30-cycle ring,
-one entry every four cycles, ``read_ready`` low on ring writes) and a behavioural MAC partition. Its runs
+tests/core holds a bench of ``ide_core`` alone, with behavioural lanes (a keyed XOR mix, a ring of
+eight slots that each hold a block for four laps, a flop ``entry_ready``, ``read_ready`` low on ring
+writes) and a behavioural MAC partition. Its runs
 are listed below. ``tests/core/run.sh`` builds and runs them all.
 
 .. list-table::
