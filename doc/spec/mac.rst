@@ -193,12 +193,14 @@ epoch counts as zero, which covers n = 1. An epoch costs n + 1 operations.
    * - cycle after the last block's edge at the pins
      - cache-mem
    * - 1
-     - block decided from the queue
+     - block held in the pin register
    * - 2
+     - block decided from the queue
+   * - 3
      - join decided
-   * - 4
-     - join leaves stage 2, GHASH written
    * - 5
+     - join leaves stage 2, GHASH written
+   * - 6
      - ``cm_ghash_valid``
 
 Cache-mem has priority on the engine, then the H squared of a key load, then io. An io operation that
@@ -207,7 +209,9 @@ finds the engine taken waits, and ``fold_conflict`` is high in the next cycle fo
 ``cm_fold_`` has no ready, so a four-entry queue takes blocks while a join holds the engine. The top
 leaves one output slot free in each epoch for the tag, which drains that queue. ``cm_fold_close`` enters
 the queue as an end without a block, and closes the open epoch with the blocks folded so far. If that
-count is zero, no result is made. The io input is a two-entry queue behind ``io_fold_ready``.
+count is zero, no result is made. Every fold input is registered at the partition's pins, so nothing but those flops sits behind the fold
+pins' budget of 20% of the period. The io input is then a three-entry queue behind ``io_fold_ready``, one
+entry more than before the pin register, so that io still folds one block per cycle.
 
 Each stream holds two finished results. A join is issued only with an entry free for its result, counted
 at issue, so the top must take a cache-mem result before the end of the next epoch. With epochs of 16
