@@ -67,3 +67,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "ide_mac_control"
+text = ["if (hreq_ready) begin"]
+reason = "one load at a time raises hreq_valid, and the previous load ended only after its answer, which sets hreq_ready again; both ends share the synchronized core reset"
