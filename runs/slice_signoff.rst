@@ -75,7 +75,21 @@ Failures
   8).
 - drc: the deck could not write the report of window 32 of 36: the build disk was full (errno 28).
   The other windows finished, and the check's rule items passed (2 of 3 items).
+- ir, on the link-rate run instead of the workload (a configuration that includes
+  ``signoff/slice.toml`` and sets ``[power] workload = "test=linkrate"``, ``--only power,ir``, 19 min):
+  power passes at 101.5 mW, of which 41.6 mW are the macros and partitions, and the drop fails::
+
+    fail drop/VDD: 2.1767 % (at most 2), 15.2 mV at u_core.u_io_hold.g_bank[1].g_half[1].u_regfile.u_macro (252.256, 137.904)
+    fail drop/VSS: 2.8946 % (at most 2), 20.3 mV at u_core.u_io_hold.g_bank[1].g_half[0].u_regfile.u_macro (235.894, 137.52)
+
+  The register files take 3 mW each through M4 stripes that the top's M5 straps pick up every 5.4 um.
+  The partitions' own register files came from 2.03% to 0.55% with M5 straps every 1.08 um over them,
+  joined to M6, and the top's register file grid needs the same.
 - levels: both partitions' own runs (``build/signoff/lane-whole``, ``mac-whole``) say FAIL, and RTL
   outside the partitions changed since they ran.
+
+The RTL changed after this run: the scheduler feeds the lanes by their earliest free ring slot
+(2a4d1bb, which brings the workload to 955 beats per 1000 cycles) and the MAC partition registers
+its fold inputs at its pins (c92c33e). The slice has not been built or signed off on that RTL.
 
 Not run: flat timing across the levels.
