@@ -25,3 +25,17 @@ mac,setup_slack_ns,0.031847
 mac,synth_cells,47685
 mac,timed_endpoints,28266
 mac,wire_length_um,517043
+slice,bench_cm_latency_cycles,5
+slice,bench_cycles,17744
+slice,cell_area_um2,10329.5
+slice,core_area_um2,124478
+slice,die_area_um2,127735
+slice,excepted_endpoints,348
+slice,exceptions,14
+slice,hold_slack_ns,0.008865
+slice,max_delays_ns,11.4073
+slice,period_ns,0.7407
+slice,setup_slack_ns,0.02761
+slice,synth_cells,41574
+slice,timed_endpoints,52354
+slice,wire_length_um,1.0845e+06
