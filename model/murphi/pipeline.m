@@ -1,5 +1,3 @@
--- Scheduler, keystream fetch and egress of the top, cycle by cycle
-
 -- SIZES
 -- Scaled from the specification's figures (in brackets). One io sub-stream, io TLPs of at
 -- most one payload beat, a fixed epoch length and an io fold that is never refused.

@@ -1,5 +1,3 @@
--- Stream protocol of the slice: register actions, issue, lanes, egress and MAC as messages
-
 -- SIZES
 -- Cut down to run in minutes: one block in flight per lane, io TLPs without payload
 -- and two epoch or TLP numbers per load.
