@@ -76,7 +76,7 @@ Failures
 - drc: the deck could not write the report of window 32 of 36: the build disk was full (errno 28).
   The other windows finished, and the check's rule items passed (2 of 3 items).
 - ir, on the link-rate run instead of the workload (a configuration that includes
-  ``signoff/slice.toml`` and sets ``[power] workload = "test=linkrate"``, ``--only power,ir``, 19 min):
+  ``signoff/slice.toml`` and sets ``[power] workload = "test=linkrate"``, ``--only power,ir``, 11 min 50 s):
   power passes at 101.5 mW, of which 41.6 mW are the macros and partitions, and the drop fails::
 
     fail drop/VDD: 2.1767 % (at most 2), 15.2 mV at u_core.u_io_hold.g_bank[1].g_half[1].u_regfile.u_macro (252.256, 137.904)
