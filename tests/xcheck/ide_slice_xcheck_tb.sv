@@ -90,6 +90,14 @@ module ide_slice_xcheck_tb;
     end
   end
 
+  // Stop early on a broken design, so the log stays short.
+  always @(posedge core_clk) begin
+    if (errors > 20) begin
+      $display("XCHECK FAIL: more than 20 unknown control outputs");
+      $fatal(1, "unknown control outputs");
+    end
+  end
+
   // APB ACCESS
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data);
     int waited;
