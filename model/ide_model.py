@@ -40,7 +40,7 @@ class Beat:
 
 @dataclass
 class Context:
-    key: bytes = bytes(32)
+    key: bytes = None  # the key row holds no known value at power-on
     iv: int = 0
     loaded: bool = False
     used: bool = False
@@ -144,8 +144,8 @@ class Slice:
         context = self.contexts[context_number]
         if self._in_use(context_number):
             return LOAD_IN_USE
-        # the key store is compared only while the context holds a key loaded since reset
-        if context.loaded and context.key == key:
+        # the key row keeps its key through a core reset, so it is compared loaded or not
+        if context.key == key:
             return LOAD_SAME_KEY
         context.key = key
         context.iv = iv & ((1 << 96) - 1)

@@ -250,8 +250,10 @@ def test_core_reset_unloads_contexts():
     assert model.arm(0, 1) is True
     assert model.cm_ready() is False
     assert model.io_tlp(0, 0, 0) is True
-    # the same key may be loaded again after a reset: only software can avoid it
-    assert model.load_key(1, KEY_A, IV_A) == LOAD_LOADED
+    # the row keeps its key through the reset, so the same key is refused there
+    assert model.load_key(1, KEY_A, IV_A) == LOAD_SAME_KEY
+    # in another context it is not seen: only software can avoid that
+    assert model.load_key(2, KEY_A, IV_A) == LOAD_LOADED
 
 
 # IO
