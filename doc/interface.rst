@@ -267,13 +267,15 @@ registers, after which its hash subkey is derived by the AES bank. Streams are 0
 * An arm on a stream whose pending slot is already armed replaces the pending context; the replaced
   context stays loaded and unused.
 * Activation: a pending context becomes active at the stream's next epoch boundary in issue order. For the
-  cache-mem stream that is the first epoch whose J0 block the slice issues after the arm; for an io
+  cache-mem stream that is the first epoch that the MAC partition presents for issue after the arm; for an io
   sub-stream it is the first TLP of that sub-stream whose keystream issue starts after the arm. A stream
   with no active context activates the pending one at once. The previous context is retired.
 * Rekey with ``FORCE`` = 1 (cache-mem only): ``cm_in_ready`` falls, the beats already accepted leave, the
   open epoch is closed with the beats it holds (its tag uses that count in ``L``), every buffered
   cache-mem keystream block is discarded, the pending context becomes active, and epochs count from 0
-  again. ``cm_in_ready`` rises when the window is full under the new key.
+  again. ``cm_in_ready`` rises when the window is full under the new key. A forced arm activates its
+  context only at this switch, never at an epoch boundary that falls before it. If the open epoch had just
+  ended, two tags are owed at the switch; they leave in epoch order.
 
 The slice never produces keystream twice from one (key, IV, counter) within a load of each context. After
 a core reset every context is unloaded (finding R4); software must then load a key that has never been
