@@ -55,8 +55,8 @@ hold buffer at either level.
 Static IR drop
 --------------
 
-The whole sign-off cannot yet judge power and IR, because the workload run fails on the bench
-(see below). We judged the grid instead on the bench's link-rate run, which passes and keeps the
+The first whole sign-offs could not judge power and IR, because the workload run then failed on
+the bench (see below). We judged the grid instead on the bench's link-rate run, which passes and keeps the
 lanes busy at the link's rate, with ``signoff run --only power,ir`` on configurations in the build
 folder that name that run as ``power.workload`` (the committed configurations keep the workload
 run). Each partition may drop 1.0%, fed at its own M6 pins.
@@ -166,18 +166,43 @@ it must::
 ``make lane-equiv`` and ``make mac-equiv`` prove the final netlists equal to the RTL (eqcheck exit 0,
 2 and 5 macros compared at their pins).
 
+Pin shapes in the GDS
+---------------------
+
+The flow streams a partition's pins on the pin purpose alone (M4 and M6 at datatype 251), while
+drawn metal is datatype 0, so a wire of the slice that ends on a pin would touch none of the
+partition's metal. ``flow/gds_pins.py`` copies the top cell's pin shapes to drawn metal as the final
+GDS is written (708 shapes in the lane, 2,208 in the MAC partition; aea98aa). On the lane's GDS so
+written, ``signoff run --only drc,lvs`` passed both (no marker beyond the stock rules, whose count
+rose from 15,234 to 22,288 in the sampled windows). On the MAC partition's GDS both passed as well,
+with 34,298 stock markers against 23,435 before.
+
 Sign-off
 --------
 
-Whole runs, one at a time, ``signoff run signoff/lane.toml --record`` and ``signoff run
-signoff/mac.toml --record`` on the final layouts of bbdb08d, the MAC partition first and before
-``signoff/pending`` existed, then the lane. Every layout, timing, logic and deck check passes at both levels::
+Whole runs, one at a time, with ``--record``. The first pair ran on the final layouts of bbdb08d,
+the MAC partition first and before ``signoff/pending`` existed, then the lane. Every layout,
+timing, logic and deck check passed at both levels, and every failing item came from the bench,
+which both levels run as the slice's testbench::
 
-  lane: PASS lock design placement grid size structure lvs parasitics electrical slack corners
-        macros equiv routing exceptions constrained clocks sdc crossings rtl drc
   SIGNOFF FAIL lane (not signed off): 21 passed; failed: bench, gatesim; open: coverage, mutants,
         power, ir
-  mac:  SIGNOFF FAIL mac (not signed off): 21 passed; failed: bench, coverage, mutants, gatesim,
+  SIGNOFF FAIL mac (not signed off): 21 passed; failed: bench, coverage, mutants, gatesim,
+        power, ir
+  fail run/test=workload: BENCH FAIL: 1 errors, after: BENCH ERROR cycle 18838: sustained mixed
+       workload gives 888 beats per 1000 cycles, below 950
+
+The lane ran again on the same layout with the pin shapes copied into its GDS (aea98aa), after the
+bench's workload run had come to pass. Every check passed; the run failed only on the pending
+rows, which had nothing left under them, and the pending list was then dropped (6a18dec)::
+
+  PASS  mutants 96.7% of 30, 95% of 20 in control logic
+  PASS  coverage lines 100 % (88 of 88), branches 100 % (30 of 30)
+  PASS  power   38.01 mW on the run test=workload, mode func, corner TT
+  PASS  ir      drop/VDD 0.35757 % (at most 1), 2.5 mV at output474 (91.125, 23.49)
+                drop/VSS 0.399 % (at most 1), 2.79 mV at output559 (91.125, 23.76)
+        fail pending/run: nothing fails under the pending row lane:power:run: remove the row
+  SIGNOFF FAIL lane (not signed off): 21 passed; failed: bench, coverage, mutants, gatesim,
         power, ir
 
 .. list-table::
@@ -190,6 +215,8 @@ signoff/mac.toml --record`` on the final layouts of bbdb08d, the MAC partition f
      - DRC beyond stock markers
      - cells placed
      - cell area (um2)
+     - power (mW)
+     - drop
    * - lane
      - +58.7
      - +8.6
@@ -197,6 +224,8 @@ signoff/mac.toml --record`` on the final layouts of bbdb08d, the MAC partition f
      - 0
      - 23,216
      - 3,686
+     - 38.0
+     - 0.40%
    * - MAC
      - +31.8
      - +8.8
@@ -204,20 +233,79 @@ signoff/mac.toml --record`` on the final layouts of bbdb08d, the MAC partition f
      - 0
      - 56,199
      - 7,763
+     - 73.5
+     - 0.55%
 
 Sign-off's setup slack lies 18 ps above the flow's in the lane and 0.4 ps below it in the MAC
 partition; hold lies within 1 ps. The antenna check is not applicable (the kit has no antenna
-rules), and the flow's own check finds none. Every failing item comes from the bench, which both
-levels run as the slice's testbench::
+rules), and the flow's own check finds none.
 
-  fail run/test=workload: BENCH FAIL: 1 errors, after: BENCH ERROR cycle 18838: sustained mixed
-       workload gives 888 beats per 1000 cycles, below 950
-  fail run/test=crossing: BENCH FAIL: 6 errors, after: BENCH ERROR cycle 2703: an APB access
-       completed at the APB edge 3 after core_rst_n fell, before the core was out of reset
+The MAC partition ran again too (6a18dec, no pending list) on the layout of bbdb08d with the pins
+copied. Bench, coverage, mutants (90% of 30, 80% of 20 in control logic), gatesim, power (73.5 mW on
+the workload) and IR (0.548%, 3.84 mV at ``u_square_high``) passed with every layout, timing and deck
+check, but ``rtl`` failed, because the MAC RTL had changed after that layout was synthesized
+(c92c33e registers the fold inputs at the pins)::
 
-Coverage, mutants, power and IR cannot run while the workload run fails, and gatesim fails on the
-same two runs. The crossing run passed in the later lane run, whose stale pending rows for it were
-then removed. ``signoff/pending`` lists the rest with their figures, and the link-rate estimates
-of power and drop above stand in for power and IR until the workload passes.
+  FAIL  rtl  fail registers: 1931 of 6011 registers' next states differ from the RTL
+  SIGNOFF FAIL mac (not signed off): 26 passed; failed: rtl
+
+``make mac-final`` on that RTL then routed with no router violation, +29.2 ps of setup and +8.7 ps
+of hold at the final step, 22 tracks of global-route overflow reduced to 14, and the routed check
+passed; but ``make mac-equiv`` ended without an answer (eqcheck exit 2, "no relation between the
+registers was found; name the reset"). The MAC partition's whole sign-off on the current RTL has
+not been run.
+
+CI steps
+--------
+
+``LEVELS="lane mac" THREADS=7 CPUS=0-6 bash .ci/run`` on a fresh export of 72ed9f6 with the
+``signoff/pending`` of 1398b62 and an empty build folder, with other work on the machine's other
+cores (load average 11 to 22): 22 steps passed in 541 s. The final netlists came out byte for byte
+equal to those of the sign-off runs above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - lane (s)
+     - MAC (s)
+   * - bench (``--only lock,design,bench``, workload open)
+     - 91
+     - 77
+   * - synthesis, floorplan and placement
+     - 21
+     - 36
+   * - clock tree
+     - 9
+     - 16
+   * - global route
+     - 9
+     - 17
+   * - detailed route
+     - 8
+     - 16
+   * - ECO and fill
+     - 7
+     - 11
+   * - final database, DEF, netlist and GDS
+     - 14
+     - 22
+   * - floorplan and scan check
+     - 4
+     - 11
+   * - routed layout check
+     - 4
+     - 7
+   * - early sign-off on the final DEF
+     - 40
+     - 103
+   * - equivalence of the final netlist
+     - 6
+     - 12
+   * - total
+     - 213
+     - 328
+
+Mutants are not in CI yet, since the bench's workload run fails; they were not timed.
 
 Not run: flat timing of the slice with these partitions, and power and IR on the workload run.
