@@ -195,21 +195,8 @@ slice-bench:
 # PROJECT TARGETS
 LEVELS := lane mac
 
-.PHONY: bench model signoff ci
+.PHONY: bench signoff ci
 bench: $(addsuffix -bench,$(LEVELS))
-
-# The protocol models run outside CI; each must finish within five minutes.
-MURPHI_MODELS := $(sort $(wildcard model/murphi/*.m))
-model:
-	test -n "$(MURPHI_MODELS)"
-	command -v rumur
-	mkdir -p $(B)/model
-	for source in $(MURPHI_MODELS); do \
-		name=$$(basename $$source .m); \
-		rumur --output $(B)/model/$$name.c $$source; \
-		cc -O2 -mcx16 -o $(B)/model/$$name $(B)/model/$$name.c -lpthread; \
-		timeout 300 $(B)/model/$$name; \
-	done
 
 signoff: $(addsuffix -$(LAST_STEP),$(LEVELS))
 	for level in $(LEVELS); do signoff run signoff/$$level.toml; done
@@ -223,3 +210,4 @@ clean:
 
 include mk/slice.mk
 include mk/stepping_b.mk
+include mk/model.mk
