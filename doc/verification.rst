@@ -43,6 +43,11 @@ issue timing, it accepts each allowed outcome, fixes the one that the output sho
   (length over 16, sub-stream disabled or without context) is skipped; one whose fate depends on a
   register write still in flight may be skipped. Payload beats, the MAC, ``ct_out_sid`` and the header
   sideband are checked beat by beat, and no beat of another io TLP may come inside a TLP.
+* A dropped TLP takes no TLP number. Only a TLP cut short by a first beat, and not already bound to be
+  dropped, may have used one, since the bench cannot see whether its keystream issue had begun.
+* An arm on a stream whose pending slot is armed replaces the pending context, and the replaced
+  context can be armed again. The runs arm over a pending slot only where it cannot become active
+  meanwhile (no beat on that stream), so the outcome is fixed.
 * Each keystream block used by an output beat is recorded by key and counter block. A second use fails
   the run, across core resets too.
 * After every drain the counters ``CM_EPOCHS``, ``IO_TLPS`` and ``IO_DROPPED`` must equal the
@@ -65,8 +70,12 @@ These hold in every run. Each is reported at its first failure and counted after
   been high since t.
 * ``cm_in_ready`` is 0 while ``CTRL.CM_EN`` is known to be 0, while the stream has had no arm since a
   core reset, and for 48 cycles after the first arm, since the window cannot fill faster.
-* ``io_in_ready`` is 1 from five cycles after the core reset ends whenever fewer than 256 words and
-  fewer than 15 TLPs are held, counting each held payload beat and each held TLP's header.
+* A ``ct_out_`` beat that is not taken (``ct_out_valid`` 1, ``ct_out_ready`` 0) is still offered at the
+  next edge with every field unchanged, unless the core reset falls in between.
+* ``io_in_ready`` is 1 from five cycles after the core reset ends whenever at most 254 words and fewer
+  than 15 TLPs are held. A TLP of N payload beats holds N + 1 words (its header and its payload) and a
+  descriptor until its MAC beat leaves. A first beat with payload takes two words, so the ready is due
+  while two words are free.
 * ``mesh_out_valid`` equals ``mesh_in_valid`` two mesh cycles before, and ``mesh_out_data`` follows it,
   except that a beat presented while ``mesh_rst_n`` is low or before the second edge after it rises is
   dropped.
@@ -74,8 +83,8 @@ These hold in every run. Each is reported at its first failure and counted after
 Runs
 ----
 
-Each run is one entry of the bench's plusargs and takes ``+test=NAME`` and ``+seed=N``. Cycle counts and
-times are from the RTL in Verilator on this machine, seed 1.
+Each run is one entry of the bench's plusargs and takes ``+test=NAME`` and ``+seed=N``. Cycle counts are
+from the bench check below.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +108,7 @@ times are from the RTL in Verilator on this machine, seed 1.
        16 again, with io of random length throughout and ``CM_EPOCH_LEN`` changed under traffic. Prints
        the worst ``cm_latency_cycles``.
      - R3
-     - 17,700
+     - 17,600
    * - ``test=linkrate``
      - Cache-mem alone at the link rate for 104 epochs of 128 and then epochs of 16: tags equal the
        reference's, the source backlog stays at 3 beats or fewer, ``cm_in_ready`` falls at most once per
@@ -115,10 +124,14 @@ times are from the RTL in Verilator on this machine, seed 1.
      - Rekey at the next epoch with an IV 2 below the 64-bit wrap; io rekeys on two sub-streams, one across
        the wrap; forced rekeys with keystream buffered, with the stream idle and a part epoch open, close
        together, and as an epoch ends, each followed by at least 48 cycles of ``cm_in_ready`` low while the
-       new window is issued; ``CM_EN`` off and on under traffic; key loads under traffic within 200
-       cycles.
+       new window is issued; ``CM_EN`` off and on under traffic, and with the stream idle, where
+       ``STATUS.CM_WINDOW_FULL`` must stay 1 while ``CM_EN`` is 0 and ``cm_in_ready`` must be 1 three cycles
+       after ``CM_EN`` is written back; every retired context, those activated by their first arm too, is
+       refused when armed again; a context retired by a forced rekey with no beat after it, reloaded once
+       its tag has left and forced back, with the switches read from ``CM_CTX``; key loads under traffic
+       within 200 cycles.
      - R6, S3
-     - 23,100
+     - 28,100
    * - ``test=resets``
      - Eight resets in an order drawn from the seed, in mid-traffic at the minimum lengths: core alone,
        core between edges with a beat offered, APB alone with an access in flight, mesh alone, all three
@@ -126,15 +139,15 @@ times are from the RTL in Verilator on this machine, seed 1.
        ``CM_CTX``, ``IO_CTX`` and the counters read 0 and ``STATUS`` reads 1; the streams are loaded with
        fresh keys and traffic goes on with no keystream block used twice.
      - R4, R7
-     - 50,100
+     - 50,900
    * - ``test=resets +seed=2``
      - The same with another order and other points of the traffic.
      - R4, R7
-     - about 50,000
+     - 51,000
    * - ``test=crossing``
      - A core reset, an APB reset and both together at the minimum length, asserted in each APB cycle of a
        ``CTRL`` write and of a ``CTRL`` read and at two points within each cycle. An access that completes
-       before the third APB edge after the core reset falls must have been carried out on the old state; a
+       before the fourth APB edge after the core reset falls must have been carried out on the old state; a
        later one must stall until the core is out of reset and read the reset value. Then arms cut by an
        APB reset in each cycle, where ``ARM_STATUS`` must show that no arm was applied twice.
      - R5
@@ -143,18 +156,23 @@ times are from the RTL in Verilator on this machine, seed 1.
      - Reset values of every register, the byte address bits, unlisted addresses and writes to read-only
        registers (``pslverr``), read and write with reserved bits, the ``CM_EPOCH_LEN`` range judged on
        bits 7:0, ``STATUS`` write one to clear, loads (loaded, same key, in use, same key after a core
-       reset), arms (not loaded, in use, used since load, pending, ``ARM`` = 0, ``FORCE`` on ``IO_CTX``),
-       a second ``KEY_CMD`` while busy, ``ID`` during a core reset, core registers across a core reset and
-       an APB reset.
+       reset, in use with the same key, which is refused as in use), arms (not loaded, in use, used since
+       load, pending, ``ARM`` = 0, ``FORCE`` on ``IO_CTX``, an arm over an armed pending slot on an io
+       sub-stream and on cache-mem, read back from ``IO_CTX`` and ``CM_CTX``, and the replaced context
+       armed again), a second ``KEY_CMD`` while busy, ``ID`` during a core reset, core registers across a
+       core reset and an APB reset.
      - R4, S4
-     - 28,300
+     - 34,800
    * - ``test=io``
      - TLPs of length 0, 1, 16 and 17 to 31 on every sub-stream, one sub-stream disabled and one enabled
        without a context, ``IO_EN`` changed under traffic, a TLP number crossing the 64-bit wrap, TLPs cut short by a
        first beat and beats without a first beat where one is due, mixed with cache-mem and random
-       ``ct_out_ready``.
+       ``ct_out_ready``. A key load while io alone takes every issue slot. Then the hold buffer is filled
+       to its limit 17 times with ``ct_out_ready`` low, by
+       TLPs of 16 after a first TLP of each length from 0 to 16, so that a TLP ends at each word count
+       once, and drained.
      - R15, S1, S2
-     - 21,400
+     - 35,700
    * - ``test=mesh``
      - Mesh traffic at 60% and 100% with twelve mesh resets of 10 ns at random phases, and a core and an
        APB reset that the bus must not see.
@@ -189,9 +207,131 @@ From the repository root, since the bench reads its vectors by relative path::
     build/bench/obj_dir/tb +test=rekey +seed=1 +period_ns=0.7407
 
 ``+verbose`` adds a line at each context switch and each dropped TLP. The build takes about three
-minutes and all eleven runs about 18 seconds one after another. The same files and plusargs run in the four-state
+minutes and all eleven runs about 17 seconds one after another (16.5 s, the sum of the runs' wall
+times in the bench check below). The same files and plusargs run in the four-state
 simulator (the command line of its own short check is in tools/), where unknown register contents show up
 that two-state simulation hides.
+
+Sign-off's checks
+-----------------
+
+Sign-off runs the bench in Verilator from the run list above, and draws coverage and mutants from the
+same runs. We ran each group alone with its own output folder, on four cores::
+
+    signoff run signoff/slice.toml --only lock,design,bench -j 4 --out build/bench2/slice_bench3
+    signoff run signoff/slice.toml --only coverage -j 4 --out build/bench2/slice_cov2
+    signoff run signoff/lane.toml --only coverage -j 4 --out build/bench2/lane_cov
+    signoff run signoff/mac.toml --only coverage -j 4 --out build/bench2/mac_cov
+    signoff run signoff/slice.toml --only mutants -j 4 --out build/bench2/slice_mut3
+    signoff run signoff/lane.toml --only mutants -j 4 --out build/bench2/lane_mut
+    signoff run signoff/mac.toml --only mutants -j 4 --out build/bench2/mac_mut3
+
+The partitions' configurations take the slice's bench and judge the partition where it stands
+(``dut.u_lane0``, ``dut.u_mac``). Coverage and mutants need every run to pass with no mutant on, so they
+could not be measured while the workload run failed.
+
+Every figure below is from the command named, run on RTL of c92c33e (unchanged through d16a558); the
+bench's commit is given with each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - check
+     - bench
+     - result
+   * - bench, slice
+     - d16a558
+     - all 11 runs pass; ``keystream_per_kcycle`` 956, ``cm_latency_cycles`` 5
+   * - coverage, slice
+     - 0abd947
+     - lines 1,436 of 1,436 (100%), branches 678 of 680 (99.7%)
+   * - coverage, lane
+     - 0abd947
+     - lines 88 of 88, branches 30 of 30 (100%)
+   * - coverage, MAC partition
+     - 0abd947
+     - lines 441 of 441 (100%), branches 214 of 215 (99.5%)
+   * - mutants, slice
+     - d16a558
+     - 27 of 30 over all modules, 18 of 20 in control logic
+   * - mutants, lane
+     - 2096c65
+     - 29 of 30 over all modules, 19 of 20 in control logic
+   * - mutants, MAC partition
+     - d16a558
+     - 27 of 30 over all modules, 16 of 20 in control logic
+
+The bars are 26 of 30 and 14 of 20. The lane and MAC coverage runs and the lane's mutant run ended in
+FAIL only for the pending rows of the failing workload run, which were then stale and have since been
+removed.
+
+Branches not reached: the cache-mem fold queue's full state (``ide_mac_fold``, the ``else`` of
+``cm_count != 3'd4``), which the fold engine's rate keeps from filling in every run, and a held lane entry
+at the issue bus (``ide_core_issue``, the ``else`` of ``bus_free``). The subkey request's wait branch in
+``ide_mac_control`` is excluded in the slice's and the MAC partition's configurations, since one load at
+a time requests and only after the previous answer has set the ready again.
+
+Each check added to the bench was seen to fail on a copy of the RTL with one fault, switched by a
+plusarg, built outside the repository: a ``ct_out_`` beat inverted while stalled (backpressure run,
+``ct_out_ beat changed while ct_out_ready was low``), ``STATUS.CM_WINDOW_FULL`` read 0 while ``CM_EN`` is 0
+(rekey run, "the keystream window was not kept"), an arm over an armed pending slot refused (registers
+run, ``ARM_STATUS`` 1 where 0 was due) and the same key judged before in use (registers run, "RESULT 1,
+expected 2").
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The runs answered the first draw's survivors with the hold buffer filled to its last word, re-arms of
+every retired context, both resets runs starting half the context table apart (so that together they use
+every row), a reloaded context forced back onto cache-mem, and a key load under io alone. These remain,
+none of them reached by a short test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - level
+     - mutant
+     - why no run fails
+   * - slice
+     - ``ide_core_issue``: one bit of a lane's deadline
+     - it changes only which free lane takes a block, which the specification leaves free; the workload
+       rate was the same with it
+   * - slice
+     - ``ide_core_io_ingress``: bit 8 of the held-word count stuck at 0 in the sum
+     - bit 8 is set only at 256 words, which takes 16 descriptors, so the ready is low for the descriptor
+       queue, and the next freed word brings the count back; the io run fills the buffer to 256 words
+   * - slice
+     - ``ide_mac``: the TLP number store's write enable stuck at 1
+     - it writes the loaded sub-stream's own TLP number to its own row in every cycle, the value that the
+       switch-out write stores
+   * - slice (control)
+     - ``ide_core_io_ingress``: no reset of the hold buffer's write pointer
+     - each descriptor records its TLP's first word and the held-word count is reset, so the pointer's
+       value after a reset reaches no port
+   * - lane
+     - ``ide_sram_128x64``: one macro's enable stuck at 1
+     - extra reads change the read data only in cycles in which ``read_data_valid`` is 0
+   * - lane (control)
+     - ``ide_lane_unit``: no reset of one stage's valid in unit 3
+     - the stage takes the previous stage's valid in every cycle, which the reset holds at 0, so it clears
+       one cycle into any core reset; the specification's shortest is 40 ns, 54 cycles
+   * - MAC
+     - ``ide_mac_control``: one bit of the loading context in the arm check
+     - an arm reaches the core some 50 cycles after the ``KEY_CMD`` write that starts a load, and every load
+       in the runs had ended by then (the slowest 14 cycles after the write completed)
+   * - MAC
+     - ``ide_mac_fold``: the fold side's copy of a context dropped on a reload (``fetch_dropped``, the
+       invalidate of the current and next contexts, ``io_context_valid``, one bit of ``next_ctx``; six
+       mutants, four of them in control logic)
+     - the copy matters only if a context is reloaded while the fold side still holds it, and the runs
+       reload a context only after every tag and MAC under it has left, as the specification requires;
+       the forced switch back to a reloaded context in the rekey run did not reach it either
+
+The slice's draw also leaves ``ide_core_issue``'s urgent subkey request stuck at 0 in the io grant
+(control). It needs a subkey request that has waited 32 cycles, and none did in any run, not even the
+key load while io alone offers a block in every cycle.
 
 Points the specification leaves open
 ------------------------------------
@@ -199,19 +339,19 @@ Points the specification leaves open
 The bench accepts every reading below, or leaves the case out, until the interface specification
 decides.
 
-* Whether the io hold buffer also holds each TLP's header. The bench counts a header as a held word when
-  it checks that ``io_in_ready`` stays high.
-* Whether a TLP dropped for ``IO_EN`` or its length takes a TLP number of its sub-stream. Either is
-  accepted.
-* Whether a write outstanding when the core enters reset is applied after the reset or dropped. Either
-  is accepted.
-* An arm while the stream's pending slot is taken. Not tested.
-* Whether a ``ct_out_`` beat must stay unchanged while ``ct_out_ready`` is low. Not checked.
-* A read of ``KEY_CMD`` and ``apb_prdata`` with ``apb_pslverr``. Not tested.
-* The load result for a context that is in use and holds the same key. Not tested.
-* Whether ``CTRL.CM_EN`` = 0 discards the keystream window. Not checked.
-* When a TLP's descriptor is freed. The bench counts a TLP as held until its MAC has left, or until the
-  output passes it if it was dropped.
+* Whether a write outstanding when the core enters reset is applied after the reset or dropped. The
+  specification says that it completes after the reset on the reset state; the bench accepts ``CTRL``
+  holding either the written value or its reset value.
+* A read of ``KEY_CMD``, and ``apb_prdata`` with ``apb_pslverr``. Not tested.
+* When a dropped TLP's words and descriptor are freed. The bench counts such a TLP as held until the
+  output passes it.
+* Where a MAC beat has left when its TLP's words and descriptor are freed. On the RTL of cec8962 a trial
+  check of the other direction (``io_in_ready`` 0 once 256 words or 15 TLPs are held) failed in eight of
+  the eleven runs: ``io_in_ready`` was 1 with up to 18 TLPs and 268 words whose MAC had not been taken at
+  ``ct_out_``, since the design frees them as the egress reads them. The bench therefore checks only
+  that the ready is high while there is room.
+* Whether ``io_in_ready`` must be high whenever there is room. The specification lists when it is low;
+  the bench takes two free words and room for two TLPs as the point below which it must be high.
 
 Known misses
 ------------
@@ -226,7 +366,11 @@ Known misses
 * ``KEY_CMD`` while ``BUSY`` is 1 is accepted as ignored or as a second load that is refused, since the
   bench cannot tell from outside whether the load had ended.
 * The io ready check counts dropped TLPs as held until the output passes them, which makes it weaker in
-  runs with drops.
+  runs with drops, and it does not check that the ready is low at the limits (see above).
+* An arm over an armed pending slot is tried only where the pending context cannot become active
+  first. A TLP cut short by a first beat may or may not have used its TLP number.
+* That ``CM_EN`` = 0 keeps the window is checked through ``STATUS`` and through ``cm_in_ready`` three
+  cycles after the enable, with the stream idle; under traffic only the ciphertext shows it.
 * Reloading a retired context is done only once every tag and MAC under it has left, as the
   specification requires of software; a reload before that is not tried.
 * Scan inputs are held at 0, and ``scan_out`` is not checked, because once scan is inserted it follows the
