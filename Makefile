@@ -173,7 +173,7 @@ $(1)-equiv: $(1)-$(LAST_STEP)
 		--ignore-cells 'TAPCELL*' --out $(B)/$(1)/equiv --threads $(THREADS)
 
 $(1)-bench:
-	signoff run signoff/$(1).toml --only lock,design,bench
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 $(1)-picture: $(1)-$(LAST_STEP)
 	mkdir -p $(B)/pictures
@@ -190,7 +190,7 @@ include mk/checks.mk
 # The slice's flow stages, its layout check, early sign-off and equivalence come from mk/slice.mk.
 .PHONY: slice-bench
 slice-bench:
-	signoff run signoff/slice.toml --only lock,design,bench
+	signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 # PROJECT TARGETS
 LEVELS := lane mac

@@ -229,7 +229,9 @@ activation of the context that is active on ``s``.
   that is the MAC beat itself. No output beat carries a header alone, and every output beat consumes
   exactly one keystream block.
 * The hold buffer keeps each TLP's header beside its payload, so a TLP of ``N`` payload beats takes
-  ``N + 1`` of its 256 words. A TLP's words and its descriptor are freed when its MAC beat leaves.
+  ``N + 1`` of its 256 words. A TLP's words are freed as the egress reads them, and its descriptor when
+  the egress has read its last word; a dropped TLP's are freed when the drop is decided. ``io_in_ready`` is
+  high whenever a word and two descriptors are free.
 * A dropped TLP takes no TLP number, except a TLP cut short by ``io_in_first`` whose keystream was already
   issued: its number is used and its keystream discarded.
 * TLPs leave in input order. Beats of one TLP leave in order, and no beat of another io TLP comes between
