@@ -294,7 +294,8 @@ out of reset; an access that completes before that edge was carried out and is t
 which ``STATUS.CORE_RESET`` shows. An access to an address not listed, a write to a read-only register and
 a write of an illegal ``CM_EPOCH_LEN`` (judged on bits 7:0, higher bits ignored) complete with
 ``apb_pslverr`` = 1 and change nothing. A ``CM_CTX`` or ``IO_CTX`` write with ``ARM`` = 0 does nothing,
-and ``FORCE`` is ignored on ``IO_CTX``. Reserved bits read 0.
+and ``FORCE`` is ignored on ``IO_CTX``. Reserved bits read 0, a read of ``KEY_CMD`` returns 0, and ``apb_prdata`` is 0 in an access that
+ends with ``apb_pslverr`` = 1.
 
 .. list-table::
    :header-rows: 1
@@ -439,8 +440,8 @@ crossing, and clears both ends of that crossing.
 low, ``apb_pready`` is 0, and an access in flight is ended; it has been applied at most once. While
 ``mesh_rst_n`` is low, ``mesh_out_valid`` is 0, and a mesh beat presented before the second ``mesh_clk``
 edge after ``mesh_rst_n`` rises is dropped. An APB access to a core
-register that is outstanding when the core enters reset completes after the core leaves reset, on the
-reset state. After a core reset no context is active, so cache-mem waits for a load and an arm, and io TLPs
+register that is outstanding when the core enters reset is carried out after the core leaves reset, on the
+reset state: a write is then applied once, to the reset values. After a core reset no context is active, so cache-mem waits for a load and an arm, and io TLPs
 are dropped until their sub-streams are armed.
 
 Throughput
