@@ -294,8 +294,8 @@ out of reset; an access that completes before that edge was carried out and is t
 which ``STATUS.CORE_RESET`` shows. An access to an address not listed, a write to a read-only register and
 a write of an illegal ``CM_EPOCH_LEN`` (judged on bits 7:0, higher bits ignored) complete with
 ``apb_pslverr`` = 1 and change nothing. A ``CM_CTX`` or ``IO_CTX`` write with ``ARM`` = 0 does nothing,
-and ``FORCE`` is ignored on ``IO_CTX``. Reserved bits read 0, a read of ``KEY_CMD`` returns 0, and ``apb_prdata`` is 0 in an access that
-ends with ``apb_pslverr`` = 1.
+and ``FORCE`` is ignored on ``IO_CTX``. Reserved bits read 0, a read of ``KEY_CMD`` returns 0, and a read that ends with ``apb_pslverr`` = 1
+returns 0.
 
 .. list-table::
    :header-rows: 1
