@@ -198,8 +198,21 @@ LEVELS := lane mac
 .PHONY: bench signoff ci
 bench: $(addsuffix -bench,$(LEVELS))
 
-signoff: $(addsuffix -$(LAST_STEP),$(LEVELS))
-	for level in $(LEVELS); do signoff run signoff/$$level.toml; done
+# Every level from its final layout: the sign-off command, then the project's own checks on the same
+# layout (routed layout, scan shift, threshold share), the four-state check, and stepping B's MAC
+# partition. A failure does not stop the rest, but fails the target.
+SIGNOFF_LEVELS := lane mac slice
+signoff:
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+		$(MAKE) --no-print-directory $$level-$(LAST_STEP) $$level-check-route || status=1; \
+		signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+		$(MAKE) --no-print-directory CHECK_STAGE=$(LAST_STEP) $$level-scan $$level-vt || status=1; \
+	done; \
+	tools/xcheck.sh . $(B)/xcheck || status=1; \
+	$(MAKE) --no-print-directory mac_b-final || status=1; \
+	signoff run signoff/mac_b.toml -j $(THREADS) || status=1; \
+	exit $$status
 
 ci:
 	bash .ci/run
