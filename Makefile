@@ -224,3 +224,4 @@ clean:
 include mk/slice.mk
 include mk/stepping_b.mk
 include mk/model.mk
+include mk/handoff.mk

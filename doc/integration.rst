@@ -1,0 +1,101 @@
+Integration notes
+=================
+
+These notes are for the bridge that places sixteen Khatanga-IDE slices, one per x4 link. The ports,
+registers and behaviour are in the interface specification; the build is in the specification. Both
+steppings have one outline and one set of pins, so a bridge floorplan made for stepping A takes
+stepping B unchanged.
+
+Views
+-----
+
+``make handoff`` collects each stepping's views from the final layouts into build/handoff/A and
+build/handoff/B. Nothing in the list is committed, because every view rebuilds from the scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - stepping A
+     - stepping B
+   * - layout (GDS), DEF and routed netlist
+     - lane, MAC partition, slice
+     - lane, MAC partition
+   * - partition abstracts (LEF) and timing views (Liberty at SS, TT and FF, one session per corner,
+       from constraints without a driving cell)
+     - lane, MAC partition
+     - lane
+   * - constraints
+     - each level's ``func`` and ``shift`` SDC
+     - the same
+
+Not built yet: the slice's own LEF, Liberty and SPEF, stepping B's slice (its MAC partition is routed in
+stepping A's outline and pins, but the top has not been routed around it), and stepping B's MAC views.
+The sign-off command extracts SPEF for every level in its own run folder.
+
+Clocks and resets
+-----------------
+
+The slice needs three free-running clocks, asynchronous to each other: ``core_clk`` at 1.35 GHz,
+``mesh_clk`` at 1.5 GHz and ``apb_clk`` at 100 MHz. In scan shift every clock runs at 100 MHz with
+``scan_en`` high. The ``mesh_clk`` pin is on the south edge at the middle of the mesh corridor, so that
+both mesh stages see about the same insertion delay.
+
+Each reset may be asserted at any time and released at any time; the slice synchronizes the release.
+Hold ``core_rst_n`` and ``apb_rst_n`` low for at least 40 ns and ``mesh_rst_n`` for at least 10 ns with
+the clocks running. The resets of different domains need no order.
+
+Port timing
+-----------
+
+The port budgets of the interface specification hold at the slice's pins, counted from the mean clock
+arrival at the slice's registers: 300 ps outside the slice for ``cm_in_``, 370 ps for ``io_in_``, 260 ps
+for ``ct_out_``, 330 ps for ``mesh_in_`` and ``mesh_out_``, and 4 ns for the APB. Each input expects a
+driver no weaker than ``BUFx2_ASAP7_75t_L`` and each output drives 4 fF within that budget. A larger
+load or a longer wire belongs to the bridge's budget.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - north
+     - ``cm_in_`` and ``io_in_``, spread over the spine's width
+   * - south
+     - ``ct_out_`` under the spine; ``mesh_clk`` at the corridor's middle; scan ports
+   * - west
+     - ``mesh_in_`` in the mesh corridor
+   * - east
+     - ``mesh_out_`` in the mesh corridor; the APB at the channel between lane 3 and the MAC partition
+
+Power
+-----
+
+The slice's grid ends on M7 straps over the whole die. The bridge feeds it at the points listed in
+flow/slice/sources.tcl, which stand for the bridge's grid above. The slice's static drop is analysed
+from those points with a limit of 2.0% at the top and 1.0% inside each partition. The bridge's own drop
+above M7 adds to these.
+
+Scan
+----
+
+The slice has 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``), each inside one clock domain: 8 in
+the lanes, 2 in the MAC partition, 3 in the top's core domain, 1 on ``apb_clk`` and 2 on ``mesh_clk``.
+Chains invert at every flop. The lengths are in the DFT section of the specification.
+
+Software
+--------
+
+* After power-on or a core reset no context is loaded and no stream is active. Load each context
+  (``KEY_CTX``, ``KEY0`` to ``KEY7``, ``IV0`` to ``IV2``, ``KEY_CMD``), wait for ``KEY_STATUS.BUSY`` to
+  fall and check ``RESULT``, then arm it on a stream.
+* Load each key once. The slice refuses a key equal to the one already in the same context, but it cannot
+  see a key that was used in another context or before a power cycle. After a core reset the keys must be
+  new ones.
+* Arm a new context ahead of time; it takes over at the stream's next epoch or TLP. Use ``FORCE`` only
+  when the old key must stop at once, because it ends the open epoch early.
+* Do not load a retired context until the stream that used it has sent the tag or MAC of everything
+  issued under it.
