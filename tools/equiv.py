@@ -45,6 +45,17 @@ with open(os.path.join(work, "ref.log"), "w") as log:
     if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode:
         sys.exit("equivalence: the reference could not be written, see " + work + "/ref.log")
 
+# VALUES THAT THE RTL LEAVES OPEN
+# The reference writes a read past the end of an array as x, and synthesis picks any value there, so
+# such an x may take any value. An undriven net or a z is a fault, and keeps the x free.
+findings = [line.split(None, 1) for line in open(os.path.join(work, "findings.txt")) if line.strip()]
+open_values = [" ".join(item).strip() for item in findings if item[0] in ("x", "full_case", "parallel_case")]
+faults = [" ".join(item).strip() for item in findings if item[0] in ("undriven", "z")]
+golden_x = "dont_care" if open_values and not faults else "free"
+for item in open_values + faults:
+    print("equivalence: reference finding: " + item)
+print("equivalence: golden_x " + golden_x)
+
 # CANDIDATE
 # Ports that the reference lost become plain wires of the candidate.
 text = open(args.netlist).read()
@@ -71,7 +82,7 @@ job = [
     "verilog_design2_top: '%s'" % args.top,
     "liberty_files: [%s]" % ", ".join("'%s'" % os.path.realpath(lib) for lib in args.libs),
     "mode: replace",
-    "golden_x: free",
+    "golden_x: %s" % golden_x,
     "coarse_cells: true",
     "clock: [%s]" % ", ".join(args.clock),
     "hints: ['in/stages']",
