@@ -65,7 +65,16 @@ set x [expr {($spine_west + $spine_east + $channel - $row_width) / 2}]
 set y [expr {$column_bottom + ($column - $height) / 2}]
 set m4_pitch [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer M4] getPitch]]
 set track_grid [expr {$row * $m4_pitch / [gcd [expr {round($row * 1000)}] [expr {round($m4_pitch * 1000)}]] * 1000}]
+# A register file whose pins have an M5 track within them keeps router violations there, where the
+# access vias meet the ends of its M4 supply stripes (150 at one macro, 296 at another). On the
+# 0.432 um grid common to the sites and the M3 and M5 tracks, its west edge must stand 0.108 to
+# 0.27 um past a grid line. Macros 303 sites apart step 0.054 um back on that grid, so the row
+# begins at 0.27 um.
+set common_grid 0.432
+set phase 0.27
+set x [expr {floor(($x - $phase) / $common_grid) * $common_grid + $phase}]
+set step [expr {ceil(($width + $channel) / $site_width - 1e-6) * $site_width}]
 foreach name $regfiles {
     place_fixed $block $name [snap $x $site_width] [snap $y $track_grid] R0
-    set x [expr {$x + $width + $channel}]
+    set x [expr {$x + $step}]
 }

@@ -43,6 +43,11 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ide_lane i
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # REGISTER FILE GRID
-# The register files bring their supplies on M4 stripes, which the M5 straps pick up.
+# The register files bring their supplies on M4 stripes. Each counts 3 mW, and with the core
+# grid's M5 pairs every 5.4 um alone the io hold buffer's register files dropped 2.89% of the
+# supply on the link-rate run, against the top's 2.0%. M5 straps every 1.08 um over them take the
+# stripes to the M6 straps, as in the partitions.
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
