@@ -1,6 +1,9 @@
 name,figure,value
 lane,bench_cm_latency_cycles,5
-lane,bench_cycles,17744
+lane,bench_cycles,18771
+lane,bench_keystream_per_kcycle,956
+lane,bench_workload_window_end_ns,13370
+lane,bench_workload_window_start_ns,7450
 lane,cell_area_um2,3686.12
 lane,core_area_um2,7024.05
 lane,die_area_um2,7790.14
@@ -8,23 +11,28 @@ lane,excepted_endpoints,0
 lane,exceptions,2
 lane,hold_slack_ns,0.008634
 lane,period_ns,0.7407
+lane,power_mw,38.0112
 lane,setup_slack_ns,0.058673
 lane,synth_cells,21083
 lane,timed_endpoints,17568
 lane,wire_length_um,140786
 mac,bench_cm_latency_cycles,5
-mac,bench_cycles,17744
-mac,cell_area_um2,7762.95
-mac,core_area_um2,23750.8
-mac,die_area_um2,25690.4
+mac,bench_cycles,18771
+mac,bench_keystream_per_kcycle,956
+mac,bench_workload_window_end_ns,13370
+mac,bench_workload_window_start_ns,7450
+mac,cell_area_um2,8004.25
+mac,core_area_um2,24249.6
+mac,die_area_um2,26203.9
 mac,excepted_endpoints,0
 mac,exceptions,2
-mac,hold_slack_ns,0.008827
+mac,hold_slack_ns,0.008595
 mac,period_ns,0.7407
-mac,setup_slack_ns,0.031847
-mac,synth_cells,47685
-mac,timed_endpoints,28266
-mac,wire_length_um,517043
+mac,power_mw,74.6509
+mac,setup_slack_ns,0.030824
+mac,synth_cells,47590
+mac,timed_endpoints,29930
+mac,wire_length_um,530864
 slice,bench_cm_latency_cycles,5
 slice,bench_cycles,17744
 slice,cell_area_um2,10329.5
