@@ -309,3 +309,47 @@ equal to those of the sign-off runs above.
 Mutants are not in CI yet, since the bench's workload run fails; they were not timed.
 
 Not run: flat timing of the slice with these partitions, and power and IR on the workload run.
+
+Sign-off of the rebuilt MAC partition
+-------------------------------------
+
+The MAC RTL of c92c33e registers the fold inputs at the pins, and the partition was rebuilt on it
+(``make mac-final``). Its whole run, ``signoff run signoff/mac.toml -j 4 --record --out
+build/signoff/mac-final`` at 0211b95, passed every check that judges the design::
+
+  SIGNOFF FAIL mac (not signed off): 26 passed; failed: rtl; not applicable: frozen, antenna,
+  rebuilt, levels, goals, faults, record
+  FAIL  rtl          7 of 8 items passed, 956 s
+        fail pending/*: nothing fails under the pending row mac:rtl:*: remove the row
+
+The one failure is the pending row written for the older layout, which nothing failed under any
+more; the row was then removed. The run was not repeated without it, so the MAC partition has no run
+that prints SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (bbdb08d)
+     - after (0211b95)
+   * - setup slack (ps)
+     - +31.8
+     - +30.8
+   * - hold slack (ps)
+     - +8.8
+     - +8.6
+   * - synthesized cells
+     - 47,685
+     - 47,590
+   * - cell area (um2)
+     - 7,763
+     - 8,004
+   * - power on the workload (mW)
+     - not judged
+     - 74.7
+   * - workload (beats per 1000 cycles)
+     - 888
+     - 956
+
+Coverage, mutants, gatesim, power and IR passed. In rtl, 43 of 21,636 compare points in the fold
+engine's partial products rest on 20,000 random cycles rather than a proof.
