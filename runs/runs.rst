@@ -353,6 +353,15 @@ included.
      - 69
      - 0
      - 68646
+   * - slice 16
+     - ``make slice-final``, bba8d02, the MAC partition's views of its rebuild on c92c33e
+     - final
+     - +26.5
+     - 0
+     - +10.2
+     - 89
+     - 0
+     - 69442
 
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
 (lane 5, mac 6 tree, lane 5 skew, mac 6 skew), ``mac_place.rst`` (mac 1 to 6), ``route.rst`` (lane
@@ -362,9 +371,10 @@ of lane 7 and mac 8. The pictures
 ``lane_place.png`` and ``mac_place.png`` are written by ``make lane-picture`` and ``make mac-picture``
 (``flow/picture.tcl``) from the placed DEF of lane 4 and mac 6.
 
-``slice_place.rst`` records slice 1 to 6 and ``slice_route.rst`` slice 7 to 15. ``make slice-picture``
+``slice_place.rst`` records slice 1 to 6, ``slice_route.rst`` slice 7 to 15 and
+``slice_signoff.rst`` slice 16 with the whole sign-off runs. ``make slice-picture``
 (``flow/slice/picture.tcl``) writes ``slice_place.png`` from the placed DEF of slice 6 and
-``slice_route.png`` from the final DEF of slice 15.
+``slice_route.png`` from the final DEF of slice 16.
 
 ``mac_b_place.rst`` records mac_b 1, its tree and its route: stepping B's MAC partition, built from the
 patched tree by ``mk/stepping_b.mk``. ``mac_b_place.png`` is written by ``make mac_b-picture``

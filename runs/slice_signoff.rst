@@ -1,6 +1,147 @@
 Slice sign-off run
 ==================
 
+Slice 16: the layout on the current RTL
+---------------------------------------
+
+Slice 16 is the slice built again on the RTL that slice 15 predates: the scheduler that feeds the
+lanes by their earliest free ring slot (2a4d1bb) and the MAC partition with its fold inputs
+registered at its pins (c92c33e). The MAC partition's final database (written at 23:12, with the
+pin registers of c92c33e in its DEF) is 3.4 um wider than before, and its views were written from
+it at 23:42 (``make mac-views``). The lane's views are those of slice 15. The run is
+``make slice-final CPUS=8-14 THREADS=7 SLICE_PARTITIONS= SLICE_GDS_STAGES=`` at bba8d02, which
+took 3 min 15 s from synthesis to GDS.
+
+Two changes to the layout scripts came with it:
+
+- The io hold buffer's register files get M5 straps every 1.08 um, joined to their M4 stripes and
+  to the M6 straps, as the partitions' macros have (``flow/slice/pdn.tcl``). On the link-rate
+  run (``signoff run build/slice/slice_ir.toml --only power,ir``, on a trial layout of the same
+  grid with the MAC partition's earlier views) the register files dropped at most 1.26% on VDD
+  and 1.31% on VSS, against 2.18% and 2.89% in slice 15.
+- The wider MAC partition shifts the spine, and with it the register files, by 1.7 um. The router
+  then left 104 to 296 violations at the pins of one register file, with or without the new
+  straps (171 with the grid of slice 15)::
+
+    Violations left: 52 Metal Spacing on M4, 33 Lef58SpacingEndOfLine on M4, 12 Short on M4, ...
+      10 at ( 197.36 123.99 ) - ( 197.42 124.82 ): pins or wires hemmed in by obstructions or supply wires
+
+  A macro whose pin column has an M5 track inside it gets its access vias against the ends of its
+  own M4 supply stripes, 48 nm further in. ``flow/slice/macros.tcl`` now stands the row's west
+  end 0.27 um past a line of the 0.432 um grid common to the sites and the M3 and M5 tracks,
+  with the macros exactly 303 sites apart, so that the four pin columns fall 0.27, 0.216, 0.162
+  and 0.108 um past a line, where slice 15 had them. Detailed routing then ends with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (slice 16)
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+   * - placement (ideal clocks)
+     - -10.6
+     - -213.7
+     - -9.5
+   * - clock tree
+     - +16.7
+     - 0
+     - +9.8
+   * - global route
+     - +21.4
+     - 0
+     - +9.8
+   * - detailed route
+     - +37.3
+     - 0
+     - +9.0
+   * - ECO and final
+     - +26.5
+     - 0
+     - +10.2
+
+The worst final path is the MAC partition's chain out of its scan output to the ``scan_out[9]``
+port, as in slice 15. Global routing overflows by 89 tracks (slice 15: 69); of the 134 that the
+congestion report places, 46 lie at the mesh corridor's ends and 88 in the spine beside the
+register files, whose straps now take 29% of the M5 tracks above them. The design area is
+69,442 um2. ``make slice-check`` (``check_layout slice: PASS``), ``make slice-check-route``
+(``check_route slice: pass``), ``make slice-equiv`` (eqcheck exit 0, nine boxes compared at their
+pins) and ``make slice-early`` (lock, placement, exceptions, constrained and sdc passed) pass on
+the final database.
+
+The whole sign-off of slice 16 did not finish. It started at 00:16 as
+``flock /var/cache/khatanga/signoff.lock taskset -c 8-14 signoff run signoff/slice.toml -j 7 --record``
+at bba8d02 and was stopped at 01:04, with DRC at 95 of its 266 windows and mutants and IR not
+done, so it gave no verdict and recorded no figures. The last complete whole sign-off of the
+slice remains that of slice 15 below, on RTL older than HEAD. The checks that the stopped run had
+finished all passed::
+
+  PASS  bench        16 of 16 items passed, 233 s
+  PASS  rtl          6 of 6 items passed, 236 s
+  PASS  equiv        6 of 6 items passed, 318 s
+  PASS  slack        39 of 39 items passed, 676 s
+  PASS  coverage     4 of 4 items passed, 812 s
+  PASS  power        5 of 5 items passed, 1049 s
+  PASS  gatesim      22 of 22 items passed, 1358 s
+  PASS  clocks       22 of 22 items passed, 1662 s
+  PASS  routing      5 of 5 items passed, 1704 s
+  PASS  lvs          7 of 7 items passed, 1730 s
+
+as did lock, design, size, structure, placement, crossings, grid, parasitics, electrical,
+corners, macros, exceptions, constrained and sdc. Not judged on slice 16: mutants, IR, DRC,
+levels, goals and the record, and the slack per clock, which the stopped run did not write out.
+
+The drop of the top is still open. On the trial layout's link-rate run above, which counts each
+lane with the 38.0 mW of the lane's own whole run (slice 15 counted none), the whole run gave
+261.7 mW and failed the top's 2.0%::
+
+  fail drop/VDD: 3.8001 % (at most 2), 26.6 mV at u_lane3 (344.973, 213.621)
+  fail drop/VSS: 3.83 % (at most 2), 26.8 mV at u_lane3 (344.973, 213.237)
+
+The voltage file has one node for each lane, at the lane's centre, which takes the lane's whole
+current. The drop there follows its distance from the nearest M7 strap: lane 0's centre lies
+0.2 um from a VDD strap and drops 1.97% on VDD, lane 3's lies 4.6 um from one and drops 3.80%.
+A lane draws its current through the V6 vias under every M7 strap that crosses its M6 pins, so
+the figure overstates the top's share. The register files and the top's cells drop at most
+1.31%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice 15
+     - slice 16
+   * - flow WNS, final (ps)
+     - +19.5
+     - +26.5
+   * - flow hold, final (ps)
+     - +9.2
+     - +10.2
+   * - global-route overflow (tracks)
+     - 69
+     - 89
+   * - router violations
+     - 0
+     - 0
+   * - design area (um2)
+     - 68,646
+     - 69,442
+   * - drop at the register files, link-rate run
+     - 2.18% VDD, 2.89% VSS
+     - 1.26% VDD, 1.31% VSS (trial layout)
+   * - worst drop, link-rate run
+     - 2.89%, register files
+     - 3.83%, lane 3's centre node (trial layout)
+   * - sign-off setup and hold
+     - all 39 slack items pass
+     - all 39 slack items pass (run stopped)
+   * - DRC
+     - failed, disk full in window 32
+     - not judged (run stopped)
+
+Slice 15
+--------
+
 The whole sign-off of the slice ran on the database of run slice 15 (``make slice-final`` at 72ed9f6
 on the partitions' views and GDS of their final databases written at 21:26), as
 ``flock /var/cache/khatanga/signoff.lock taskset -c 7-10 signoff run signoff/slice.toml -j 4 --record``
@@ -10,7 +151,7 @@ at 72ed9f6. It took 52 min 44 s and wrote its figures to ``runs/signoff.csv``. V
   crossings, power, ir, drc, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
 
 Timing, layout and LVS
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Every timing check passed: slack (39 items), clocks (22), electrical (13), sdc, constrained,
 exceptions, corners and parasitics. Parasitics are extracted afresh, with 5% derates, the
@@ -60,7 +201,7 @@ Placement, macros, grid, routing (no router violation, no open or short), LVS, e
 RTL check, size and the port budgets passed. ``bench_cm_latency_cycles`` is 5.
 
 Failures
---------
+~~~~~~~~
 
 - bench, gatesim, coverage, mutants, power, ir and the goal ``bench_keystream_per_kcycle``: the
   sustained mixed workload fails on the RTL, the synthesized and the final netlist with the
