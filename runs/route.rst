@@ -163,7 +163,7 @@ it must::
   FAIL  hold slack -5.0 ps, not listed in signoff/pending as lane:slack:hold/func/*
   check_route lane: FAIL, 4 findings
 
-``make lane-equiv`` and ``make mac-equiv`` prove the final netlists equal to the RTL (eqcheck exit 0,
+``make lane-equiv`` and ``make mac-equiv`` prove the final netlists equal to the RTL (equivalence exit 0,
 2 and 5 macros compared at their pins).
 
 Pin shapes in the GDS
@@ -251,7 +251,7 @@ check, but ``rtl`` failed, because the MAC RTL had changed after that layout was
 
 ``make mac-final`` on that RTL then routed with no router violation, +29.2 ps of setup and +8.7 ps
 of hold at the final step, 22 tracks of global-route overflow reduced to 14, and the routed check
-passed; but ``make mac-equiv`` ended without an answer (eqcheck exit 2, "no relation between the
+passed; but ``make mac-equiv`` ended without an answer (equivalence exit 2, "no relation between the
 registers was found; name the reset"). The MAC partition's whole sign-off on the current RTL has
 not been run.
 

@@ -187,7 +187,7 @@ first spine path, at +26.1 ps.
 Setup is at the slow corner and hold at the fast one, with the flow's extraction. The final
 database holds 76,387 standard cells (24.1% SLVT) and 68,646 um2 of design area with the
 partitions; ``make slice-check`` and ``make slice-check-route`` pass on it, and the final netlist is
-proved equal to the RTL (``make slice-equiv``, eqcheck exit 0, partitions compared at their pins).
+proved equal to the RTL (``make slice-equiv``, equivalence exit 0, partitions compared at their pins).
 
 Checks
 ------

@@ -65,7 +65,7 @@ port, as in slice 15. Global routing overflows by 89 tracks (slice 15: 69); of t
 congestion report places, 46 lie at the mesh corridor's ends and 88 in the spine beside the
 register files, whose straps now take 29% of the M5 tracks above them. The design area is
 69,442 um2. ``make slice-check`` (``check_layout slice: PASS``), ``make slice-check-route``
-(``check_route slice: pass``), ``make slice-equiv`` (eqcheck exit 0, nine boxes compared at their
+(``check_route slice: pass``), ``make slice-equiv`` (equivalence exit 0, nine boxes compared at their
 pins) and ``make slice-early`` (lock, placement, exceptions, constrained and sdc passed) pass on
 the final database.
 
