@@ -353,3 +353,15 @@ that prints SIGNOFF PASS.
 
 Coverage, mutants, gatesim, power and IR passed. In rtl, 43 of 21,636 compare points in the fold
 engine's partial products rest on 20,000 random cycles rather than a proof.
+
+Lane signed off
+---------------
+
+With the pending list free of lane rows, the lane's whole run was repeated on the same final layout,
+``signoff run signoff/lane.toml -j 12 --record --out build/signoff/lane-final`` at cfa9683 (the lane's
+RTL and scripts unchanged since aea98aa)::
+
+  SIGNOFF PASS lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal those of the run before it: +58.7 ps setup, +8.6 ps hold, 38.0 mW on the workload,
+956 output beats per 1000 cycles, 21,083 synthesized cells.
