@@ -358,7 +358,7 @@ Lane signed off
 ---------------
 
 With the pending list free of lane rows, the lane's whole run was repeated on the same final layout,
-``signoff run signoff/lane.toml -j 12 --record --out build/signoff/lane-final`` at cfa9683 (the lane's
+``signoff run signoff/lane.toml -j 12 --record --out build/signoff/lane-final`` at 7ad8e2b (the lane's
 RTL and scripts unchanged since aea98aa)::
 
   SIGNOFF PASS lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
