@@ -365,3 +365,13 @@ RTL and scripts unchanged since aea98aa)::
 
 Its figures equal those of the run before it: +58.7 ps setup, +8.6 ps hold, 38.0 mW on the workload,
 956 output beats per 1000 cycles, 21,083 synthesized cells.
+
+MAC partition signed off
+------------------------
+
+With its stale row removed, the MAC partition's whole run was repeated on the final layout rebuilt
+on c92c33e, ``signoff run signoff/mac.toml -j 15 --record --out build/signoff/mac-pass`` at 266795c::
+
+  SIGNOFF PASS mac: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures equal those of the run at 0211b95: +30.8 ps setup, +8.6 ps hold, 74.7 mW on the workload.
