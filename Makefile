@@ -199,8 +199,8 @@ LEVELS := lane mac
 bench: $(addsuffix -bench,$(LEVELS))
 
 # Every level from its final layout: the sign-off command, then the project's own checks on the same
-# layout (routed layout, scan shift, threshold share), the four-state check, and stepping B's MAC
-# partition. A failure does not stop the rest, but fails the target.
+# layout (routed layout, scan shift, threshold share), the flat timing across the levels, the four-state
+# check, and stepping B's MAC partition. A failure does not stop the rest, but fails the target.
 SIGNOFF_LEVELS := lane mac slice
 signoff:
 	status=0; \
@@ -209,6 +209,7 @@ signoff:
 		signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
 		$(MAKE) --no-print-directory CHECK_STAGE=$(LAST_STEP) $$level-scan $$level-vt || status=1; \
 	done; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
 	tools/xcheck.sh . $(B)/xcheck || status=1; \
 	$(MAKE) --no-print-directory mac_b-final || status=1; \
 	signoff run signoff/mac_b.toml -j $(THREADS) || status=1; \
@@ -225,3 +226,4 @@ include mk/slice.mk
 include mk/stepping_b.mk
 include mk/model.mk
 include mk/handoff.mk
+include mk/flat.mk
