@@ -33,29 +33,31 @@ def uncertainty_limit(entries, clock, mode):
     return None
 
 
-# Clock uncertainties and design-wide derates as the session wrote its constraints back
+# Clocks, their uncertainties and the design-wide derates as the session wrote its constraints back
 def read_constraints(path):
+    clocks = []
     uncertainty = {}
     derates = {}
     for line in path.read_text().splitlines():
         words = line.split()
         if not words:
             continue
-        if words[0] == "set_clock_uncertainty":
+        if words[0] == "create_clock" and "-name" in words:
+            clocks.append(words[words.index("-name") + 1])
+        elif words[0] == "set_clock_uncertainty":
             sides = [side for side in ("setup", "hold") if f"-{side}" in words] or ["setup", "hold"]
             values = [word for word in words[1:] if not word.startswith("-")]
-            value = float(values[0])
             clock = re.sub(r"[\[\]{}]|get_clocks", " ", " ".join(values[1:])).split()[0]
             for side in sides:
-                uncertainty[(clock, side)] = value
-        elif words[0] == "set_timing_derate" and len(words) <= 5 and "[" not in line:
-            kinds = [kind for kind in ("cell_delay", "net_delay") if f"-{kind}" in words] or ["cell_delay", "net_delay"]
-            if "-clock" in words or "-data" in words or "-rise" in words or "-fall" in words:
+                uncertainty[(clock, side)] = float(values[0])
+        elif words[0] == "set_timing_derate" and "[" not in line:
+            if {"-clock", "-data", "-rise", "-fall", "-cell_check"} & set(words):
                 continue
+            kinds = [kind for kind in ("cell_delay", "net_delay") if f"-{kind}" in words] or ["cell_delay", "net_delay"]
             side = "early" if "-early" in words else "late"
             for kind in kinds:
                 derates[(kind, side)] = float(words[-1])
-    return uncertainty, derates
+    return clocks, uncertainty, derates
 
 
 # Lines between a line equal to start and the next one equal to stop, or None
@@ -68,7 +70,7 @@ def block(lines, start, stop):
     return lines[first:lines.index(stop, first)]
 
 
-def judge_mode(judge, where, lines, mode, limits, unit):
+def judge_mode(judge, where, lines, mode, limits, unit, levels):
     figures = {"levels": {}, "clocks": {}, "entries": {}}
     text = "\n".join(lines)
 
@@ -79,112 +81,17 @@ def judge_mode(judge, where, lines, mode, limits, unit):
             return None
         return float(found.group(1))
 
-    for side in ("setup", "hold"):
-        figures[f"wns_{side}"] = number(rf"^WNS {side} (\S+)$", f"WNS {side}")
-        figures[f"tns_{side}"] = number(rf"^TNS {side} (\S+)$", f"TNS {side}")
-    found = re.search(r"^VIOLATORS setup (\d+) hold (\d+)$", text, re.MULTILINE)
-    if found:
-        figures["violators_setup"], figures["violators_hold"] = int(found.group(1)), int(found.group(2))
-    else:
-        judge.fail(where, "no violating endpoint count")
-
-    # hierarchy: the link went down into every partition instance
-    registers = dict((level, int(count)) for level, count in re.findall(r"^REGISTERS (\S+) (\d+)$", text, re.MULTILINE))
-    figures["registers"] = registers
-    partitions = [level for level in registers if level != "top"]
-    if "top" not in registers or not partitions:
-        judge.fail(where, "no register count for the top and its partitions")
-    for level, count in registers.items():
-        if count == 0:
-            judge.fail(where, f"no register under {level}: it was linked as a black box")
-
-    # parasitics match the netlists
-    found = re.search(r"^ANNOTATION unannotated (\d+) loaded (\d+) partial (\d+)$", text, re.MULTILINE)
-    if not found:
-        judge.fail(where, "no annotation figures")
-    else:
-        figures["unannotated_loaded"] = int(found.group(2))
-        figures["partially_annotated"] = int(found.group(3))
-        if int(found.group(2)) or int(found.group(3)):
-            judge.fail(where, f"{found.group(2)} loaded drivers without parasitics, {found.group(3)} partly annotated")
-
-    # slack and violators
-    for side in ("setup", "hold"):
-        slack = figures.get(f"wns_{side}")
-        if slack is not None and slack < 0:
-            judge.fail(where, f"worst {side} slack {slack:.2f}")
-        if figures.get(f"violators_{side}"):
-            judge.fail(where, f"{figures[f'violators_{side}']} endpoints violate {side}")
-    pattern = (r"^ENDPOINTS (\S+) count (\d+) setup (\S*) violators (\d+) hold (\S*) violators (\d+)$")
-    for level, count, setup, setup_violators, hold, hold_violators in re.findall(pattern, text, re.MULTILINE):
-        figures["levels"][level] = {
-            "endpoints": int(count),
-            "setup": float(setup) if setup else None,
-            "setup_violators": int(setup_violators),
-            "hold": float(hold) if hold else None,
-            "hold_violators": int(hold_violators),
-        }
-        if int(setup_violators) or int(hold_violators):
-            judge.fail(where, f"{level}: {setup_violators} setup and {hold_violators} hold violators")
-    for level in registers:
-        if level not in figures["levels"]:
-            judge.fail(where, f"no endpoint figures for {level}")
-
-    # clock arrival at the sinks
-    pattern = r"^CLOCK (\S+) (\S+) sinks (\d+)(?: early (\S+) (\S+) late (\S+) (\S+))?$"
-    for clock, level, sinks, early_min, early_max, late_min, late_max in re.findall(pattern, text, re.MULTILINE):
-        entry = {"sinks": int(sinks)}
-        if int(sinks):
-            entry.update(early_min=float(early_min), early_max=float(early_max),
-                         late_min=float(late_min), late_max=float(late_max))
-            entry["skew"] = round(entry["late_max"] - entry["early_min"], 2)
-            entry["late_spread"] = round(entry["late_max"] - entry["late_min"], 2)
-        figures["clocks"].setdefault(clock, {})[level] = entry
-    if not figures["clocks"]:
-        judge.fail(where, "no clock arrival figures")
-    for clock, levels in figures["clocks"].items():
-        if not levels.get("all", {}).get("sinks"):
-            judge.fail(where, f"{clock} reaches no sink")
-        for level in registers:
-            if level not in levels:
-                judge.fail(where, f"no arrival figures of {clock} for {level}")
-    for clock, pin, early, late in re.findall(r"^ENTRY (\S+) (\S+) early (\S+) late (\S+)$", text, re.MULTILINE):
-        figures["entries"].setdefault(clock, {})[pin] = {"early": float(early), "late": float(late)}
-    for line in re.findall(r"^UNTIMED .*$", text, re.MULTILINE):
-        judge.fail(where, f"clock pin without arrival: {line[8:]}")
-
-    # skew between registers joined by a path
-    for side in ("setup", "hold"):
-        lines_of = block(lines, f"SKEW {side}", "END SKEW")
-        if lines_of is None:
-            judge.fail(where, f"no {side} skew section")
-            continue
-        clock = None
-        for line in lines_of:
-            found = re.match(r"^Clock (\S+)$", line.strip())
-            if found:
-                clock = found.group(1)
-            found = re.match(rf"^(-?[\d.]+) {side} skew$", line.strip())
-            if found and clock:
-                figures["clocks"].setdefault(clock, {}).setdefault("paths", {})[f"{side}_skew"] = float(found.group(1))
-        for clock in figures["clocks"]:
-            if f"{side}_skew" not in figures["clocks"][clock].get("paths", {}):
-                judge.fail(where, f"no {side} skew figure for {clock}")
-
-    # worst paths
-    for side in ("setup", "hold"):
-        lines_of = block(lines, f"PATHS {side}", "END PATHS")
-        if lines_of is None or not any(re.search(r"slack \((MET|VIOLATED)\)", line) for line in lines_of):
-            judge.fail(where, f"no {side} paths")
-
-    # constraints as the session held them
+    # CONSTRAINTS AS THE SESSION HELD THEM
     found = re.search(r"^WRITTEN (\S+)$", text, re.MULTILINE)
     written = Path(found.group(1)) if found else None
     if written is None or not written.is_file():
         judge.fail(where, "no constraints written by the session")
-        return figures
-    uncertainty, derates = read_constraints(written)
-    for clock in figures["clocks"]:
+        clocks, uncertainty, derates = [], {}, {}
+    else:
+        clocks, uncertainty, derates = read_constraints(written)
+    if not clocks:
+        judge.fail(where, "no clock in the constraints")
+    for clock in clocks:
         limit = uncertainty_limit(limits, clock, mode)
         if limit is None:
             judge.fail(where, f"the limits give no uncertainty for {clock} in {mode}")
@@ -198,10 +105,129 @@ def judge_mode(judge, where, lines, mode, limits, unit):
             held = derates.get((kind, side))
             if held is None or abs(held - value) > 1e-6:
                 judge.fail(where, f"{kind} {side} derate {held} against {value}")
+
+    # HIERARCHY
+    # Registers under every partition instance show that the link went down into it.
+    registers = {level: int(count) for level, count in re.findall(r"^REGISTERS (\S+) (\d+)$", text, re.MULTILINE)}
+    figures["registers"] = registers
+    for level in levels:
+        if not registers.get(level):
+            judge.fail(where, f"no register under {level}: not linked, or linked as a black box")
+
+    # PARASITICS
+    found = re.search(r"^ANNOTATION unannotated (\d+) loaded (\d+) partial (\d+)$", text, re.MULTILINE)
+    if not found:
+        judge.fail(where, "no annotation figures")
+    else:
+        figures["unannotated_loaded"] = int(found.group(2))
+        figures["partially_annotated"] = int(found.group(3))
+        if int(found.group(2)) or int(found.group(3)):
+            judge.fail(where, f"{found.group(2)} loaded drivers without parasitics, {found.group(3)} partly annotated")
+
+    # SLACK
+    for side in ("setup", "hold"):
+        figures[f"wns_{side}"] = number(rf"^WNS {side} (\S+)$", f"WNS {side}")
+        figures[f"tns_{side}"] = number(rf"^TNS {side} (\S+)$", f"TNS {side}")
+    found = re.search(r"^VIOLATORS setup (\d+) hold (\d+)$", text, re.MULTILINE)
+    if found:
+        figures["violators_setup"], figures["violators_hold"] = int(found.group(1)), int(found.group(2))
+    else:
+        judge.fail(where, "no violating endpoint count")
+    for side in ("setup", "hold"):
+        slack = figures.get(f"wns_{side}")
+        if slack is not None and slack < 0:
+            judge.fail(where, f"worst {side} slack {slack:.2f}")
+        if figures.get(f"violators_{side}"):
+            judge.fail(where, f"{figures[f'violators_{side}']} endpoints violate {side}")
+    pattern = r"^ENDPOINTS (\S+) count (\d+) setup (\S*) violators (\d+) hold (\S*) violators (\d+)$"
+    for level, count, setup, setup_violators, hold, hold_violators in re.findall(pattern, text, re.MULTILINE):
+        figures["levels"][level] = {
+            "endpoints": int(count),
+            "setup": float(setup) if setup else None,
+            "setup_violators": int(setup_violators),
+            "hold": float(hold) if hold else None,
+            "hold_violators": int(hold_violators),
+        }
+        if int(setup_violators) or int(hold_violators):
+            judge.fail(where, f"{level}: {setup_violators} setup and {hold_violators} hold violators")
+    for level in levels:
+        if level not in figures["levels"]:
+            judge.fail(where, f"no endpoint figures for {level}")
+
+    # CLOCK ARRIVAL
+    # Every clock of the constraints has figures at every level; skew is the latest late arrival
+    # less the earliest early one, and late_spread that of the late arrivals alone.
+    pattern = r"^CLOCK (\S+) (\S+) sinks (\d+)(?: early (\S+) (\S+) late (\S+) (\S+))?$"
+    for clock, level, sinks, early_min, early_max, late_min, late_max in re.findall(pattern, text, re.MULTILINE):
+        entry = {"sinks": int(sinks)}
+        if int(sinks):
+            entry.update(early_min=float(early_min), early_max=float(early_max),
+                         late_min=float(late_min), late_max=float(late_max))
+            entry["skew"] = round(entry["late_max"] - entry["early_min"], 2)
+            entry["late_spread"] = round(entry["late_max"] - entry["late_min"], 2)
+        figures["clocks"].setdefault(clock, {})[level] = entry
+    for clock, pin, early, late in re.findall(r"^ENTRY (\S+) (\S+) early (\S+) late (\S+)$", text, re.MULTILINE):
+        figures["entries"].setdefault(clock, {})[pin] = {"early": float(early), "late": float(late)}
+    for clock in clocks:
+        arrivals = figures["clocks"].get(clock, {})
+        if not arrivals.get("all", {}).get("sinks"):
+            judge.fail(where, f"no sink figures for {clock}")
+        for level in levels:
+            if level not in arrivals:
+                judge.fail(where, f"no arrival figures of {clock} for {level}")
+            elif level != "top" and arrivals[level]["sinks"]:
+                if not any(pin.startswith(f"{level}/") for pin in figures["entries"].get(clock, {})):
+                    judge.fail(where, f"no entry pin of {clock} into {level}")
+    for line in re.findall(r"^UNTIMED .*$", text, re.MULTILINE):
+        judge.fail(where, f"clock pin without arrival: {line[8:]}")
+
+    # SKEW BETWEEN REGISTERS ON A PATH
+    figures["path_skew"] = {}
+    for side in ("setup", "hold"):
+        section = block(lines, f"SKEW {side}", "END SKEW")
+        if section is None:
+            judge.fail(where, f"no {side} skew section")
+            continue
+        clock = None
+        for line in section:
+            found = re.match(r"^Clock (\S+)$", line.strip())
+            if found:
+                clock = found.group(1)
+            found = re.match(rf"^(-?[\d.]+) {side} skew$", line.strip())
+            if found and clock:
+                figures["path_skew"].setdefault(clock, {})[side] = float(found.group(1))
+        for clock in clocks:
+            if side not in figures["path_skew"].get(clock, {}):
+                judge.fail(where, f"no {side} skew figure for {clock}")
+
+    # WORST PATHS
+    for side in ("setup", "hold"):
+        section = block(lines, f"PATHS {side}", "END PATHS")
+        if section is None or not any(re.search(r"slack \((MET|VIOLATED)\)", line) for line in section):
+            judge.fail(where, f"no {side} paths")
     return figures
 
 
-def judge_corner(judge, folder, corner, modes, limits):
+# Instances of the partitions' modules in the top's netlist, read apart from the session
+def partition_instances(judge, where, top, modules, inputs):
+    netlist = Path(inputs.get(f"NETLIST {top}", ""))
+    if not netlist.is_file():
+        judge.fail(where, "the report names no netlist of the top")
+        return []
+    for module in modules:
+        if not Path(inputs.get(f"NETLIST {module}", "")).is_file():
+            judge.fail(where, f"the report names no netlist of {module}, so it was linked as a black box")
+    text = netlist.read_text()
+    found = []
+    for module in modules:
+        instances = re.findall(rf"^\s*{re.escape(module)}\s+\\?(\S+)\s*\(", text, re.MULTILINE)
+        if not instances:
+            judge.fail(where, f"the top's netlist holds no instance of {module}")
+        found += instances
+    return found
+
+
+def judge_corner(judge, folder, corner, modes, partitions, limits):
     where = corner
     figures = {}
     status = folder / f"{corner}.status"
@@ -237,37 +263,46 @@ def judge_corner(judge, folder, corner, modes, limits):
         unit = 1e-3
     found = re.search(r"^SECONDS (\d+)$", "\n".join(lines), re.MULTILINE)
     figures["seconds"] = int(found.group(1)) if found else None
-    figures["inputs"] = dict(re.findall(r"^((?:NETLIST|PARASITICS) \S+) (\S+)$", "\n".join(lines), re.MULTILINE))
+    figures["inputs"] = inputs = dict(re.findall(r"^((?:NETLIST|PARASITICS) \S+) (\S+)$", "\n".join(lines), re.MULTILINE))
+    found = re.match(r"^FLAT (\S+) CORNER ", lines[0]) if lines else None
+    top = found.group(1) if found else ""
+    levels = ["top"] + partition_instances(judge, where, top, partitions, inputs)
     for mode in modes:
-        section = block(lines, f"MODE {mode} CORNER {corner}",
-                        next((line for line in lines if line.startswith(f"END MODE {mode} CORNER {corner} ")), None))
+        end = next((line for line in lines if line.startswith(f"END MODE {mode} CORNER {corner} ")), None)
+        section = block(lines, f"MODE {mode} CORNER {corner}", end)
         if section is None:
             judge.fail(f"{corner} {mode}", "no complete section")
             continue
-        seconds = re.search(r"seconds (\d+)", next(line for line in lines if line.startswith(f"END MODE {mode} CORNER {corner} ")))
-        figures[mode] = judge_mode(judge, f"{corner} {mode}", section, mode, limits, unit)
+        figures[mode] = judge_mode(judge, f"{corner} {mode}", section, mode, limits, unit, levels)
+        seconds = re.search(r" seconds (\d+)$", end)
         figures[mode]["seconds"] = int(seconds.group(1)) if seconds else None
     return figures
 
 
 def table(summary):
-    rows = ["corner mode  setup_wns hold_wns viol_s viol_h  clock     level    sinks  early_min late_max  skew",
-            "-" * 100]
+    slack = ["corner mode  level     setup (ps)  hold (ps)  violators", "-" * 58]
+    arrival = ["corner mode  clock     level    sinks  earliest  latest   skew  late spread  entry (late)", "-" * 87]
     for corner, modes in summary["corners"].items():
         for mode, figures in modes.items():
-            if not isinstance(figures, dict) or "clocks" not in figures:
+            if not isinstance(figures, dict) or "levels" not in figures:
                 continue
-            head = (f"{corner:6} {mode:5} {figures.get('wns_setup', float('nan')):9.2f} "
-                    f"{figures.get('wns_hold', float('nan')):8.2f} {figures.get('violators_setup', -1):6} "
-                    f"{figures.get('violators_hold', -1):6}")
+            slack.append(f"{corner:6} {mode:5} {'all':8} {figures['wns_setup'] or 0:11.2f} {figures['wns_hold'] or 0:10.2f} "
+                         f"{figures.get('violators_setup', '-')}/{figures.get('violators_hold', '-')}")
+            for level, entry in figures["levels"].items():
+                setup = "-" if entry["setup"] is None else f"{entry['setup']:.2f}"
+                hold = "-" if entry["hold"] is None else f"{entry['hold']:.2f}"
+                slack.append(f"{corner:6} {mode:5} {level:8} {setup:>11} {hold:>10} "
+                             f"{entry['setup_violators']}/{entry['hold_violators']}")
             for clock, levels in figures["clocks"].items():
                 for level, entry in levels.items():
-                    if level == "paths" or not entry.get("sinks"):
+                    if not entry.get("sinks"):
                         continue
-                    rows.append(f"{head}  {clock:9} {level:8} {entry['sinks']:6} {entry['early_min']:10.2f} "
-                                f"{entry['late_max']:8.2f} {entry['skew']:6.2f}")
-                    head = " " * len(head)
-    return "\n".join(rows)
+                    entry_pins = [pin["late"] for name, pin in figures["entries"].get(clock, {}).items()
+                                  if name.startswith(f"{level}/")]
+                    entry_late = f"{max(entry_pins):.2f}" if entry_pins else "-"
+                    arrival.append(f"{corner:6} {mode:5} {clock:9} {level:8} {entry['sinks']:6} {entry['early_min']:9.2f} "
+                                   f"{entry['late_max']:7.2f} {entry['skew']:6.2f} {entry['late_spread']:12.2f}  {entry_late}")
+    return "\n".join(slack + [""] + arrival)
 
 
 def main():
@@ -275,6 +310,7 @@ def main():
     parser.add_argument("--folder", type=Path, required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--partitions", nargs="+", required=True)
     parser.add_argument("--limits", type=Path, required=True)
     parser.add_argument("--summary", type=Path, required=True)
     arguments = parser.parse_args()
@@ -283,7 +319,8 @@ def main():
     limits = read_limits(arguments.limits)
     summary = {"corners": {}}
     for corner in arguments.corners:
-        summary["corners"][corner] = judge_corner(judge, arguments.folder, corner, arguments.modes, limits)
+        summary["corners"][corner] = judge_corner(judge, arguments.folder, corner, arguments.modes,
+                                                  arguments.partitions, limits)
     summary["verdict"] = "FAIL" if judge.failures else "PASS"
     summary["failures"] = judge.failures
     arguments.summary.write_text(json.dumps(summary, indent=1) + "\n")

@@ -36,4 +36,5 @@ flat-timing:
 	$(foreach corner,$(FLAT_CORNERS),($(call flat_session,$(corner)) && echo 0 > $(FLAT)/$(corner).status \
 		|| echo $$? > $(FLAT)/$(corner).status) &) wait
 	python3 flow/flat_timing.py --folder $(FLAT) --corners $(FLAT_CORNERS) --modes func shift \
-		--limits signoff/slice.limits.toml --summary $(FLAT)/summary.json | tee $(FLAT)/summary.txt
+		--partitions ide_lane ide_mac --limits signoff/slice.limits.toml --summary $(FLAT)/summary.json \
+		| tee $(FLAT)/summary.txt
