@@ -154,6 +154,20 @@ def judge_mode(judge, where, lines, mode, limits, unit, levels):
         if level not in figures["levels"]:
             judge.fail(where, f"no endpoint figures for {level}")
 
+    # PATHS ACROSS THE PARTITIONS' PINS
+    figures["boundary"] = {}
+    pattern = r"^BOUNDARY (\S+) (input|output) (setup|hold) (?:none|(\S+) from (\S+) to (\S+))$"
+    for level, direction, side, slack, start, end in re.findall(pattern, text, re.MULTILINE):
+        entry = {"slack": float(slack), "from": start, "to": end} if slack else None
+        figures["boundary"].setdefault(level, {}).setdefault(direction, {})[side] = entry
+        if entry and entry["slack"] < 0:
+            judge.fail(where, f"{side} slack {slack} on a path through the {direction}s of {level}")
+    for level in levels[1:]:
+        for direction in ("input", "output"):
+            for side in ("setup", "hold"):
+                if side not in figures["boundary"].get(level, {}).get(direction, {}):
+                    judge.fail(where, f"no {side} figure for paths through the {direction}s of {level}")
+
     # CLOCK ARRIVAL
     # Every clock of the constraints has figures at every level; skew is the latest late arrival
     # less the earliest early one, and late_spread that of the late arrivals alone.

@@ -187,6 +187,28 @@ foreach mode $::env(FLAT_MODES) {
         }
     }
 
+    # Worst paths into and out of each partition, the paths that its views stand for at the top
+    foreach instance $::instances {
+        foreach direction {input output} {
+            set pins {}
+            foreach pin [get_pins -quiet $instance/*] {
+                if {[get_property $pin direction] eq $direction} {
+                    lappend pins $pin
+                }
+            }
+            foreach {side delay} {setup max hold min} {
+                set worst [lindex [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+                if {$worst eq ""} {
+                    puts $report "BOUNDARY $instance $direction $side none"
+                    continue
+                }
+                puts $report [format "BOUNDARY %s %s %s %.2f from %s to %s" $instance $direction $side \
+                    [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
+                    [get_full_name [get_property $worst endpoint]]]
+            }
+        }
+    }
+
     # CLOCK ARRIVAL AT THE SINKS
     # Sinks are the registers' clock pins and every clock pin of the memories (the register files'
     # write clocks are no register clock pins). Early and late arrivals of the rising edge, with
