@@ -362,6 +362,15 @@ included.
      - 89
      - 0
      - 69442
+   * - slice flat 1
+     - ``make flat-timing``, 83b0314, on the layouts of slice 16 and of the lane's and the MAC partition's passing sign-off runs, timed flat
+     - flat timing of final layouts
+     - +41.5
+     - 0
+     - +8.6
+     - n/a
+     - n/a
+     - n/a
 
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
 (lane 5, mac 6 tree, lane 5 skew, mac 6 skew), ``mac_place.rst`` (mac 1 to 6), ``route.rst`` (lane
@@ -372,7 +381,8 @@ of lane 7 and mac 8. The pictures
 (``flow/picture.tcl``) from the placed DEF of lane 4 and mac 6.
 
 ``slice_place.rst`` records slice 1 to 6, ``slice_route.rst`` slice 7 to 15 and
-``slice_signoff.rst`` slice 16 with the whole sign-off runs. ``make slice-picture``
+``slice_signoff.rst`` slice 16 with the whole sign-off runs, and ``flat_timing.rst`` slice flat 1 and
+the flat timing judge's failing runs. ``make slice-picture``
 (``flow/slice/picture.tcl``) writes ``slice_place.png`` from the placed DEF of slice 6 and
 ``slice_route.png`` from the final DEF of slice 16.
 
