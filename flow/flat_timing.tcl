@@ -48,6 +48,14 @@ proc level_of {name} {
     return top
 }
 
+# Input pin that the clock reaches
+proc clocked_input {pin clock} {
+    if {[get_property $pin direction] ne "input"} {
+        return 0
+    }
+    expr {$clock in [lmap found [get_property $pin clocks] {get_name $found}]}
+}
+
 # A property's number, or empty where the pin is not timed (INF)
 proc timed {object property} {
     set value [get_property $object $property]
@@ -156,7 +164,8 @@ foreach mode $::env(FLAT_MODES) {
     puts $report [format "WNS hold %.2f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     puts $report [format "TNS setup %.2f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
     puts $report [format "TNS hold %.2f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-    puts $report "VIOLATORS setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min]"
+    puts $report [format "VIOLATORS setup %d hold %d" [sta::endpoint_violation_count max] \
+        [sta::endpoint_violation_count min]]
 
     # Endpoints by level: register and memory inputs with checks, and the top's outputs
     set ends {}
@@ -183,7 +192,8 @@ foreach mode $::env(FLAT_MODES) {
     }
     dict for {level figures} $ends {
         dict with figures {
-            puts $report "ENDPOINTS $level count $count setup $setup violators $setup_violators hold $hold violators $hold_violators"
+            puts $report [join [list ENDPOINTS $level count $count setup $setup violators $setup_violators \
+                hold $hold violators $hold_violators]]
         }
     }
 
@@ -197,7 +207,8 @@ foreach mode $::env(FLAT_MODES) {
                 }
             }
             foreach {side delay} {setup max hold min} {
-                set worst [lindex [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+                set found [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+                set worst [lindex $found 0]
                 if {$worst eq ""} {
                     puts $report "BOUNDARY $instance $direction $side none"
                     continue
@@ -224,7 +235,7 @@ foreach mode $::env(FLAT_MODES) {
                 continue
             }
             foreach pin [get_pins -of_objects $cell] {
-                if {[get_property $pin direction] eq "input" && $name in [lmap found [get_property $pin clocks] {get_name $found}]} {
+                if {[clocked_input $pin $name]} {
                     dict set sinks [get_full_name $pin] $pin
                 }
             }
@@ -249,12 +260,12 @@ foreach mode $::env(FLAT_MODES) {
             }
             set early [lsort -real [lmap pair $pairs {lindex $pair 0}]]
             set late [lsort -real [lmap pair $pairs {lindex $pair 1}]]
-            puts $report [format "CLOCK %s %s sinks %d early %.2f %.2f late %.2f %.2f" $name $level [llength $pairs] \
-                [lindex $early 0] [lindex $early end] [lindex $late 0] [lindex $late end]]
+            puts $report [format "CLOCK %s %s sinks %d early %.2f %.2f late %.2f %.2f" $name $level \
+                [llength $pairs] [lindex $early 0] [lindex $early end] [lindex $late 0] [lindex $late end]]
         }
         foreach instance $::instances {
             foreach pin [get_pins -quiet $instance/*] {
-                if {[get_property $pin direction] ne "input" || $name ni [lmap found [get_property $pin clocks] {get_name $found}]} {
+                if {![clocked_input $pin $name]} {
                     continue
                 }
                 set pair [list [timed $pin arrival_min_rise] [timed $pin arrival_max_rise]]
@@ -282,7 +293,8 @@ foreach mode $::env(FLAT_MODES) {
         puts $report "PATHS $side\n$text\nEND PATHS"
     }
 
-    puts $report [format "END MODE %s CORNER %s seconds %.0f" $mode $corner [expr {([clock milliseconds] - $start) / 1000.0}]]
+    set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+    puts $report [format "END MODE %s CORNER %s seconds %.0f" $mode $corner $seconds]
     flush $report
 }
 

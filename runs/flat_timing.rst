@@ -237,8 +237,8 @@ the 1.5 ps more setup slack that the same port path has flat.
 
 Inside the lanes setup is 13.5 ps lower flat. The worst flat path there,
 ``g_unit[2].u_unit.out_key[14]`` into ``g_unit[3].u_unit.one_word_cut[13]``, has +59.7 ps in the
-lane's sign-off run. The difference comes from the timer, not from the hierarchy. A session of the lane
-alone in the router, on its sign-off run's netlist, parasitics and constraints, gives this path
+lane's sign-off run. The difference comes from the timer, not from the hierarchy. A session of the
+lane alone in the router, on its sign-off run's netlist, parasitics and constraints, gives this path
 +45.1 ps, and the same session in OpenSTA's ``sta`` gives +59.7 ps. The router gives the path's
 ``AO332x1`` and ``OA332x1`` cells 57.8 and 58.5 ps where OpenSTA gives 53.3 and 49.0 ps, so the
 flat figures are the more pessimistic on such cells.
