@@ -199,8 +199,9 @@ LEVELS := lane mac
 bench: $(addsuffix -bench,$(LEVELS))
 
 # Every level from its final layout: the sign-off command, then the project's own checks on the same
-# layout (routed layout, scan shift, threshold share), the flat timing across the levels, the four-state
-# check, and stepping B's MAC partition. A failure does not stop the rest, but fails the target.
+# layout (routed layout, scan shift, threshold share), the flat timing across the levels, the top's
+# IR drop with the partitions' current spread over their pins, the four-state check, and stepping
+# B's MAC partition. A failure does not stop the rest, but fails the target.
 SIGNOFF_LEVELS := lane mac slice
 signoff:
 	status=0; \
@@ -210,6 +211,7 @@ signoff:
 		$(MAKE) --no-print-directory CHECK_STAGE=$(LAST_STEP) $$level-scan $$level-vt || status=1; \
 	done; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory slice-ir || status=1; \
 	tools/xcheck.sh . $(B)/xcheck || status=1; \
 	$(MAKE) --no-print-directory mac_b-final || status=1; \
 	signoff run signoff/mac_b.toml -j $(THREADS) || status=1; \

@@ -21,3 +21,19 @@ endef
 $(eval $(call check_rules,lane,))
 $(eval $(call check_rules,mac,))
 $(eval $(call check_rules,slice,$(CHECK_PARTITIONS)))
+
+# TOP IR DROP
+# The sign-off command hangs a partition's current on the partition's centre column, so the top's
+# drop is measured again with each partition's current spread over columns of its pins, from the
+# top's sign-off run and the partitions' own runs (IR_*_OUT). The solver is the one that the
+# sign-off command runs, so the two differ only in that current.
+IR_SLICE_OUT ?= $(B)/signoff/slice
+IR_LANE_OUT ?= $(B)/signoff/lane
+IR_MAC_OUT ?= $(B)/signoff/mac
+IR_COLUMN_UM ?= 10.8
+
+.PHONY: slice-ir
+slice-ir:
+	taskset -c $(CPUS) python3 flow/ir/spread.py --config signoff/slice.toml --run $(IR_SLICE_OUT) \
+		--partition ide_lane=$(IR_LANE_OUT) ide_mac=$(IR_MAC_OUT) --rc $(PLATFORM_DIR)/setRC.tcl \
+		--column-um $(IR_COLUMN_UM) --out $(B)/slice/ir --threads 2 2>&1 | tee $(B)/slice/ir.log
