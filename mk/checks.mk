@@ -37,3 +37,14 @@ slice-ir:
 	taskset -c $(CPUS) python3 flow/ir/spread.py --config signoff/slice.toml --run $(IR_SLICE_OUT) \
 		--partition ide_lane=$(IR_LANE_OUT) ide_mac=$(IR_MAC_OUT) --rc $(PLATFORM_DIR)/setRC.tcl \
 		--column-um $(IR_COLUMN_UM) --out $(B)/slice/ir --threads 2 2>&1 | tee $(B)/slice/ir.log
+
+# FROZEN OUTLINE AND PINS
+# From RTL freeze on, each level's outline, pins and macro places must stay those of
+# flow/frozen/LEVEL.txt, which flow/check_frozen.py --write made from the final layouts then.
+define frozen_rule
+.PHONY: $(1)-frozen
+$(1)-frozen: $(1)-final
+	python3 flow/check_frozen.py --def $(B)/$(1)/final.def --frozen flow/frozen/$(1).txt
+endef
+
+$(foreach level,lane mac slice,$(eval $(call frozen_rule,$(level))))
