@@ -218,6 +218,13 @@ on each strap of a net every 21.6 um, 517 a net, which ``flow/slice/sources.tcl`
 floorplan database for the sign-off configuration's power sources. Static IR drop may take 2.0% of the supply at
 the top and 1.0% in each partition.
 
+The sign-off command feeds each partition's whole current into its M6 pins at the partition's centre
+column alone, while the partition's own M5 straps spread it along the pins' whole length and the M7
+straps above pick it up wherever they cross. With lane 3's centre 4.6 um from the nearest strap that
+model reads 3.83% at the top. ``make slice-ir`` measures the top's drop again on the same database,
+powers and feed points with each partition cut into columns 10.8 um wide, one M7 pitch, and judges it
+at the same 2.0%. It reads 1.31%, at the register files (run record Static IR drop of the slice).
+
 Utilization
 ~~~~~~~~~~~
 
