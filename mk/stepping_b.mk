@@ -42,7 +42,9 @@ mac_b-synth: b-tree
 
 mac_b-floorplan: mac_b-synth $(STEPPING_A_STAGE)
 	$(STAGE) --stamp $(B_MAC)/floorplan.stamp \
-		--input $(B_MAC)/synth/ide_mac.v $(STEPPING_A_DEF) $(B_TREE)/flow $(B_TREE)/tools/tools.mk \
+		--input $(B_MAC)/synth/ide_mac.v $(STEPPING_A_DEF) $(B_TREE)/flow/sdc/mac_func.sdc $(B_TREE)/flow/mac \
+			$(B_TREE)/flow/mac_b $(B_TREE)/flow/pdn.tcl $(B_TREE)/flow/tapcell.tcl $(B_TREE)/flow/scan_swap.tcl \
+			$(B_TREE)/flow/outline.tcl $(B_TREE)/flow/pins.tcl $(B_TREE)/tools/tools.mk \
 		--output $(mac_b_results)/2_floorplan.odb -- \
 		"mkdir -p $(mac_b_results) && \
 		cp $(B_MAC)/synth/ide_mac.v $(mac_b_results)/1_2_yosys.v && \
