@@ -104,14 +104,16 @@ mac_b-eco: mac_b-route
 		"$(orfs_b) run RUN_SCRIPT=$(CURDIR)/$(B_TREE)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco && \
 		$(call mac_b_outputs,5_route,eco)"
 
+# The GDS gets its pin shapes as drawn metal too, as stepping A's partitions do, for the wires of
+# the slice that end on them.
 mac_b-final: mac_b-eco
 	$(STAGE) --stamp $(B_MAC)/final.stamp \
 		--input $(mac_b_results)/5_route.odb $(mac_b_results)/5_route.sdc $(B_TREE)/flow/mac_b/config.mk \
-			$(B_TREE)/flow/mac/config.mk $(B_TREE)/flow/report.tcl \
+			$(B_TREE)/flow/mac/config.mk $(B_TREE)/flow/report.tcl $(B_TREE)/flow/gds_pins.py \
 		--output $(B_MAC)/final.def $(B_MAC)/final.gds $(B_MAC)/final.v $(B_MAC)/final_timing.rpt -- \
 		"$(orfs_b) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 		cp $(mac_b_results)/6_final.def $(B_MAC)/final.def && \
-		cp $(mac_b_results)/6_final.gds $(B_MAC)/final.gds && \
+		python3 $(B_TREE)/flow/gds_pins.py --gds $(mac_b_results)/6_final.gds --out $(B_MAC)/final.gds && \
 		cp $(mac_b_results)/6_final.v $(B_MAC)/final.v && \
 		REPORT_STEP=final $(orfs_b) run RUN_SCRIPT=$(CURDIR)/$(B_TREE)/flow/report.tcl RUN_LOG_NAME_STEM=6_final_report && \
 		cp $(mac_b_reports)/6_final_timing.rpt $(B_MAC)/final_timing.rpt"
