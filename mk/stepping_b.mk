@@ -19,7 +19,8 @@ orfs_b = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefil
 	PROJECT_ROOT=$(CURDIR)/$(B_TREE) NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) \
 	MAC_B_NETLIST=$(CURDIR)/$(B_MAC)/synth/ide_mac.v STEPPING_A_DEF=$(abspath $(STEPPING_A_DEF))
 
-.PHONY: b-tree mac_b-synth mac_b-floorplan mac_b-place mac_b-cts mac_b-grt mac_b-route mac_b-eco mac_b-final mac_b-check-route mac_b-check mac_b-early mac_b-bench slice_b-bench mac_b-picture
+.PHONY: b-tree mac_b-synth mac_b-floorplan mac_b-place mac_b-cts mac_b-grt mac_b-route mac_b-eco mac_b-final mac_b-views \
+	mac_b-frozen mac_b-check-route mac_b-check mac_b-early mac_b-bench slice_b-bench mac_b-picture
 
 # PATCHED TREE
 # The copy is made afresh from HEAD each time; later stages rerun only where a file's content
@@ -117,6 +118,29 @@ mac_b-final: mac_b-eco
 		cp $(mac_b_results)/6_final.v $(B_MAC)/final.v && \
 		REPORT_STEP=final $(orfs_b) run RUN_SCRIPT=$(CURDIR)/$(B_TREE)/flow/report.tcl RUN_LOG_NAME_STEM=6_final_report && \
 		cp $(mac_b_reports)/6_final_timing.rpt $(B_MAC)/final_timing.rpt"
+
+# Liberty of each corner and the LEF abstract, for stepping B's slice: one corner a session, from
+# constraints without set_driving_cell, as stepping A's partitions get them ($(1)-views).
+mac_b_view = env VIEW_ODB=$(mac_b_results)/6_final.odb \
+	VIEW_LIBS='$(call corner_libs,$(2)) $(call macro_libs,$(MAC_MACROS))' VIEW_SDC=$(B_MAC)/views/mac_func.sdc \
+	VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_CORNER=$(1) VIEW_LIB=$(B_MAC)/views/ide_mac_$(1).lib \
+	$(if $(filter slow,$(1)),VIEW_LEF=$(B_MAC)/views/ide_mac.lef) \
+	taskset -c $(CPUS) $(PNR_EXE) -exit -no_splash $(B_TREE)/flow/views.tcl > $(B_MAC)/views/ide_mac_$(1).log 2>&1
+
+mac_b-views: mac_b-final
+	mkdir -p $(B_MAC)/views
+	$(STAGE) --stamp $(B_MAC)/views.stamp \
+		--input $(mac_b_results)/6_final.odb $(B_TREE)/flow/sdc/mac_func.sdc $(B_TREE)/flow/views.tcl \
+		--output $(B_MAC)/views/ide_mac.lef $(B_MAC)/views/ide_mac_slow.lib $(B_MAC)/views/ide_mac_typical.lib \
+			$(B_MAC)/views/ide_mac_fast.lib -- \
+		"grep -v set_driving_cell $(B_TREE)/flow/sdc/mac_func.sdc > $(B_MAC)/views/mac_func.sdc && \
+		$(call mac_b_view,slow,SS) && \
+		$(call mac_b_view,typical,TT) && \
+		$(call mac_b_view,fast,FF)"
+
+# Stepping B keeps stepping A's frozen outline, pins and macro places.
+mac_b-frozen: mac_b-final
+	python3 flow/check_frozen.py --def $(B_MAC)/final.def --frozen flow/frozen/mac.txt
 
 mac_b-check-route: mac_b-final
 	CHECK_STEM=6_final CHECK_LEVEL=mac_b $(orfs_b) run RUN_SCRIPT=$(CURDIR)/$(B_TREE)/flow/check_route.tcl \
