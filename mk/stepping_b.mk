@@ -158,6 +158,44 @@ mac_b-picture: mac_b-place
 		PICTURE_DEF=$(B_MAC)/place.def PICTURE_PNG=$(B)/pictures/mac_b_place.png \
 		$(PICTURE_EXE) -exit -no_splash $(B_TREE)/flow/picture.tcl
 
+# SLICE
+# Stepping B's top runs the patched tree's own slice targets (mk/slice.mk), whose flow reads the
+# partitions under the tree's build folder. That folder holds links: slice to build/b/slice, mac
+# to build/b/mac, which holds stepping B's MAC partition and its views, and lane to stepping A's
+# lanes. The top's outline, grid, pins and scripts are therefore stepping A's, and each stage
+# keeps its content key in build/b/slice across new copies of the tree. SLICE_B_PARTITIONS names
+# the stages that make the partitions' views and GDS; set it empty to take them as they stand.
+B_SLICE := $(B)/b/slice
+SLICE_B_PARTITIONS ?= lane-views lane-final mac_b-views mac_b-final
+SLICE_B_LAST_STEP ?= final
+slice_b_make = $(MAKE) --no-print-directory -C $(B_TREE) SLICE_PARTITIONS= SLICE_GDS_STAGES= \
+	SLICE_LAST_STEP=$(SLICE_B_LAST_STEP) CHECK_STAGE=$(SLICE_B_LAST_STEP) CPUS=$(CPUS) THREADS=$(THREADS)
+SLICE_B_STEPS := synth floorplan place cts grt route eco final check check-route equiv scan vt
+
+.PHONY: slice_b-links $(addprefix slice_b-,$(SLICE_B_STEPS)) slice_b-frozen slice_b-early slice_b-picture
+slice_b-links: b-tree
+	mkdir -p $(B_SLICE) $(B)/b/dft $(B_TREE)/build
+	ln -sfn $(CURDIR)/$(B_SLICE) $(B_TREE)/build/slice
+	ln -sfn $(CURDIR)/$(B_MAC) $(B_TREE)/build/mac
+	ln -sfn $(CURDIR)/$(B)/lane $(B_TREE)/build/lane
+	ln -sfn $(CURDIR)/$(B)/b/dft $(B_TREE)/build/dft
+
+$(addprefix slice_b-,$(SLICE_B_STEPS)): slice_b-%: slice_b-links $(SLICE_B_PARTITIONS)
+	$(slice_b_make) slice-$*
+
+slice_b-frozen: slice_b-final
+	python3 flow/check_frozen.py --def $(B_SLICE)/final.def --frozen flow/frozen/slice.txt
+
+slice_b-early: slice_b-$(SLICE_B_LAST_STEP)
+	signoff run signoff/slice_b.toml --early $(B_SLICE)/$(SLICE_B_LAST_STEP).def
+
+slice_b-picture: slice_b-$(SLICE_B_LAST_STEP)
+	mkdir -p $(B)/b/pictures
+	QT_QPA_PLATFORM=offscreen \
+		PICTURE_LEFS="$(CELL_LEFS) $(call macro_lefs,$(SLICE_MACROS)) $(B_SLICE)/abstract/ide_lane.lef $(B_SLICE)/abstract/ide_mac.lef" \
+		PICTURE_DEF=$(B_SLICE)/$(SLICE_B_LAST_STEP).def PICTURE_PNG=$(B)/b/pictures/slice_b_$(SLICE_B_LAST_STEP).png \
+		$(PICTURE_EXE) -exit -no_splash $(B_TREE)/flow/slice/picture.tcl
+
 # SIGN-OFF STEPS
 # The configurations name the patched tree's sources, so the tree is made first.
 mac_b-early: mac_b-place
