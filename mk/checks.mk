@@ -48,3 +48,13 @@ $(1)-frozen: $(1)-final
 endef
 
 $(foreach level,lane mac slice,$(eval $(call frozen_rule,$(level))))
+
+# FEED POINTS
+# The slice's sign-off configuration lists one feed point on each M7 strap every 21.6 um. They are
+# taken again from the floorplan and must equal the configured ones, which a change of the grid or
+# of the partitions' places would otherwise leave on no wire.
+.PHONY: slice-sources
+slice-sources: slice-floorplan
+	SOURCES_ODB=$(call results,slice)/2_floorplan.odb taskset -c $(CPUS) $(PNR_EXE) -exit -no_splash \
+		flow/slice/sources.tcl > $(B)/slice/sources.txt 2>&1
+	python3 flow/check_sources.py --listed $(B)/slice/sources.txt --config signoff/slice.toml
