@@ -211,7 +211,7 @@ signoff:
 		$(MAKE) --no-print-directory CHECK_STAGE=$(LAST_STEP) $$level-scan $$level-vt || status=1; \
 	done; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory slice-ir || status=1; \
+	$(MAKE) --no-print-directory slice-sources slice-ir || status=1; \
 	tools/xcheck.sh . $(B)/xcheck || status=1; \
 	$(MAKE) --no-print-directory mac_b-final || status=1; \
 	signoff run signoff/mac_b.toml -j $(THREADS) || status=1; \
