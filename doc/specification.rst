@@ -95,6 +95,34 @@ model and the regfiles' model has wrong ports, so the project has its own behavi
 the LEF pins (rtl/models). Every SRAM is instantiated behind a wrapper (rtl/mem) that asserts its port
 budget. Each SRAM counts 3 mW in the power and IR analysis.
 
+RTL freeze
+----------
+
+The RTL is frozen at c92c33e, the last commit that changed rtl/ or eco/. The outline and the partitions
+are fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - area (um2)
+   * - slice
+     - 505.44 x 252.72
+     - 127,735
+   * - ``ide_lane``
+     - 112.266 x 69.390
+     - 7,790
+   * - ``ide_mac``, both steppings
+     - 170.214 x 150.930
+     - 25,690
+
+The partitions' places are those of the floorplan section. Each level's outline, pins and macro places
+are held in flow/frozen, which ``flow/check_frozen.py`` wrote from the final layouts, and ``make
+LEVEL-frozen`` fails on any difference, in CI as well. Stepping B's MAC partition is held to stepping A's
+outline and pins by its own sign-off configuration. From here on an RTL change needs a reason from a
+report, a review or a failing test.
+
 .. include:: spec/lane.rst
 .. include:: spec/mac.rst
 .. include:: spec/top.rst
