@@ -172,7 +172,8 @@ slice_b_make = $(MAKE) --no-print-directory -C $(B_TREE) SLICE_PARTITIONS= SLICE
 	SLICE_LAST_STEP=$(SLICE_B_LAST_STEP) CHECK_STAGE=$(SLICE_B_LAST_STEP) CPUS=$(CPUS) THREADS=$(THREADS)
 SLICE_B_STEPS := synth floorplan place cts grt route eco final check check-route equiv scan vt
 
-.PHONY: slice_b-links $(addprefix slice_b-,$(SLICE_B_STEPS)) slice_b-frozen slice_b-early slice_b-picture
+.PHONY: slice_b-links $(addprefix slice_b-,$(SLICE_B_STEPS)) slice_b-frozen slice_b-sources slice_b-early \
+	slice_b-picture
 slice_b-links: b-tree
 	mkdir -p $(B_SLICE) $(B)/b/dft $(B_TREE)/build
 	ln -sfn $(CURDIR)/$(B_SLICE) $(B_TREE)/build/slice
@@ -185,6 +186,12 @@ $(addprefix slice_b-,$(SLICE_B_STEPS)): slice_b-%: slice_b-links $(SLICE_B_PARTI
 
 slice_b-frozen: slice_b-final
 	python3 flow/check_frozen.py --def $(B_SLICE)/final.def --frozen flow/frozen/slice.txt
+
+# The feed points of stepping B's configuration against those that its floorplan's M7 straps give.
+slice_b-sources: slice_b-floorplan
+	SOURCES_ODB=$(B_SLICE)/flow/results/asap7/slice/base/2_floorplan.odb taskset -c $(CPUS) $(PNR_EXE) -exit \
+		-no_splash $(B_TREE)/flow/slice/sources.tcl > $(B_SLICE)/sources.txt 2>&1
+	python3 flow/check_sources.py --listed $(B_SLICE)/sources.txt --config signoff/slice_b.toml
 
 slice_b-early: slice_b-$(SLICE_B_LAST_STEP)
 	signoff run signoff/slice_b.toml --early $(B_SLICE)/$(SLICE_B_LAST_STEP).def
