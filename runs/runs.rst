@@ -371,6 +371,24 @@ included.
      - n/a
      - n/a
      - n/a
+   * - mac_b 2
+     - ``make slice_b-final``, 3c78d1f, stepping B's MAC partition rebuilt in stepping A's outline of c92c33e
+     - final
+     - +53.4
+     - 0
+     - +6.7
+     - 57
+     - 0
+     - 15458
+   * - slice_b 1
+     - ``make slice_b-final``, 3c78d1f, stepping A's lanes and scripts around mac_b 2
+     - final
+     - +15.5
+     - 0
+     - +8.2
+     - 58
+     - 0
+     - 69476
 
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
 (lane 5, mac 6 tree, lane 5 skew, mac 6 skew), ``mac_place.rst`` (mac 1 to 6), ``route.rst`` (lane
@@ -389,3 +407,7 @@ the flat timing judge's failing runs. ``make slice-picture``
 ``mac_b_place.rst`` records mac_b 1, its tree and its route: stepping B's MAC partition, built from the
 patched tree by ``mk/stepping_b.mk``. ``mac_b_place.png`` is written by ``make mac_b-picture``
 (``flow/picture.tcl``) from the placed DEF of mac_b 1.
+
+``slice_b.rst`` records mac_b 2 and slice_b 1, stepping B's slice with its partial sign-off runs.
+``pictures/slice_b_route.png`` is the picture that ``make slice_b-picture`` (``flow/slice/picture.tcl``)
+writes from the final DEF of slice_b 1.

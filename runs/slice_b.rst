@@ -1,0 +1,181 @@
+Stepping B slice
+================
+
+Stepping B's top is built by the patched tree's own slice targets (mk/slice.mk in build/b/tree),
+called from ``make slice_b-final`` in mk/stepping_b.mk. The tree's build folder holds links to
+build/b/slice, to stepping B's MAC partition in build/b/mac and to stepping A's lanes in
+build/lane, so the flow runs stepping A's scripts, floorplan, grid and pins unchanged around
+stepping B's MAC partition. No file of flow/slice or mk/slice.mk was changed.
+
+The run is ``make slice_b-final CPUS=11-14 THREADS=4`` at 3c78d1f (slice_b 1 in the run table). It
+took 12 min 26 s: 3 min 41 s to rebuild the MAC partition, 1 min 22 s for its views and 7 min 23 s
+for the slice from synthesis to GDS. The lanes' stages were up to date, so the lanes are those of
+the slice 16 run (views written at 21:26). The checks and sign-off runs below ran at 1edc6c5 and
+a2e94c1 on the same layout, with every stage up to date.
+
+MAC partition rebuilt
+---------------------
+
+The MAC partition of mac_b 1 stood in stepping A's outline of 170.214 um. Stepping A's MAC
+partition has since been rebuilt on c92c33e, 3.4 um wider, and frozen at 173.616 x 150.930 um, so
+``make mac_b-frozen`` failed on mac_b 1::
+
+  check_frozen: FAIL: 8 frozen lines missing, 8 new (build/b/mac/final.def)
+
+The run rebuilt it from synthesis on the current MAC RTL (mac_b 2). Its final GDS now also carries
+its pin shapes as drawn metal (2,208 shapes), as stepping A's partitions do, and
+``make mac_b-views`` writes its Liberty views and LEF abstract from the final database. The
+abstract is byte for byte stepping A's, since outline, pins and obstructions are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (mac_b 2)
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - utilization
+   * - placement (ideal clocks)
+     - -1.8
+     - -1.8
+     - -10.8
+     - 55.2%
+   * - clock tree
+     - +1.0
+     - 0
+     - +10.0
+     -
+   * - global route
+     - +41.2
+     - 0
+     - +10.0
+     -
+   * - detailed route
+     - +54.0
+     - 0
+     - +6.7
+     -
+   * - ECO and final
+     - +53.4
+     - 0
+     - +6.7
+     - 57.0%
+
+Synthesis gave 74,141 cells and 7,656 registers (mac_b 1: 73,899). Utilization is that of
+``flow/check_layout.py --level mac`` on the placed and final DEF, against the plan's 57%. Global
+routing overflows by 57 tracks, detailed routing leaves no violation, and ``make mac_b-frozen``
+(2,162 lines equal) and ``make mac_b-check-route`` pass.
+
+Outline and pins
+----------------
+
+``make slice_b-frozen`` compares the final DEF with flow/frozen/slice.txt (outline, every pin with
+its layer, shape and place, and the places of the partitions and register files)::
+
+  check_frozen: pass, 1951 lines equal (build/b/slice/final.def)
+
+We also compared stepping B's final DEF with stepping A's (build/slice/final.def, slice 16). The
+PINS and SPECIALNETS sections, and the DIEAREA, ROW, TRACKS and GCELLGRID lines, are byte for byte
+the same (die 505.44 x 252.72 um, 1,940 signal pins, 3,130 rows). The grid is therefore A's, and
+``make slice_b-sources`` lists the same 514 feed points a net as stepping A's configuration. It
+first failed on signoff/slice_b.toml as committed at 1edc6c5, whose points had been copied from
+stepping A's configuration before those were taken again (three points a net on no strap), and
+passes since a2e94c1. Sign-off's own frozen check (``signoff run signoff/slice_b.toml --only frozen``)
+passed ports, pins, pin order and outline, 4 of 4 items.
+
+Timing and routing
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - WNS (ps), B
+     - WNS (ps), A (slice 16)
+     - TNS (ps), B
+     - hold (ps), B
+     - hold (ps), A
+   * - placement (ideal clocks)
+     - -52.9
+     - -10.6
+     - -1108.6
+     - -1.8
+     - -9.5
+   * - clock tree
+     - +35.9
+     - +16.7
+     - 0
+     - +10.0
+     - +9.8
+   * - global route
+     - +25.6
+     - +21.4
+     - 0
+     - +9.7
+     - +9.8
+   * - detailed route
+     - +15.5
+     - +37.3
+     - 0
+     - +8.2
+     - +9.0
+   * - ECO and final
+     - +15.5
+     - +26.5
+     - 0
+     - +8.2
+     - +10.2
+
+The worst final path runs from the MAC partition's ``cm_force_req`` output into the issue stage,
+and it rests on the MAC partition's slow view (499.8 ps from its clock pin) and on 150 ps of
+clock skew in its favour::
+
+  Startpoint: u_mac (rising edge-triggered flip-flop clocked by core_clk)
+  Endpoint: u_core.u_issue.lane_entry_block[119]$_DFFE_PP_
+                        172.5  172.5   clock network delay (propagated)
+       2    3.8   23.4  499.8  672.3 v u_mac/cm_force_req (ide_mac)
+                        323.1 1063.8   clock network delay (propagated)
+                                15.5   slack (MET)
+
+Global routing overflows by 58 tracks (slice 16: 89), the tightest gcell at 109% at (274.7,
+133.4) um, and detailed routing leaves no violation. The design area is 69,476 um2 (slice 16:
+69,442). The ECO changed nothing, since each of its rounds was undone. It counts 214 pins at the
+router's own limit for switching neighbours (slice 16: 50), which no sign-off limit asks for, and
+sign-off's slew and capacitance checks pass. The top has 78,932 placed cells, with SLVT at 20.2%
+of the top's cells and 6.6% with the partitions.
+
+Checks and partial sign-off
+---------------------------
+
+These ran on the final layout of slice_b 1:
+
+* ``make slice_b-check`` gives ``check_layout slice: PASS``, and ``make slice_b-check-route``
+  gives ``check_route slice: pass``.
+* ``make slice_b-equiv`` proves the routed netlist equal to the patched tree's RTL, with the
+  partitions as black boxes (exit 0).
+* ``make slice_b-scan slice_b-vt`` shifts 16 chains with no wrong bit through the partitions'
+  final netlists, and the Vt shares pass.
+* ``signoff run signoff/slice_b.toml --early build/b/slice/final.def --out build/signoff/slice_b.early -j 4``
+  took 3 min 43 s and passed lock, placement, exceptions, constrained and sdc, over 54,770 timed
+  endpoints.
+* ``signoff run signoff/slice_b.toml --only slack,electrical,routing,placement --out build/signoff/slice_b.quick -j 4``
+  took 13 min 15 s::
+
+    PASS  placement    4 of 4 items passed, 41 s
+    PASS  electrical   13 of 13 items passed, 418 s
+    PASS  slack        39 of 39 items passed, 419 s
+    PASS  routing      5 of 5 items passed, 793 s
+    figures: ... setup_slack_ns=0.019966 hold_slack_ns=0.00717
+
+  Setup is worst at SS in func on the path above (+20.0 ps), and hold at FF in func from
+  ``io_in_data[20]`` (+7.2 ps). Sign-off times the top with the partitions' views, so these
+  figures are estimates for the paths that touch the partitions and the register files.
+
+Not run
+-------
+
+The whole sign-off of stepping B's slice did not run, so bench, coverage, mutants, gate-level
+simulation, equivalence, crossings, grid, antenna, power, IR, DRC, LVS, clocks and levels are not
+judged on this layout. Levels needs a whole run of signoff/mac_b.toml that passes on the MAC
+partition's present GDS, and none has run on it. Flat timing across stepping B's levels has not
+run either.
