@@ -114,8 +114,8 @@ are fixed with it:
      - 112.266 x 69.390
      - 7,790
    * - ``ide_mac``, both steppings
-     - 170.214 x 150.930
-     - 25,690
+     - 173.616 x 150.930
+     - 26,204
 
 The partitions' places are those of the floorplan section. Each level's outline, pins and macro places
 are held in flow/frozen, which ``flow/check_frozen.py`` wrote from the final layouts, and ``make

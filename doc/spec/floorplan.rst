@@ -22,8 +22,8 @@ corridor along the south edge, so lane traffic never crosses it:
 
 Every size below is derived by ``flow/slice/geometry.tcl`` from the partitions' abstracts, the port
 counts and the track pitches, and the placement scripts read it from there. Placed figures are from
-run slice 6 in the run table and routed ones from run slice 15, whose MAC partition is 3.84 um wider
-than slice 6's.
+run slice 6 in the run table and routed ones from runs slice 15 and 16. Sizes and places are those of
+the frozen floorplan (slice 16).
 
 Tracks after the grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -92,7 +92,7 @@ use. No SRAM stands in the corridor.
 Columns and channels
 ~~~~~~~~~~~~~~~~~~~~
 
-The lane is 112.266 x 69.390 um and the MAC partition 170.214 x 150.930 um, as their own levels
+The lane is 112.266 x 69.390 um and the MAC partition 173.616 x 150.930 um, as their own levels
 place them. The channel between lane 3 and the MAC partition carries the 83 ``apb_`` ports' wires
 from the east edge to the register file, at 70% of the west-to-east tracks: 83 / 23.90 = 3.47 um.
 The east column is then 69.39 + 3.47 + 150.93 = 223.79 um tall. The west column has to match it
@@ -110,24 +110,24 @@ M4 and M6 tracks), so that their pins meet the top's tracks, which makes the pla
      - upper right (um)
    * - ``u_lane0``
      - R0
-     - 46.386, 180.864
-     - 158.652, 250.254
+     - 44.658, 180.864
+     - 156.924, 250.254
    * - ``u_lane1``
      - R0
-     - 46.386, 103.680
-     - 158.652, 173.070
+     - 44.658, 103.680
+     - 156.924, 173.070
    * - ``u_lane2``
      - R0
-     - 46.386, 26.496
-     - 158.652, 95.886
+     - 44.658, 26.496
+     - 156.924, 95.886
    * - ``u_lane3``
      - MY
-     - 288.840, 180.864
-     - 401.106, 250.254
+     - 287.166, 180.864
+     - 399.432, 250.254
    * - ``u_mac``
      - R0
-     - 288.840, 26.496
-     - 459.054, 177.426
+     - 287.166, 26.496
+     - 460.782, 177.426
 
 The lane has its pins on its east edge, so lanes 0 to 2 stand unmirrored and lane 3 is mirrored
 about the vertical axis. The MAC partition has its pins on its west edge. Every partition's pin edge
@@ -144,7 +144,7 @@ partition. We take 3,000, which needs 3,000 / 23.06 = 130.1 um, and the check fa
 a cut ever needs more (a trial with lanes 0 and 3 turned upside down reached 3,081 and failed).
 
 The outline's height is fixed by the corridor and the columns, so its width is 2 x 252.72 =
-505.44 um, of which the columns and the spine take 412.7 um. The rest, 44.23 um on each side, stands
+505.44 um. Inside the core's 2.16 um margins the columns and the spine take 416.1 um. The rest, 42.50 um on each side, stands
 free at the west and east edges beside the columns. With the whole width given to the spine (222 um,
 runs slice 1 and 2) the logic gathered near the MAC partition, 150 um from the west lanes' pins, and
 the paths from the lanes' outputs through the scheduler missed by up to 67 ps. With the spine at
@@ -155,7 +155,7 @@ The four register files of the io hold buffer stand in a row across the middle o
 with an 8 um channel in front of its west side, where all its pins are. Their pins lie on M4 at
 multiples of 48 nm from the macro's origin, so the row stands on 2.16 um, the common grid of the rows
 and the M4 tracks. Off that grid (slice 7) the global router found no access to any of their 630
-pins. Their lower left corners are at x = 198.990, 215.352, 231.714 and 248.076 um, y = 120.960 um.
+pins. Their lower left corners are at x = 197.262, 213.624, 229.986 and 246.348 um, y = 120.960 um.
 
 Pins
 ~~~~
@@ -186,7 +186,7 @@ Pins
    * - north
      - ``cm_in_``, ``io_in_``, ``core_clk``, ``core_rst_n``, ``scan_en``, the other scan ports
      - M5, M7
-     - over the spine, 158.65 to 288.84 um
+     - over the spine, 156.92 to 287.17 um
      - 426 of 4,555
    * - south
      - ``ct_out_``, ``mesh_clk``, ``mesh_rst_n``
