@@ -14,6 +14,10 @@ TARGETS = {
     "mac": {"utilization": 36.0, "growth": 10.0, "pin_edge": "west", "pin_layers": {"M4", "M6"},
             "macro_orient": "N", "macro_edges": {"east", "south"}, "chains": 2, "top_layer": "M6",
             "supply_layer": "M6"},
+    # Stepping B's MAC partition fills stepping A's outline to the plan's 57%.
+    "mac_b": {"utilization": 57.0, "growth": 10.0, "pin_edge": "west", "pin_layers": {"M4", "M6"},
+              "macro_orient": "N", "macro_edges": {"east", "south"}, "chains": 2, "top_layer": "M6",
+              "supply_layer": "M6"},
     # The slice has pins on every edge, by interface, and partitions in place of edge macros.
     "slice": {"utilization": None, "chains": 16, "top_layer": "M7", "supply_layer": "M7",
               "macro_orient": None, "macro_edges": None},

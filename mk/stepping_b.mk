@@ -149,7 +149,7 @@ mac_b-check-route: mac_b-final
 # The floorplan check holds stepping A's band; its utilization line gives stepping B's figure.
 # Stepping B takes its routing layers from stepping A's configuration, which the check reads.
 mac_b-check: mac_b-place
-	python3 $(B_TREE)/flow/check_layout.py --level mac --def $(B_MAC)/place.def \
+	python3 $(B_TREE)/flow/check_layout.py --level mac_b --def $(B_MAC)/place.def \
 		--config $(B_TREE)/flow/mac/config.mk
 
 mac_b-picture: mac_b-place
