@@ -248,6 +248,14 @@ constraints. Flat, that input comes from the top's ``u_core.u_issue.io_iss_sid[0
 the path has +184.9 ps. The MAC's worst flat path lies inside it, ``u_fold.cm_count[0]`` into
 ``u_fold.epoch_entry[4][3]``.
 
+Slice flat 2
+------------
+
+The same target on the slice's whole sign-off run at b0e6ed1 (``FLAT_SLICE_OUT=build/signoff/slice-whole``,
+with the lane's and the MAC partition's passing runs as before), at a0cc331. Its netlist is the same file
+as slice flat 1's, and every figure came out the same: +41.49 ps setup at SS, +8.58 ps hold at FF, no
+violating endpoint in either mode, and the same clock arrivals. ``FLAT TIMING PASS``.
+
 Failing runs of the judge
 -------------------------
 
@@ -296,5 +304,4 @@ Not covered
   capacitance counts as ground, as in sign-off.
 - The memories' timing views are typical only, so paths through them are estimates with a 10%
   derate.
-- The top's parasitics come from a sign-off run that was stopped before its verdict. Stepping B has
-  no slice layout and no flat run.
+- Stepping B's slice is not timed flat.
