@@ -67,6 +67,26 @@ only in the partitions' current. The MAC partition's centre lies 3.2 um from a V
 set the worst drop even with its 74.7 mW. With the current spread, the worst node is a register file
 of the io hold buffer, at the figure that its own straps gave before.
 
-The top's drop adds to each partition's own (lane 0.40%, MAC 0.55%), which gives at most 1.86% in
+Slice 16, whole sign-off run
+----------------------------
+
+The slice's whole sign-off run at b0e6ed1 (feed points taken again from the floorplan) measured
+3.50% on VDD and 3.66% on VSS, again at lane 3's centre, now at x = 343.299 um. On its database and
+powers, with the lanes and the MAC partition of their passing runs, the check reads::
+
+  make slice-ir CPUS=11-14 IR_SLICE_OUT=build/signoff/slice-whole \
+      IR_LANE_OUT=build/signoff/lane-final IR_MAC_OUT=build/signoff/mac-pass
+
+  ir: u_mac in 17 columns of 10.21 um
+  ir: VDD 1.36% (9.5 mV) at FILLER_557_3873 (211.3560, 152.5500), limit 2.0%, 328.0 mW: pass
+  ir: VSS 1.80% (12.6 mV) at clkbuf_leaf_43_core_clk (227.1780, 152.8200), limit 2.0%, 328.0 mW: pass
+  ir: PASS
+
+and with one column a partition (``--column-um 1000``) 3.50% and 3.66% at ``u_lane3_column0``, the
+sign-off command's figures. The worst nodes lie in the channels between the io hold buffer's register
+files, near their north ends, where the top's cells stand between the macros' grids. VSS keeps
+0.20% of the 2.0%.
+
+The top's drop adds to each partition's own (lane 0.40%, MAC 0.55%), which gives at most 2.35% in
 total against the specification's 3%. Not measured: a flat analysis with the partitions' own grids and
 cells, and the current density, which no limit asks for.
