@@ -1,6 +1,67 @@
 Slice sign-off run
 ==================
 
+Slice 16: whole sign-off
+------------------------
+
+The whole sign-off of slice 16 ran at b0e6ed1 on the layout described below, as::
+
+  flock /var/cache/khatanga/signoff.lock taskset -c 0-10 signoff run signoff/slice.toml -j 11 \
+      --out build/signoff/slice-whole --record
+
+It took 52 minutes on 11 cores, most of them in DRC (3,082 s for 266 windows of 10 um, a fifth of
+the die). An earlier start of the same run was stopped after its IR check found three feed points a
+net on no wire: the configured
+points came from an earlier floorplan, in which the M7 pair at 156 um still reached lane 0's top.
+``flow/slice/sources.tcl`` took them again from the current floorplan (514 a net), and ``make
+slice-sources`` now compares the two in CI. The verdict::
+
+  OPEN  ir           0 of 2 items passed, 1480 s
+          fail drop/VDD: 3.5036 % (at most 2), 24.5 mV at u_lane3 (343.299, 213.621) [open: tool: ...]
+          fail drop/VSS: 3.661 % (at most 2), 25.6 mV at u_lane3 (343.299, 213.237) [open: tool: ...]
+  PASS  mutants      2 of 2 items passed, 1506 s
+  PASS  lvs          7 of 7 items passed, 1803 s
+  PASS  drc          3 of 3 items passed, 3082 s
+  PASS  levels       2 of 2 items passed, 0 s
+  SIGNOFF OPEN slice (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed: lock, design, size, structure, placement, bench, equiv, crossings, grid,
+coverage, rtl, parasitics, electrical, slack, corners, macros, gatesim, power, routing, exceptions,
+clocks, constrained, sdc and goals. The levels check found the lane's and the MAC partition's passing
+runs (build/signoff/lane-final, build/signoff/mac-pass). The only open item is the top's IR drop in the
+sign-off command's model of a partition's current, which the pending list gives as a fault of the
+command, with the project's own figure of 1.36% and 1.80% (run record Static IR drop of the slice).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice 16, whole run
+   * - setup, func, SS
+     - +40.0 ps, ``io_in_valid`` to the io ingress header register
+   * - output setup, func, SS
+     - +62.9 ps, ``u_mac/scan_out[1]`` to ``scan_out[9]``
+   * - hold, func, FF
+     - +10.1 ps, inside the io fetch stage's scan path
+   * - minimum period, func, SS
+     - +40.5 ps at ``u_lane0/core_clk``
+   * - port skew at SS (core, mesh, apb)
+     - 7.2, 2.8 and 7.2 ps, against 37.0, 33.3 and 500 ps
+   * - clock slew, TT
+     - 25.1 ps at most, against 60 ps
+   * - power, link-rate workload
+     - 327.8 mW, each lane with 38.0 mW and the MAC partition with 74.7 mW of their own runs
+   * - DRC
+     - no rule beyond a stock block's: 146,804 markers in 14 stock rules, all in the cells, their
+       abutment and the grid's via arrays
+   * - mutants
+     - 27 of 30 and 18 of 20 caught (bars 85% and 70%)
+   * - top cells at synthesis
+     - 43,362
+
+The flat timing of the same layout with the partitions' netlists and parasitics is in the run record
+Flat timing of the slice (slice flat 2): +41.5 ps setup and +8.6 ps hold.
+
 Slice 16: the layout on the current RTL
 ---------------------------------------
 
