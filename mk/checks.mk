@@ -38,6 +38,17 @@ slice-ir:
 		--partition ide_lane=$(IR_LANE_OUT) ide_mac=$(IR_MAC_OUT) --rc $(PLATFORM_DIR)/setRC.tcl \
 		--column-um $(IR_COLUMN_UM) --out $(B)/slice/ir --threads 2 2>&1 | tee $(B)/slice/ir.log
 
+# Stepping B's slice, with stepping A's lanes and stepping B's MAC partition.
+IR_SLICE_B_OUT ?= $(B)/signoff/slice_b
+IR_MAC_B_OUT ?= $(B)/signoff/mac_b
+
+.PHONY: slice_b-ir
+slice_b-ir:
+	mkdir -p $(B)/b/slice
+	taskset -c $(CPUS) python3 flow/ir/spread.py --config signoff/slice_b.toml --run $(IR_SLICE_B_OUT) \
+		--partition ide_lane=$(IR_LANE_OUT) ide_mac=$(IR_MAC_B_OUT) --rc $(PLATFORM_DIR)/setRC.tcl \
+		--column-um $(IR_COLUMN_UM) --out $(B)/b/slice/ir --threads 2 2>&1 | tee $(B)/b/slice/ir.log
+
 # FROZEN OUTLINE AND PINS
 # From RTL freeze on, each level's outline, pins and macro places must stay those of
 # flow/frozen/LEVEL.txt, which flow/check_frozen.py --write made from the final layouts then.
