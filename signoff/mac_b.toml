@@ -77,3 +77,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["fold_conflict"]
+reason = "stepping B's second fold engine takes every io fold that meets a cache-mem fold, so no io fold ever waits; the port is held at 0 and kept for stepping A's pins"
