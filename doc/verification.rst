@@ -329,6 +329,16 @@ none of them reached by a short test:
        reload a context only after every tag and MAC under it has left, as the specification requires;
        the forced switch back to a reloaded context in the rekey run did not reach it either
 
+   * - MAC, stepping B
+     - ``ide_mac_fold``: ``fetch_dropped`` stuck at 1 in the next context's valid, and one bit of
+       ``next_ctx`` stuck at 0 (stepping B's whole run at 26be63e)
+     - the same fold-side copy as in stepping A, which only a reload of a context still held by the fold
+       side reaches
+   * - MAC, stepping B (control)
+     - ``ide_mac_fold``: the next context's valid kept at 1 after a swap
+     - a second swap without a new fetch would then take the same next context again; in the runs a fetch
+       always comes between two swaps, so the stale valid is never read. No run has been added for it
+
 The slice's draw also leaves ``ide_core_issue``'s urgent subkey request stuck at 0 in the io grant
 (control). It needs a subkey request that has waited 32 cycles, and none did in any run, not even the
 key load while io alone offers a block in every cycle.
