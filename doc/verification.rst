@@ -336,8 +336,9 @@ none of them reached by a short test:
        side reaches
    * - MAC, stepping B (control)
      - ``ide_mac_fold``: the next context's valid kept at 1 after a swap
-     - a second swap without a new fetch would then take the same next context again; in the runs a fetch
-       always comes between two swaps, so the stale valid is never read. No run has been added for it
+     - the stale valid names the context that has just become current, so by a reading of the RTL it can
+       only hold back a fetch of that same context, or allow a swap to it, neither of which is needed
+       while it is current. This is not proved, and no run has been added for it
 
 The slice's draw also leaves ``ide_core_issue``'s urgent subkey request stuck at 0 in the io grant
 (control). It needs a subkey request that has waited 32 cycles, and none did in any run, not even the
