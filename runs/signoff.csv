@@ -33,17 +33,39 @@ mac,setup_slack_ns,0.030824
 mac,synth_cells,47590
 mac,timed_endpoints,29930
 mac,wire_length_um,530864
+mac_b,bench_cm_latency_cycles,5
+mac_b,bench_cycles,19014
+mac_b,bench_io_fold_conflict_cycles,0
+mac_b,bench_keystream_per_kcycle,995
+mac_b,bench_workload_window_end_ns,13440
+mac_b,bench_workload_window_start_ns,7520
+mac_b,cell_area_um2,11549.6
+mac_b,core_area_um2,24249.6
+mac_b,die_area_um2,26203.9
+mac_b,excepted_endpoints,0
+mac_b,exceptions,2
+mac_b,hold_slack_ns,0.008543
+mac_b,period_ns,0.7407
+mac_b,power_mw,82.383
+mac_b,setup_slack_ns,0.055642
+mac_b,synth_cells,74136
+mac_b,timed_endpoints,34798
+mac_b,wire_length_um,665697
 slice,bench_cm_latency_cycles,5
-slice,bench_cycles,17744
-slice,cell_area_um2,10329.5
+slice,bench_cycles,18771
+slice,bench_keystream_per_kcycle,956
+slice,bench_workload_window_end_ns,13370
+slice,bench_workload_window_start_ns,7450
+slice,cell_area_um2,10612.2
 slice,core_area_um2,124478
 slice,die_area_um2,127735
 slice,excepted_endpoints,348
 slice,exceptions,14
-slice,hold_slack_ns,0.008865
+slice,hold_slack_ns,0.010081
 slice,max_delays_ns,11.4073
 slice,period_ns,0.7407
-slice,setup_slack_ns,0.02761
-slice,synth_cells,41574
-slice,timed_endpoints,52354
-slice,wire_length_um,1.0845e+06
+slice,power_mw,327.844
+slice,setup_slack_ns,0.040028
+slice,synth_cells,43362
+slice,timed_endpoints,54770
+slice,wire_length_um,1.08821e+06

@@ -62,9 +62,45 @@ abstract is byte for byte stepping A's, since outline, pins and obstructions are
      - 57.0%
 
 Synthesis gave 74,141 cells and 7,656 registers (mac_b 1: 73,899). Utilization is that of
-``flow/check_layout.py --level mac`` on the placed and final DEF, against the plan's 57%. Global
+``flow/check_layout.py`` on the placed and final DEF, against the plan's 57% (``--level mac_b`` since
+adee64e). Global
 routing overflows by 57 tracks, detailed routing leaves no violation, and ``make mac_b-frozen``
 (2,162 lines equal) and ``make mac_b-check-route`` pass.
+
+Whole sign-off of the MAC partition
+-----------------------------------
+
+``signoff run signoff/mac_b.toml -j 11 --record`` on mac_b 2 first ran at 2facd90 and failed on one
+item only::
+
+  FAIL  structure    5 of 6 items passed, 104 s
+          fail constant_output: 1 constant outputs not listed under [[allow]] what = "constant_output": fold_conflict
+
+Stepping B's patch ties ``fold_conflict`` to 0, since the second fold engine takes every io fold, and
+the port stays for stepping A's pins. With that output listed under ``[[allow]]`` (26be63e) the run
+gives ``SIGNOFF PASS mac_b``, all 28 checks passing; its longest check took 1,109 s on 11 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - mac_b 2, whole run at 26be63e
+   * - setup, func, SS
+     - +55.6 ps, ``io_iss_sid[0]`` into the context control
+   * - hold, func, FF
+     - +8.5 ps
+   * - power
+     - 82.4 mW (stepping A 74.7 mW)
+   * - IR drop, fed over its M6 pins
+     - 0.55% VDD, 0.52% VSS, against 1.0%
+   * - frozen ports, pins, pin order and outline against stepping A
+     - 4 of 4 passed
+   * - mutants
+     - 28 of 30 and 16 of 20 caught
+   * - DRC
+     - no rule beyond a stock block's (58 of 288 windows)
+   * - cells at synthesis
+     - 74,136
 
 Outline and pins
 ----------------
