@@ -256,6 +256,21 @@ with the lane's and the MAC partition's passing runs as before), at a0cc331. Its
 as slice flat 1's, and every figure came out the same: +41.49 ps setup at SS, +8.58 ps hold at FF, no
 violating endpoint in either mode, and the same clock arrivals. ``FLAT TIMING PASS``.
 
+Stepping B, slice_b flat 1
+--------------------------
+
+The same target on stepping B, at 456c5f7::
+
+  make flat-timing CPUS=11-14 THREADS=2 FLAT=build/flat_b FLAT_LANE_OUT=build/signoff/lane-final \
+      FLAT_MAC_OUT=build/signoff/mac_b FLAT_SLICE_OUT=build/signoff/slice_b
+
+with the netlist and parasitics of stepping B's MAC partition's passing whole run (26be63e) and of
+stepping B's slice as its whole sign-off run at 6982dd4 extracted them, before that run had ended.
+``FLAT TIMING PASS``: +32.36 ps setup at SS and +7.69 ps hold at FF, both in the top, no violating
+endpoint in either mode. Inside the MAC partition setup is +63.24 ps and hold +29.54 ps at SS.
+core_clk reaches its 35,044 sinks between 311.9 and 386.0 ps at SS (late spread 23.2 ps), and the
+MAC partition's clock pin at 174.0 ps against the lanes' 210.6 to 216.7 ps.
+
 Failing runs of the judge
 -------------------------
 
@@ -304,4 +319,3 @@ Not covered
   capacitance counts as ground, as in sign-off.
 - The memories' timing views are typical only, so paths through them are estimates with a 10%
   derate.
-- Stepping B's slice is not timed flat.
