@@ -218,6 +218,8 @@ signoff:
 	$(MAKE) --no-print-directory slice_b-final slice_b-frozen slice_b-check-route || status=1; \
 	signoff run signoff/slice_b.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory slice_b-sources slice_b-ir || status=1; \
+	$(MAKE) --no-print-directory flat-timing FLAT=$(B)/flat_b FLAT_MAC_OUT=$(B)/signoff/mac_b \
+		FLAT_SLICE_OUT=$(B)/signoff/slice_b || status=1; \
 	exit $$status
 
 ci:
