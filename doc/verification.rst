@@ -334,6 +334,13 @@ none of them reached by a short test:
        ``next_ctx`` stuck at 0 (stepping B's whole run at 26be63e)
      - the same fold-side copy as in stepping A, which only a reload of a context still held by the fold
        side reaches
+   * - slice, stepping B
+     - ``ide_mac_control``: the used flag that an immediate arm sets written as 0 (line 526, stepping B's
+       whole slice run at 6982dd4)
+     - not found. The same change written by hand into a copy of the RTL, for every context, is caught by
+       runs rekey (an io arm of context 0 not refused) and registers (context 0 on io sub-stream 4), so
+       the bench does re-arm a context that an immediate arm made active. The drawn mutant reaches fewer
+       cases than that copy, and no run has been added for it
    * - MAC, stepping B (control)
      - ``ide_mac_fold``: the next context's valid kept at 1 after a swap
      - the stale valid names the context that has just become current, so by a reading of the RTL it can
