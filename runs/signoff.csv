@@ -69,3 +69,22 @@ slice,setup_slack_ns,0.040028
 slice,synth_cells,43362
 slice,timed_endpoints,54770
 slice,wire_length_um,1.08821e+06
+slice_b,bench_cm_latency_cycles,5
+slice_b,bench_cycles,19014
+slice_b,bench_io_fold_conflict_cycles,0
+slice_b,bench_keystream_per_kcycle,995
+slice_b,bench_workload_window_end_ns,13440
+slice_b,bench_workload_window_start_ns,7520
+slice_b,cell_area_um2,10646.3
+slice_b,core_area_um2,124478
+slice_b,die_area_um2,127735
+slice_b,excepted_endpoints,348
+slice_b,exceptions,14
+slice_b,hold_slack_ns,0.00717
+slice_b,max_delays_ns,11.4073
+slice_b,period_ns,0.7407
+slice_b,power_mw,337.16
+slice_b,setup_slack_ns,0.019966
+slice_b,synth_cells,43275
+slice_b,timed_endpoints,54770
+slice_b,wire_length_um,1.08678e+06

@@ -207,11 +207,53 @@ These ran on the final layout of slice_b 1:
   ``io_in_data[20]`` (+7.2 ps). Sign-off times the top with the partitions' views, so these
   figures are estimates for the paths that touch the partitions and the register files.
 
-Not run
--------
+Whole sign-off of the slice
+---------------------------
 
-The whole sign-off of stepping B's slice did not run, so bench, coverage, mutants, gate-level
-simulation, equivalence, crossings, grid, antenna, power, IR, DRC, LVS, clocks and levels are not
-judged on this layout. Levels needs a whole run of signoff/mac_b.toml that passes on the MAC
-partition's present GDS, and none has run on it. Flat timing across stepping B's levels has not
-run either.
+``signoff run signoff/slice_b.toml -j 11 --record`` first ran at 26be63e and failed crossings::
+
+  FAIL  crossings    7 of 8 items passed, 312 s
+          fail unlisted/func: 32 crossings with no [[crossing]] entry: u_mac.fold_conflict (asynchronous) to u_regs.u_core_regs.fold_conflicts[9] (core_clk).
+
+Stepping B's MAC partition ties ``fold_conflict`` to 0, so its timing view gives the pin no clock. The
+run was stopped, the pin was listed as a static crossing into the conflict counter (6982dd4), and the
+run started again. Its longest check, DRC, took 3,844 s on 11 cores, part of it beside another job::
+
+  OPEN  ir           0 of 2 items passed, 1764 s
+          fail drop/VDD: 3.5036 % (at most 2), 24.5 mV at u_lane3 (343.299, 213.621) [open: tool: ...]
+          fail drop/VSS: 3.6611 % (at most 2), 25.6 mV at u_lane3 (343.299, 213.237) [open: tool: ...]
+  SIGNOFF OPEN slice_b (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+Every other check passed, frozen (ports, pins, pin order and outline against stepping A's slice),
+DRC, LVS, mutants and levels (the lane's and stepping B's MAC partition's passing runs) among them.
+The IR item is the sign-off command's model of a partition's current, as at stepping A, and
+``make slice_b-ir`` reads 1.38% VDD and 1.45% VSS with the partitions' current spread (run record
+Static IR drop of the slice).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice_b 1, whole run at 6982dd4
+     - slice 16, whole run at b0e6ed1
+   * - setup, func, SS
+     - +20.0 ps, ``u_mac/cm_force_req`` into the issue stage
+     - +40.0 ps
+   * - hold, func, FF
+     - +7.2 ps, ``io_in_data[20]`` into the io ingress
+     - +10.1 ps
+   * - power, link-rate workload
+     - 337.2 mW
+     - 327.8 mW
+   * - output beats per 1000 cycles, io fold conflict cycles
+     - 995, 0
+     - 956, not counted in stepping A
+   * - mutants
+     - 26 of 30 and 18 of 20 caught
+     - 27 of 30 and 18 of 20
+   * - top cells at synthesis
+     - 43,275
+     - 43,362
+
+Flat timing across stepping B's levels passes with +32.4 ps setup and +7.7 ps hold (run record
+Flat timing of the slice, slice_b flat 1).
