@@ -87,6 +87,17 @@ sign-off command's figures. The worst nodes lie in the channels between the io h
 files, near their north ends, where the top's cells stand between the macros' grids. VSS keeps
 0.20% of the 2.0%.
 
+Stepping B
+----------
+
+Stepping B's slice has the same grid, feed points and lanes. On its whole sign-off run at 6982dd4,
+which read 3.50% and 3.66% at lane 3's centre, ``make slice_b-ir CPUS=11-14
+IR_LANE_OUT=build/signoff/lane-final`` (with stepping B's MAC partition's passing run, 82.4 mW) reads::
+
+  ir: VDD 1.38% (9.7 mV) at clkbuf_leaf_47_core_clk (227.2860, 152.5500), limit 2.0%, 337.0 mW: pass
+  ir: VSS 1.45% (10.2 mV) at clkbuf_leaf_47_core_clk (227.2860, 152.2800), limit 2.0%, 337.0 mW: pass
+  ir: PASS
+
 The top's drop adds to each partition's own (lane 0.40%, MAC 0.55%), which gives at most 2.35% in
 total against the specification's 3%. Not measured: a flat analysis with the partitions' own grids and
 cells, and the current density, which no limit asks for.
