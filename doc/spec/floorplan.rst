@@ -220,10 +220,10 @@ the top and 1.0% in each partition.
 
 The sign-off command feeds each partition's whole current into its M6 pins at the partition's centre
 column alone, while the partition's own M5 straps spread it along the pins' whole length and the M7
-straps above pick it up wherever they cross. With lane 3's centre 4.6 um from the nearest strap that
-model reads 3.83% at the top. ``make slice-ir`` measures the top's drop again on the same database,
-powers and feed points with each partition cut into columns 10.8 um wide, one M7 pitch, and judges it
-at the same 2.0%. It reads 1.31%, at the register files (run record Static IR drop of the slice).
+straps above pick it up wherever they cross. With lane 3's centre between two straps that model reads
+3.66% at the top. ``make slice-ir`` measures the top's drop again on the same database, powers and feed
+points with each partition cut into columns 10.8 um wide, one M7 pitch, and judges it at the same
+2.0%. It reads 1.80% on VSS, between the register files (run record Static IR drop of the slice).
 
 Utilization
 ~~~~~~~~~~~
