@@ -90,7 +90,8 @@ First review
      - serious
      - Engine B is a one-level Karatsuba multiplier of about 25,000 cells, sized by a trial synthesis
        before the MAC outline is frozen.
-     - trial synthesis of stepping B's MAC partition (runs/)
+     - trial synthesis of stepping B's MAC partition (runs/); run mac_b 2 at 57.0% final in the frozen
+       outline, SIGNOFF PASS at 26be63e
    * - R13
      - Mesh stages placed from budgets that leave out clock insertion, clock-to-output, setup and OCV.
      - moderate
@@ -149,7 +150,9 @@ Second review
      - moderate
      - The sign-off command adds each hardened partition's power from its own run; the top's grid is
        analysed with those currents on its M7 straps.
-     - sign-off ir at the slice (not run yet)
+     - sign-off ir at the slice (whole run at b0e6ed1: 3.66%, open, since the command puts a partition's
+       whole current on one node); ``make slice-ir`` with the current spread over the partitions' pins,
+       1.80%
    * - S6
      - The fold budget omits header and join multiplies, so stepping A falls under 950 beats per 1000
        cycles with short TLPs.
