@@ -95,6 +95,30 @@ model and the regfiles' model has wrong ports, so the project has its own behavi
 the LEF pins (rtl/models). Every SRAM is instantiated behind a wrapper (rtl/mem) that asserts its port
 budget. Each SRAM counts 3 mW in the power and IR analysis.
 
+The planned size of each level is its measured first synthesis, since the tower-field S-boxes made
+the lane far smaller than the first estimate of 59,000 cells. The sign-off configurations carry a
+cell ceiling against a netlist that runs away, not the plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first synthesis (cells)
+     - commit
+     - sign-off ceiling (cells)
+   * - ``ide_lane``
+     - 21,085
+     - e210685
+     - 42,000
+   * - ``ide_mac``
+     - 47,690 (stepping B 73,899)
+     - e210685 (stepping B 91546a0)
+     - 86,000
+   * - slice top, partitions excluded
+     - about 35,000
+     - 8c53f2e
+     - 60,000
+
 RTL freeze
 ----------
 
