@@ -195,32 +195,8 @@ slice-bench:
 # PROJECT TARGETS
 LEVELS := lane mac
 
-.PHONY: bench signoff ci
+.PHONY: bench ci
 bench: $(addsuffix -bench,$(LEVELS))
-
-# Every level from its final layout: the sign-off command, then the project's own checks on the same
-# layout (routed layout, scan shift, threshold share), the flat timing across the levels, the top's
-# IR drop with the partitions' current spread over their pins, the four-state check, and stepping
-# B's MAC partition and slice. A failure does not stop the rest, but fails the target.
-SIGNOFF_LEVELS := lane mac slice
-signoff:
-	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-		$(MAKE) --no-print-directory $$level-$(LAST_STEP) $$level-frozen $$level-check-route || status=1; \
-		signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
-		$(MAKE) --no-print-directory CHECK_STAGE=$(LAST_STEP) $$level-scan $$level-vt || status=1; \
-	done; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory slice-sources slice-ir || status=1; \
-	tools/xcheck.sh . $(B)/xcheck || status=1; \
-	$(MAKE) --no-print-directory mac_b-final mac_b-frozen || status=1; \
-	signoff run signoff/mac_b.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory slice_b-final slice_b-frozen slice_b-check-route || status=1; \
-	signoff run signoff/slice_b.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory slice_b-sources slice_b-ir || status=1; \
-	$(MAKE) --no-print-directory flat-timing FLAT=$(B)/flat_b FLAT_MAC_OUT=$(B)/signoff/mac_b \
-		FLAT_SLICE_OUT=$(B)/signoff/slice_b || status=1; \
-	exit $$status
 
 ci:
 	bash .ci/run
@@ -234,3 +210,4 @@ include mk/stepping_b.mk
 include mk/model.mk
 include mk/handoff.mk
 include mk/flat.mk
+include mk/signoff.mk
