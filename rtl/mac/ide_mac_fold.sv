@@ -236,6 +236,11 @@ module ide_mac_fold (
   logic [1:0]   io_count;
   logic         io_push;
   logic         io_take;
+  logic         io_head_first;
+  logic         io_head_last;
+  logic [5:0]   io_head_ctx;
+  logic [4:0]   io_head_length;
+  logic [127:0] io_head_data;
 
   function automatic logic [1:0] io_next(input logic [1:0] pointer);
     return (pointer == 2'(IO_DEPTH - 1)) ? 2'd0 : pointer + 2'd1;
@@ -260,15 +265,31 @@ module ide_mac_fold (
     end
   end
 
+  // The pointers count 0 to 2. Bit 1 alone selects the last entry and bit 0 the other two, so
+  // that code 3, which is never reached, still names an entry and no access leaves the array.
   always_ff @(posedge clk) begin
     if (io_count != 2'(IO_DEPTH)) begin
-      io_data[io_write_pointer] <= io_pin_data;
-      io_first[io_write_pointer] <= io_pin_first;
-      io_last[io_write_pointer] <= io_pin_last;
-      io_ctx[io_write_pointer] <= io_pin_ctx;
-      io_length[io_write_pointer] <= io_pin_len;
+      if (io_write_pointer[1]) begin
+        io_data[IO_DEPTH-1] <= io_pin_data;
+        io_first[IO_DEPTH-1] <= io_pin_first;
+        io_last[IO_DEPTH-1] <= io_pin_last;
+        io_ctx[IO_DEPTH-1] <= io_pin_ctx;
+        io_length[IO_DEPTH-1] <= io_pin_len;
+      end else begin
+        io_data[io_write_pointer[0]] <= io_pin_data;
+        io_first[io_write_pointer[0]] <= io_pin_first;
+        io_last[io_write_pointer[0]] <= io_pin_last;
+        io_ctx[io_write_pointer[0]] <= io_pin_ctx;
+        io_length[io_write_pointer[0]] <= io_pin_len;
+      end
     end
   end
+
+  assign io_head_first = io_read_pointer[1] ? io_first[IO_DEPTH-1] : io_first[io_read_pointer[0]];
+  assign io_head_last = io_read_pointer[1] ? io_last[IO_DEPTH-1] : io_last[io_read_pointer[0]];
+  assign io_head_ctx = io_read_pointer[1] ? io_ctx[IO_DEPTH-1] : io_ctx[io_read_pointer[0]];
+  assign io_head_length = io_read_pointer[1] ? io_length[IO_DEPTH-1] : io_length[io_read_pointer[0]];
+  assign io_head_data = io_read_pointer[1] ? io_data[IO_DEPTH-1] : io_data[io_read_pointer[0]];
 
   // IO FOLD CONTEXT
   // Changed only at a header block, once the previous TLP's join has left, because that
@@ -277,14 +298,12 @@ module ide_mac_fold (
   logic [5:0]   io_context_ctx;
   logic [127:0] io_h;
   logic [127:0] io_square;
-  logic         io_head_first;
   logic         io_context_ready;
   logic         io_joining;
   logic         io_fetch;
 
-  assign io_head_first = io_first[io_read_pointer];
   assign io_context_ready = !io_head_first
-                            || (io_context_valid && io_context_ctx == io_ctx[io_read_pointer]);
+                            || (io_context_valid && io_context_ctx == io_head_ctx);
   assign io_fetch = io_count != 2'd0 && !io_context_ready && !io_joining;
 
   // CONTEXT READS
@@ -295,7 +314,7 @@ module ide_mac_fold (
   logic         fetch_dropped;
 
   assign fold_read = phase && !fetch_pending && (cm_fetch || io_fetch);
-  assign fold_read_ctx = cm_fetch ? cm_fetch_ctx : io_ctx[io_read_pointer];
+  assign fold_read_ctx = cm_fetch ? cm_fetch_ctx : io_head_ctx;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -421,10 +440,10 @@ module ide_mac_fold (
     .rst_n                (rst_n),
     .head_valid           (io_count != 2'd0),
     .head_has_data        (1'b1),
-    .head_end             (io_last[io_read_pointer]),
+    .head_end             (io_head_last),
     .head_first           (io_head_first),
-    .head_length          (io_length[io_read_pointer]),
-    .head_data            (io_data[io_read_pointer]),
+    .head_length          (io_head_length),
+    .head_data            (io_head_data),
     .context_ready        (io_context_ready),
     .h                    (io_h),
     .h_squared            (io_square),
@@ -501,6 +520,8 @@ module ide_mac_fold (
     if (rst_n) begin
       assert (!(cm_push && cm_count == 3'd4 && !cm_take));
       assert (!(io_push && io_count == 2'(IO_DEPTH) && !io_take));
+      assert (io_read_pointer < 2'(IO_DEPTH));
+      assert (io_write_pointer < 2'(IO_DEPTH));
       assert (!(epoch_push && epoch_count == 4'd8 && !epoch_pop && !epoch_flush));
       assert (!(fold_read && !phase));
     end
