@@ -181,7 +181,7 @@ diff -ruN a/rtl/mac/ide_mac_fold.sv b/rtl/mac/ide_mac_fold.sv
  module ide_mac_fold (
    input  logic         clk,
    input  logic         rst_n,
-@@ -378,8 +378,10 @@
+@@ -397,8 +397,10 @@
    logic [127:0] io_operand;
    logic         io_add_result;
    logic [127:0] io_multiplicand;
@@ -193,7 +193,7 @@ diff -ruN a/rtl/mac/ide_mac_fold.sv b/rtl/mac/ide_mac_fold.sv
  
    ide_mac_stream #(
      .STREAM (1'b0),
-@@ -436,33 +438,28 @@
+@@ -455,33 +457,28 @@
      .request_operand      (io_operand),
      .request_add_result   (io_add_result),
      .request_multiplicand (io_multiplicand),
@@ -239,7 +239,7 @@ diff -ruN a/rtl/mac/ide_mac_fold.sv b/rtl/mac/ide_mac_fold.sv
        engine_tag = {1'b0, KIND_DERIVE, 1'b0};
        engine_operand = derive_h;
        engine_add_result = 1'b0;
-@@ -485,16 +482,24 @@
+@@ -504,16 +501,24 @@
      .result       (engine_result)
    );
  
