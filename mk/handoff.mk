@@ -1,22 +1,100 @@
 # HAND-OFF
-# Collects each stepping's views from the final layouts into build/handoff/A and build/handoff/B.
-# Stepping B shares the lanes with A and takes its MAC partition from the patched tree; its slice
-# level has no flow yet, so B holds no slice views.
+# Each stepping's views of every level, from its final layout, into build/handoff/A and
+# build/handoff/B, one folder a level. Stepping B shares stepping A's lanes. HANDOFF_STAGES names
+# the stages that make the layouts and the partitions' views; set it empty to take them as they
+# stand. HANDOFF_RUN_* name the sign-off runs that the manifests report, and HANDOFF_FLAT_* the
+# flat timing that the slice's views are checked against.
 HANDOFF := $(B)/handoff
+HANDOFF_STAGES ?= lane-views mac-views slice-final mac_b-views slice_b-final
+HANDOFF_RUN_lane ?= $(B)/signoff/lane
+HANDOFF_RUN_mac ?= $(B)/signoff/mac
+HANDOFF_RUN_slice ?= $(B)/signoff/slice
+HANDOFF_RUN_mac_b ?= $(B)/signoff/mac_b
+HANDOFF_RUN_slice_b ?= $(B)/signoff/slice_b
+HANDOFF_FLAT_A ?= $(B)/flat
+HANDOFF_FLAT_B ?= $(B)/flat_b
 
-.PHONY: handoff
-handoff: lane-views mac-views slice-final mac_b-final
+# LAYOUT, NETLIST, PARASITICS AND CONSTRAINTS
+# The flow's final report extracts the final database once (6_final.spef). The kit has one set of
+# extraction rules, so that extraction serves every corner, as the sign-off run's SS, TT and FF
+# parasitics are one extraction too. func is scan_off.sdc ahead of the level's own, as the sign-off
+# runs read them.
+# $(1) stepping, $(2) level, $(3) module, $(4) build folder, $(5) flow results, $(6) constraints
+handoff_layout = mkdir -p $(HANDOFF)/$(1)/$(2) && \
+	cp $(4)/final.gds $(HANDOFF)/$(1)/$(2)/$(3).gds && \
+	cp $(4)/final.def $(HANDOFF)/$(1)/$(2)/$(3).def && \
+	cp $(4)/final.v $(HANDOFF)/$(1)/$(2)/$(3).v && \
+	cp $(5)/6_final.odb $(HANDOFF)/$(1)/$(2)/$(3).odb && \
+	cp $(5)/6_final.spef $(HANDOFF)/$(1)/$(2)/$(3)_slow.spef && \
+	ln $(HANDOFF)/$(1)/$(2)/$(3)_slow.spef $(HANDOFF)/$(1)/$(2)/$(3)_typical.spef && \
+	ln $(HANDOFF)/$(1)/$(2)/$(3)_slow.spef $(HANDOFF)/$(1)/$(2)/$(3)_fast.spef && \
+	cat $(6)/scan_off.sdc $(6)/$(2)_func.sdc > $(HANDOFF)/$(1)/$(2)/$(3)_func.sdc && \
+	cp $(6)/$(2)_shift.sdc $(HANDOFF)/$(1)/$(2)/$(3)_shift.sdc
+
+# A partition's LEF abstract and Liberty views come from its own views stage, which the slice reads.
+# $(1) stepping, $(2) level, $(3) module, $(4) views folder
+handoff_partition = cp $(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(4)/$(3)$(view)) $(HANDOFF)/$(1)/$(2)/
+
+# SLICE VIEWS
+# The slice's LEF abstract and Liberty views, one corner a session (flow/handoff/slice_views.tcl).
+# $(1) stepping, $(2) flow results, $(3) partition views, $(4) sign-off run, $(5) corner, $(6) library corner
+handoff_slice_view = env VIEW_ODB=$(2)/6_final.odb \
+	VIEW_LIBS='$(call corner_libs,$(6)) $(call macro_libs,$(SLICE_MACROS)) $(3)/ide_lane_$(5).lib $(3)/ide_mac_$(5).lib' \
+	VIEW_SDC=$(HANDOFF)/logs/$(1)_slice_func.sdc VIEW_SPEF=$(4)/parasitics/$(6).spef VIEW_CORNER=$(5) \
+	VIEW_LIB=$(HANDOFF)/$(1)/slice/ide_slice_$(5).lib \
+	$(if $(filter slow,$(5)),VIEW_LEF=$(HANDOFF)/$(1)/slice/ide_slice.lef) \
+	taskset -c $(CPUS) $(PNR_EXE) -exit -no_splash flow/handoff/slice_views.tcl > $(HANDOFF)/logs/$(1)_ide_slice_$(5).log 2>&1
+
+# $(1) stepping, $(2) flow results, $(3) partition views, $(4) sign-off run, $(5) constraints
+handoff_slice_views = grep -v set_driving_cell $(5)/slice_func.sdc > $(HANDOFF)/logs/$(1)_slice_func.sdc && \
+	$(call handoff_slice_view,$(1),$(2),$(3),$(4),slow,SS) && \
+	$(call handoff_slice_view,$(1),$(2),$(3),$(4),typical,TT) && \
+	$(call handoff_slice_view,$(1),$(2),$(3),$(4),fast,FF)
+
+B_SLICE_RESULTS := $(B_SLICE)/flow/results/asap7/slice/base
+
+.PHONY: handoff handoff-check
+handoff: $(HANDOFF_STAGES)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/A $(HANDOFF)/B
-	for level in lane mac slice; do \
-		cp $(B)/$$level/final.gds $(B)/$$level/final.def $(B)/$$level/final.v $(HANDOFF)/A/ && \
-		for file in final.gds final.def final.v; do mv $(HANDOFF)/A/$$file $(HANDOFF)/A/$${level}_$$file; done && \
-		cp flow/sdc/$${level}_func.sdc flow/sdc/$${level}_shift.sdc $(HANDOFF)/A/ || exit 1; \
-	done
-	cp $(B)/lane/views/*.lef $(B)/lane/views/*.lib $(B)/mac/views/*.lef $(B)/mac/views/*.lib $(HANDOFF)/A/
-	cp $(HANDOFF)/A/lane_* $(HANDOFF)/A/ide_lane* $(HANDOFF)/B/
-	cp $(B_MAC)/final.gds $(HANDOFF)/B/mac_final.gds
-	cp $(B_MAC)/final.def $(HANDOFF)/B/mac_final.def
-	cp $(B_MAC)/final.v $(HANDOFF)/B/mac_final.v
-	cp flow/sdc/mac_func.sdc flow/sdc/mac_shift.sdc $(HANDOFF)/B/
-	ls -l $(HANDOFF)/A $(HANDOFF)/B
+	mkdir -p $(HANDOFF)/logs $(HANDOFF)/B/lane
+	$(call handoff_layout,A,lane,ide_lane,$(B)/lane,$(call results,lane),flow/sdc)
+	$(call handoff_partition,A,lane,ide_lane,$(B)/lane/views)
+	$(call handoff_layout,A,mac,ide_mac,$(B)/mac,$(call results,mac),flow/sdc)
+	$(call handoff_partition,A,mac,ide_mac,$(B)/mac/views)
+	$(call handoff_layout,A,slice,ide_slice,$(B)/slice,$(call results,slice),flow/sdc)
+	$(call handoff_slice_views,A,$(call results,slice),$(SLICE_ABSTRACT),$(HANDOFF_RUN_slice),flow/sdc)
+	cp -l $(HANDOFF)/A/lane/* $(HANDOFF)/B/lane/
+	$(call handoff_layout,B,mac,ide_mac,$(B_MAC),$(mac_b_results),$(B_TREE)/flow/sdc)
+	$(call handoff_partition,B,mac,ide_mac,$(B_MAC)/views)
+	$(call handoff_layout,B,slice,ide_slice,$(B_SLICE),$(B_SLICE_RESULTS),$(B_TREE)/flow/sdc)
+	$(call handoff_slice_views,B,$(B_SLICE_RESULTS),$(B_SLICE)/abstract,$(HANDOFF_RUN_slice_b),$(B_TREE)/flow/sdc)
+	python3 flow/handoff/manifest.py --folder $(HANDOFF)/A --stepping A --out $(HANDOFF)/A/manifest.txt \
+		--level lane ide_lane $(HANDOFF_RUN_lane) $(B)/lane/final.def $(B)/lane/final.gds \
+		--level mac ide_mac $(HANDOFF_RUN_mac) $(B)/mac/final.def $(B)/mac/final.gds \
+		--level slice ide_slice $(HANDOFF_RUN_slice) $(B)/slice/final.def $(B)/slice/final.gds
+	python3 flow/handoff/manifest.py --folder $(HANDOFF)/B --stepping B --out $(HANDOFF)/B/manifest.txt \
+		--level lane ide_lane $(HANDOFF_RUN_lane) $(B)/lane/final.def $(B)/lane/final.gds \
+		--level mac ide_mac $(HANDOFF_RUN_mac_b) $(B_MAC)/final.def $(B_MAC)/final.gds \
+		--level slice ide_slice $(HANDOFF_RUN_slice_b) $(B_SLICE)/final.def $(B_SLICE)/final.gds
+	$(MAKE) --no-print-directory handoff-check
+
+# VIEW CHECK
+# The slice's LEF and slow Liberty view against its final DEF, and one clock-to-output arc against
+# the flat timing of the same layout and parasitics. The flat timing derates late delays by 1.05
+# and loads each output with 4 fF, as the slice's constraints do. Read between its clock slew
+# points, the view's table came 7 ps under the flat figure at a 50 ps clock slew, so the arc must
+# agree within 10 ps. A view of another corner misses by 180 ps, and one timed on the flow's own
+# extraction missed by 24 ps.
+HANDOFF_TOLERANCE := 10
+
+# $(1) stepping, $(2) flat timing folder, $(3) the slice's sign-off run
+handoff_check = python3 flow/handoff/check_views.py --cell ide_slice --lef $(HANDOFF)/$(1)/slice/ide_slice.lef \
+	--lib $(HANDOFF)/$(1)/slice/ide_slice_slow.lib --def $(HANDOFF)/$(1)/slice/ide_slice.def \
+	--flat $(2)/SS.rpt --flat-top $(3) --load 4 --derate 1.05 --tolerance $(HANDOFF_TOLERANCE) \
+	| tee $(HANDOFF)/$(1)/check.txt
+
+handoff-check:
+	status=0; \
+	$(call handoff_check,A,$(HANDOFF_FLAT_A),$(HANDOFF_RUN_slice)) || status=1; \
+	$(call handoff_check,B,$(HANDOFF_FLAT_B),$(HANDOFF_RUN_slice_b)) || status=1; \
+	exit $$status
