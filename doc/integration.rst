@@ -9,29 +9,59 @@ stepping B unchanged.
 Views
 -----
 
-``make handoff`` collects each stepping's views from the final layouts into build/handoff/A and
-build/handoff/B. Nothing in the list is committed, because every view rebuilds from the scripts.
+``make handoff`` writes each stepping's views of every level from its final layout into
+build/handoff/A and build/handoff/B, one folder a level (``lane``, ``mac``, ``slice``). Stepping B's
+lane folder holds stepping A's lane files, since both steppings share the lanes. Nothing there is
+committed, because every view rebuilds from the scripts. In each folder MODULE is ``ide_lane``,
+``ide_mac`` or ``ide_slice``.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - stepping A
-     - stepping B
-   * - layout (GDS), DEF and routed netlist
-     - lane, MAC partition, slice
-     - lane, MAC partition
-   * - partition abstracts (LEF) and timing views (Liberty at SS, TT and FF, one session per corner,
-       from constraints without a driving cell)
-     - lane, MAC partition
-     - lane
-   * - constraints
-     - each level's ``func`` and ``shift`` SDC
-     - the same
+   * - file
+     - view
+     - written by
+   * - MODULE.gds
+     - layout; the slice's holds the partitions' own
+     - the flow's GDS step (KLayout); the partitions' pin shapes are also drawn as metal
+   * - MODULE.def, MODULE.odb
+     - routed database after fill
+     - the router's final step
+   * - MODULE.v
+     - final netlist
+     - the router's final step
+   * - MODULE.lef
+     - abstract with the pins and the occupied layers
+     - the session of the slow Liberty view
+   * - MODULE_slow.lib, MODULE_typical.lib, MODULE_fast.lib
+     - timing view at SS, TT and FF
+     - the router, one session per corner, from constraints without ``set_driving_cell``:
+       flow/views.tcl for a partition, flow/handoff/slice_views.tcl for the slice
+   * - MODULE_slow.spef, MODULE_typical.spef, MODULE_fast.spef
+     - parasitics of the final database
+     - the router's extraction in the flow's final report; the kit has one set of rules, so the three
+       files hold the same extraction
+   * - MODULE_func.sdc, MODULE_shift.sdc
+     - constraints of each mode as the sign-off runs read them (``func`` is flow/sdc/scan_off.sdc
+       followed by the level's own)
+     - copied from flow/sdc; they source the sign-off command's ``at_mean_arrival`` from
+       /opt/signoff/sdc.tcl
 
-Not built yet: the slice's own LEF, Liberty and SPEF, stepping B's slice (its MAC partition is routed in
-stepping A's outline and pins, but the top has not been routed around it), and stepping B's MAC views.
-The sign-off command extracts SPEF for every level in its own run folder.
+The slice's Liberty views time the partitions by their own views and the top's wires by the sign-off
+run's parasitics, which the flat timing reads too. The flow's own extraction gives slightly shorter
+delays than the sign-off run's, so the SPEF files are a little optimistic against sign-off. The
+views carry no derate and no clock source latency, and the clocks' insertion delay is in their arcs.
+
+Each stepping's manifest.txt names the commit that ``make handoff`` ran at and whether the tree was
+clean, and every file with its size and SHA-256. For each level it names the sign-off run
+(build/signoff/LEVEL, stepping A's lane run for both steppings) with its verdict, setup and hold slack,
+IR drop and the checks that did not pass, and says whether that run read the same DEF and GDS. A
+level's views are marked signed off only where its run gave SIGNOFF PASS on that layout.
+
+``make handoff`` ends with ``make handoff-check``, whose result is check.txt beside the manifest. It
+holds the slice's LEF and slow Liberty view to the final DEF (size, and each pin's name, direction,
+layer and edge) and one clock-to-output arc of the slow view, derated as the flat timing is, to the
+flat timing of the same layout within 10 ps.
 
 Clocks and resets
 -----------------
