@@ -19,9 +19,9 @@ def git(*arguments):
     return subprocess.run(["git", *arguments], capture_output=True, text=True, check=True).stdout
 
 
-def slack_ps(figures, name):
+def figure(figures, name, scale=1.0, form="{:.2f}"):
     value = figures.get(name)
-    return "missing" if value is None else f"{value * 1000:+.1f} ps"
+    return "missing" if value is None else form.format(value * scale)
 
 
 # SIGN-OFF RUN
@@ -38,9 +38,10 @@ def run_record(folder, layout):
         f"  sign-off run {folder} (report.json sha256 {checksum(report)})",
         f"  verdict SIGNOFF {verdict}, release {str(data.get('release')).lower()}, "
         f"not run {', '.join(data.get('not_run', [])) or 'none'}",
-        f"  setup slack {slack_ps(figures, 'setup_slack_ns')}, hold slack {slack_ps(figures, 'hold_slack_ns')}, "
-        f"IR drop {figures.get('ir_drop_pct', 'missing')} %, DRC {figures.get('drc_violations', 'missing')}, "
-        f"utilisation {figures.get('utilisation_pct', 'missing')} %",
+        f"  setup slack {figure(figures, 'setup_slack_ns', 1000, '{:+.1f}')} ps, "
+        f"hold slack {figure(figures, 'hold_slack_ns', 1000, '{:+.1f}')} ps, "
+        f"IR drop {figure(figures, 'ir_drop_pct')} %, DRC {figure(figures, 'drc_violations', form='{:.0f}')}, "
+        f"utilisation {figure(figures, 'utilisation_pct', form='{:.1f}')} %",
     ]
     unpassed = [f"{name} {check.get('status')}" for name, check in data.get("checks", {}).items()
                 if check.get("status") not in ("pass", "n/a")]
