@@ -97,10 +97,12 @@ from the bench check below.
    * - ``test=workload``
      - The sustained mixed workload: cache-mem at 0.741 beats per cycle in epochs of 128, io TLPs of 4
        payload beats on all eight sub-streams filling the rest, ``ct_out_ready`` high. Prints
-       ``keystream_per_kcycle`` over 8,000 cycles after warm-up and fails under 950; in stepping B prints
-       ``io_fold_conflict_cycles`` from ``FOLD_CONFLICTS`` over the window and fails above 0. It is the
-       activity for power, and prints the window's bounds as ``workload_window_start_ns`` and
-       ``workload_window_end_ns``.
+       ``keystream_per_kcycle`` over 8,000 cycles after warm-up and fails under 950. Prints
+       ``io_fold_wait_cycles`` in both steppings, the cycles of the window in which no beat leaves
+       while the io TLP being sent still waits for its MAC more than 7 cycles after its last payload
+       beat (see below). In stepping B it also prints ``io_fold_conflict_cycles`` from
+       ``FOLD_CONFLICTS`` over the window and fails above 0. It is the activity for power, and prints
+       the window's bounds as ``workload_window_start_ns`` and ``workload_window_end_ns``.
      - R8, R9, R15, S6
      - 18,800
    * - ``test=latency``
@@ -192,6 +194,14 @@ The bench's plusargs list is::
     +test=registers
     +test=io
     +test=mesh
+
+``io_fold_wait_cycles`` is read at the ports alone, so it means the same in both steppings, in
+gate-level simulation too, and does not rest on the ``fold_conflict`` pin that stepping B ties to 0. A
+cycle counts when ``ct_out_valid`` is 0 and the only beat that may leave is the MAC of the TLP whose
+payload has left. The fold schedule of the specification gives 6 cycles from a TLP's last block at the
+MAC partition's pins to its GHASH, and the MAC beat's register one more, so a MAC that is due later
+than 7 cycles after the last payload beat has waited in the fold. The cycles up to 7 are the fold's
+latency, which stepping B keeps. Stepping B's configuration holds the figure to 0.
 
 A run passes when its last line is ``BENCH PASS``. Each failure prints a ``BENCH ERROR`` line with the
 core cycle, and the run ends with ``BENCH FAIL`` after ten of them. Every run prints ``FIGURE cycles``.
