@@ -122,8 +122,11 @@ cell ceiling against a netlist that runs away, not the plan:
 RTL freeze
 ----------
 
-The RTL is frozen at c92c33e, the last commit that changed rtl/ or eco/. The outline and the partitions
-are fixed with it:
+The RTL is frozen at c92c33e. One change followed, with a reason from the equivalence run: at 6b86d2c
+the MAC partition's io fold queue selects its three entries by the pointers' bits, so that no access
+leaves the array (a1f5220 gives stepping B's patch the same lines). The queue behaves as before in every
+state that a reset reaches, and no port, pin or macro moved. The outline and the partitions are fixed
+with the freeze:
 
 .. list-table::
    :header-rows: 1
