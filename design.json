@@ -97,7 +97,8 @@
       "+test=crossing",
       "+test=registers",
       "+test=io",
-      "+test=mesh"
+      "+test=mesh",
+      "+test=contention"
     ]
   },
   "spec": "doc/interface.rst",

@@ -75,7 +75,8 @@
       "+test=crossing",
       "+test=registers",
       "+test=io",
-      "+test=mesh"
+      "+test=mesh",
+      "+test=contention"
     ],
     "instance": "dut.u_lane0"
   },

@@ -76,7 +76,8 @@
       "+test=crossing",
       "+test=registers",
       "+test=io",
-      "+test=mesh"
+      "+test=mesh",
+      "+test=contention"
     ],
     "instance": "dut.u_mac"
   },

@@ -98,7 +98,8 @@
       "+test=crossing",
       "+test=registers",
       "+test=io",
-      "+test=mesh"
+      "+test=mesh",
+      "+test=contention"
     ]
   },
   "spec": "doc/interface.rst",
