@@ -47,6 +47,13 @@ proc outline_from_utilization {core_height target margin {pin_edge ""} {pin_marg
 
     set west [expr {$pin_edge eq "west" ? $pin_margin : $margin}]
     set east [expr {$pin_edge eq "east" ? $pin_margin : $margin}]
+
+    # A frozen outline keeps its width when the netlist changes; utilization is then a result.
+    if {[info exists ::env(DIE_WIDTH_UM)]} {
+        set core_width [expr {round(($::env(DIE_WIDTH_UM) - $west - $east) / $site_width) * $site_width}]
+        puts [format "outline: frozen die width %.3f um, utilization %.1f%%" $::env(DIE_WIDTH_UM) \
+            [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
+    }
     set die_width [expr {$core_width + $west + $east}]
     set die_height [expr {$core_height + 2 * $margin}]
     set ::env(DIE_AREA) [list 0 0 $die_width $die_height]

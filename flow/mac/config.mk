@@ -24,6 +24,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # lane 3 and the MAC partition stack as high as lanes 0 to 2.
 export UTILIZATION_TARGET = 36
 export DIE_HEIGHT_UM = 150.78
+# Width of the outline frozen with the RTL
+export DIE_WIDTH_UM = 173.616
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/mac/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/mac/macros.tcl
