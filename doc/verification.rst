@@ -180,6 +180,15 @@ from the bench check below.
        APB reset that the bus must not see.
      - mesh bus
      - 1,800
+   * - ``test=contention``
+     - Key loads while cache-mem is offered in every cycle and io TLPs of 16 beats fill all eight
+       sub-streams, with an arm of the context 8 apart reaching the core while each load runs (it must not
+       be refused), then sixteen loads with cache-mem at 820 beats per 1000 cycles and io on one
+       sub-stream, so that subkey requests wait until they go ahead of both streams. Every load must end
+       within 200 cycles. Then the context of the last io TLP is loaded again with a new key after a core
+       reset and used for the first io TLPs after it.
+     - R4
+     - 36,700
 
 The bench's plusargs list is::
 
@@ -194,6 +203,7 @@ The bench's plusargs list is::
     +test=registers
     +test=io
     +test=mesh
+    +test=contention
 
 ``io_fold_wait_cycles`` is read at the ports alone, so it means the same in both steppings, in
 gate-level simulation too, and does not rest on the ``fold_conflict`` pin that stepping B ties to 0. A
@@ -217,10 +227,10 @@ From the repository root, since the bench reads its vectors by relative path::
     build/bench/obj_dir/tb +test=rekey +seed=1 +period_ns=0.7407
 
 ``+verbose`` adds a line at each context switch and each dropped TLP. The build takes about three
-minutes and all eleven runs about 17 seconds one after another (16.5 s, the sum of the runs' wall
-times in the bench check below). The same files and plusargs run in the four-state
-simulator (the command line of its own short check is in tools/), where unknown register contents show up
-that two-state simulation hides.
+minutes and all twelve runs about 19 seconds one after another (16.5 s, the sum of the eleven runs'
+wall times in the bench check below, and 2.6 s for the contention run by hand). The same files and
+plusargs run in the four-state simulator (the command line of its own short check is in tools/), where
+unknown register contents show up that two-state simulation hides.
 
 Sign-off's checks
 -----------------
@@ -294,8 +304,29 @@ Surviving mutants
 
 The runs answered the first draw's survivors with the hold buffer filled to its last word, re-arms of
 every retired context, both resets runs starting half the context table apart (so that together they use
-every row), a reloaded context forced back onto cache-mem, and a key load under io alone. These remain,
-none of them reached by a short test:
+every row), a reloaded context forced back onto cache-mem, and a key load under io alone.
+
+The contention run answers three of the next draw's survivors. Each was written by hand into a copy of
+the RTL under the build folder, switched by a plusarg, and failed the contention run there, while the
+same copy with no fault passed it:
+
+* ``ide_core_issue``: the urgent subkey request stuck at 0 in the io grant (slice, control). Io and the
+  subkey request are then granted the same slot, the load never ends, and the run fails with "key load
+  of context 48 still busy 203 cycles after KEY_CMD". The case needs a request that has waited 32
+  cycles at a slot that cache-mem cannot take and io wants. With cache-mem offered at 820 beats per
+  1000 cycles and io on one sub-stream, 5 of the run's 25 urgent requests met it in that copy.
+* ``ide_mac_control``: one bit of the loading context in the arm check (MAC). An arm of the context 8
+  apart from the one being loaded is refused ("ARM_STATUS 00000001 after arming context 25 on io
+  sub-stream 1, expected REFUSED 0"). Under this load the subkey request waits until it goes ahead of
+  both streams, so a load takes up to 196 cycles and 3 of the 8 arms reach the core while it runs.
+* ``ide_mac_fold``: the io fold context's valid stuck at 1 (MAC, control), one of the six fold-side
+  mutants. The io fold keeps the last TLP's context and H through a core reset, and the first TLP after
+  it, under the same context number with a new key, gets a wrong MAC ("io MAC sid 0 tlp 0 len 2:
+  expected 69431bd6..., seen e25e64ba...").
+
+Those that remain are below. The slice's and the lane's were also written by hand into a copy of the
+RTL (the enable of every ``ide_sram_128x64`` instead of one), and all twelve runs passed on each. That
+agrees with the arguments but proves none of them.
 
 .. list-table::
    :header-rows: 1
@@ -303,63 +334,74 @@ none of them reached by a short test:
 
    * - level
      - mutant
-     - why no run fails
+     - fate
    * - slice
      - ``ide_core_issue``: one bit of a lane's deadline
-     - it changes only which free lane takes a block, which the specification leaves free; the workload
-       rate was the same with it
+     - alive. It changes only which free lane takes a block, which the interface specification leaves
+       free, so no run can fail it except through a figure of the specification. On a copy of the RTL
+       with the same change the workload still gave 956 beats per 1000 cycles and the latency run 5
+       cycles
    * - slice
      - ``ide_core_io_ingress``: bit 8 of the held-word count stuck at 0 in the sum
-     - bit 8 is set only at 256 words, which takes 16 descriptors, so the ready is low for the descriptor
-       queue, and the next freed word brings the count back; the io run fills the buffer to 256 words
+     - equivalent. Bit 8 is set only at 256 words. A TLP holds at most 17 words, so 256 words take 16
+       descriptors, and ``io_in_ready`` is then low for the descriptor queue. The count reads 0 only in
+       a cycle in which it is still 256 and no word is freed. A descriptor is freed only in or after the
+       cycle in which its last word is freed, so the first freed word gives 511, which the next sum reads
+       as 255, the true count, before the ready can rise
    * - slice
      - ``ide_mac``: the TLP number store's write enable stuck at 1
-     - it writes the loaded sub-stream's own TLP number to its own row in every cycle, the value that the
-       switch-out write stores
+     - equivalent. The store is read only when a sub-stream is switched in and has not been activated
+       since its last switch-in, that is, after it was switched out, which writes its live TLP number. The
+       extra writes go to the loaded sub-stream's own row with that same live number, or, between a core
+       reset and the first switch-in, to a row whose sub-stream must be armed again and so starts from
+       its IV. The read and the extra write never meet on one row, since a switch to the loaded
+       sub-stream happens only for a pending context, which sets the IV flag first
    * - slice (control)
      - ``ide_core_io_ingress``: no reset of the hold buffer's write pointer
-     - each descriptor records its TLP's first word and the held-word count is reset, so the pointer's
-       value after a reset reaches no port
+     - equivalent in two-state simulation. The buffer is a ring of 256 words, each descriptor records its
+       TLP's first word, and the held-word count is reset, so the pointer's value after a reset reaches no
+       port. In four-state simulation the pointer stays unknown after power-up
    * - lane
      - ``ide_sram_128x64``: one macro's enable stuck at 1
-     - extra reads change the read data only in cycles in which ``read_data_valid`` is 0
+     - equivalent under the specification. Extra reads change ``read_data`` only in cycles in which
+       ``read_data_valid`` is 0, and the lane's ports define the read data only one cycle after an
+       accepted read
    * - lane (control)
      - ``ide_lane_unit``: no reset of one stage's valid in unit 3
-     - the stage takes the previous stage's valid in every cycle, which the reset holds at 0, so it clears
-       one cycle into any core reset; the specification's shortest is 40 ns, 54 cycles
+     - equivalent. The stage takes the previous stage's valid in every cycle, which the reset holds at 0,
+       so it clears in the second cycle of any core reset. The lane's reset is the slice's synchronized
+       core reset, low for at least the specification's 40 ns (54 cycles)
    * - MAC
-     - ``ide_mac_control``: one bit of the loading context in the arm check
-     - an arm reaches the core some 50 cycles after the ``KEY_CMD`` write that starts a load, and every load
-       in the runs had ended by then (the slowest 14 cycles after the write completed)
+     - ``ide_mac_fold``: ``fetch_dropped`` stuck at 1 in the next context's valid
+     - equivalent under the specification. It differs only when a load stores the subkey of the context
+       that a fold read fetched one cycle before. The fold side fetches a context only for an epoch still
+       to be folded, which software must let leave before it reloads the context, or for one that a
+       forced rekey flushes in that cycle, whose context the same rekey retires, so no load of it can
+       have started
    * - MAC
-     - ``ide_mac_fold``: the fold side's copy of a context dropped on a reload (``fetch_dropped``, the
-       invalidate of the current and next contexts, ``io_context_valid``, one bit of ``next_ctx``; six
-       mutants, four of them in control logic)
-     - the copy matters only if a context is reloaded while the fold side still holds it, and the runs
-       reload a context only after every tag and MAC under it has left, as the specification requires;
-       the forced switch back to a reloaded context in the rekey run did not reach it either
-
+     - ``ide_mac_fold``: the invalidate of the current and next cache-mem fold contexts (three mutants),
+       and one bit of ``next_ctx`` stuck at 0 between fetches
+     - alive. A reload reaches them only while the cache-mem fold side still holds the context, and a
+       later epoch of that context must then find it there. After a forced rekey the next epoch's
+       context is fetched over the read-ahead copy at once, so this needs the read-ahead of a context
+       whose epoch a forced rekey flushes, with no epoch of another context between. No run has that
+       sequence, and its timing through the APB is not fixed
    * - MAC, stepping B
      - ``ide_mac_fold``: ``fetch_dropped`` stuck at 1 in the next context's valid, and one bit of
        ``next_ctx`` stuck at 0 (stepping B's whole run at 26be63e)
-     - the same fold-side copy as in stepping A, which only a reload of a context still held by the fold
-       side reaches
+     - as in stepping A: the first equivalent under the specification, the second alive
    * - slice, stepping B
      - ``ide_mac_control``: the used flag that an immediate arm sets written as 0 (line 526, stepping B's
        whole slice run at 6982dd4)
-     - not found. The same change written by hand into a copy of the RTL, for every context, is caught by
-       runs rekey (an io arm of context 0 not refused) and registers (context 0 on io sub-stream 4), so
-       the bench does re-arm a context that an immediate arm made active. The drawn mutant reaches fewer
-       cases than that copy, and no run has been added for it
+     - alive. The same change written by hand into a copy of the RTL, for every context, is caught by
+       runs rekey (an io arm of context 0 not refused) and registers (context 0 on io sub-stream 4). The
+       drawn mutant reaches fewer contexts than that copy, and no run arms every context at once on a
+       stream with no context and then again after it has retired
    * - MAC, stepping B (control)
      - ``ide_mac_fold``: the next context's valid kept at 1 after a swap
-     - the stale valid names the context that has just become current, so by a reading of the RTL it can
-       only hold back a fetch of that same context, or allow a swap to it, neither of which is needed
-       while it is current. This is not proved, and no run has been added for it
-
-The slice's draw also leaves ``ide_core_issue``'s urgent subkey request stuck at 0 in the io grant
-(control). It needs a subkey request that has waited 32 cycles, and none did in any run, not even the
-key load while io alone offers a block in every cycle.
+     - alive. The stale valid names the context that has just become current, so by a reading of the RTL
+       it can only hold back a fetch of that same context, or allow a swap to it, neither of which is
+       needed while it is current. This is not proved, and no run has been added for it
 
 Points the specification leaves open
 ------------------------------------
