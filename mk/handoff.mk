@@ -14,22 +14,26 @@ HANDOFF_RUN_slice_b ?= $(B)/signoff/slice_b
 HANDOFF_FLAT_A ?= $(B)/flat
 HANDOFF_FLAT_B ?= $(B)/flat_b
 
-# LAYOUT, NETLIST, PARASITICS AND CONSTRAINTS
-# The flow's final report extracts the final database once (6_final.spef). The kit has one set of
-# extraction rules, so that extraction serves every corner, as the sign-off run's SS, TT and FF
-# parasitics are one extraction too. func is scan_off.sdc ahead of the level's own, as the sign-off
-# runs read them.
+# LAYOUT, NETLIST AND CONSTRAINTS
+# func is scan_off.sdc ahead of the level's own, as the sign-off runs read them.
 # $(1) stepping, $(2) level, $(3) module, $(4) build folder, $(5) flow results, $(6) constraints
 handoff_layout = mkdir -p $(HANDOFF)/$(1)/$(2) && \
 	cp $(4)/final.gds $(HANDOFF)/$(1)/$(2)/$(3).gds && \
 	cp $(4)/final.def $(HANDOFF)/$(1)/$(2)/$(3).def && \
 	cp $(4)/final.v $(HANDOFF)/$(1)/$(2)/$(3).v && \
 	cp $(5)/6_final.odb $(HANDOFF)/$(1)/$(2)/$(3).odb && \
-	cp $(5)/6_final.spef $(HANDOFF)/$(1)/$(2)/$(3)_slow.spef && \
-	ln $(HANDOFF)/$(1)/$(2)/$(3)_slow.spef $(HANDOFF)/$(1)/$(2)/$(3)_typical.spef && \
-	ln $(HANDOFF)/$(1)/$(2)/$(3)_slow.spef $(HANDOFF)/$(1)/$(2)/$(3)_fast.spef && \
 	cat $(6)/scan_off.sdc $(6)/$(2)_func.sdc > $(HANDOFF)/$(1)/$(2)/$(3)_func.sdc && \
 	cp $(6)/$(2)_shift.sdc $(HANDOFF)/$(1)/$(2)/$(3)_shift.sdc
+
+# PARASITICS
+# Each corner's SPEF is the sign-off run's own extraction of the level, since the flow's final
+# report extracts a little optimistically against it. The kit has one set of extraction rules, so
+# the three files hold the same extraction. A level without its sign-off run has no hand-off.
+# $(1) stepping, $(2) level, $(3) module, $(4) sign-off run
+handoff_parasitics = test -d $(4)/parasitics || { echo "the sign-off run $(4) of $(2) has no parasitics"; exit 1; } && \
+	cp $(4)/parasitics/SS.spef $(HANDOFF)/$(1)/$(2)/$(3)_slow.spef && \
+	cp $(4)/parasitics/TT.spef $(HANDOFF)/$(1)/$(2)/$(3)_typical.spef && \
+	cp $(4)/parasitics/FF.spef $(HANDOFF)/$(1)/$(2)/$(3)_fast.spef
 
 # A partition's LEF abstract and Liberty views come from its own views stage, which the slice reads.
 # $(1) stepping, $(2) level, $(3) module, $(4) views folder
@@ -37,19 +41,19 @@ handoff_partition = cp $(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(4)
 
 # SLICE VIEWS
 # The slice's LEF abstract and Liberty views, one corner a session (flow/handoff/slice_views.tcl).
-# $(1) stepping, $(2) flow results, $(3) partition views, $(4) sign-off run, $(5) corner, $(6) library corner
+# $(1) stepping, $(2) flow results, $(3) partition views, $(4) corner, $(5) library corner
 handoff_slice_view = env VIEW_ODB=$(2)/6_final.odb \
-	VIEW_LIBS='$(call corner_libs,$(6)) $(call macro_libs,$(SLICE_MACROS)) $(3)/ide_lane_$(5).lib $(3)/ide_mac_$(5).lib' \
-	VIEW_SDC=$(HANDOFF)/logs/$(1)_slice_func.sdc VIEW_SPEF=$(4)/parasitics/$(6).spef VIEW_CORNER=$(5) \
-	VIEW_LIB=$(HANDOFF)/$(1)/slice/ide_slice_$(5).lib \
-	$(if $(filter slow,$(5)),VIEW_LEF=$(HANDOFF)/$(1)/slice/ide_slice.lef) \
-	taskset -c $(CPUS) $(PNR_EXE) -exit -no_splash flow/handoff/slice_views.tcl > $(HANDOFF)/logs/$(1)_ide_slice_$(5).log 2>&1
+	VIEW_LIBS='$(call corner_libs,$(5)) $(call macro_libs,$(SLICE_MACROS)) $(3)/ide_lane_$(4).lib $(3)/ide_mac_$(4).lib' \
+	VIEW_SDC=$(HANDOFF)/logs/$(1)_slice_func.sdc VIEW_SPEF=$(HANDOFF)/$(1)/slice/ide_slice_$(4).spef VIEW_CORNER=$(4) \
+	VIEW_LIB=$(HANDOFF)/$(1)/slice/ide_slice_$(4).lib \
+	$(if $(filter slow,$(4)),VIEW_LEF=$(HANDOFF)/$(1)/slice/ide_slice.lef) \
+	taskset -c $(CPUS) $(PNR_EXE) -exit -no_splash flow/handoff/slice_views.tcl > $(HANDOFF)/logs/$(1)_ide_slice_$(4).log 2>&1
 
-# $(1) stepping, $(2) flow results, $(3) partition views, $(4) sign-off run, $(5) constraints
-handoff_slice_views = grep -v set_driving_cell $(5)/slice_func.sdc > $(HANDOFF)/logs/$(1)_slice_func.sdc && \
-	$(call handoff_slice_view,$(1),$(2),$(3),$(4),slow,SS) && \
-	$(call handoff_slice_view,$(1),$(2),$(3),$(4),typical,TT) && \
-	$(call handoff_slice_view,$(1),$(2),$(3),$(4),fast,FF)
+# $(1) stepping, $(2) flow results, $(3) partition views, $(4) constraints
+handoff_slice_views = grep -v set_driving_cell $(4)/slice_func.sdc > $(HANDOFF)/logs/$(1)_slice_func.sdc && \
+	$(call handoff_slice_view,$(1),$(2),$(3),slow,SS) && \
+	$(call handoff_slice_view,$(1),$(2),$(3),typical,TT) && \
+	$(call handoff_slice_view,$(1),$(2),$(3),fast,FF)
 
 B_SLICE_RESULTS := $(B_SLICE)/flow/results/asap7/slice/base
 
@@ -58,16 +62,21 @@ handoff: $(HANDOFF_STAGES)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs $(HANDOFF)/B/lane
 	$(call handoff_layout,A,lane,ide_lane,$(B)/lane,$(call results,lane),flow/sdc)
+	$(call handoff_parasitics,A,lane,ide_lane,$(HANDOFF_RUN_lane))
 	$(call handoff_partition,A,lane,ide_lane,$(B)/lane/views)
 	$(call handoff_layout,A,mac,ide_mac,$(B)/mac,$(call results,mac),flow/sdc)
+	$(call handoff_parasitics,A,mac,ide_mac,$(HANDOFF_RUN_mac))
 	$(call handoff_partition,A,mac,ide_mac,$(B)/mac/views)
 	$(call handoff_layout,A,slice,ide_slice,$(B)/slice,$(call results,slice),flow/sdc)
-	$(call handoff_slice_views,A,$(call results,slice),$(SLICE_ABSTRACT),$(HANDOFF_RUN_slice),flow/sdc)
+	$(call handoff_parasitics,A,slice,ide_slice,$(HANDOFF_RUN_slice))
+	$(call handoff_slice_views,A,$(call results,slice),$(SLICE_ABSTRACT),flow/sdc)
 	cp -l $(HANDOFF)/A/lane/* $(HANDOFF)/B/lane/
 	$(call handoff_layout,B,mac,ide_mac,$(B_MAC),$(mac_b_results),$(B_TREE)/flow/sdc)
+	$(call handoff_parasitics,B,mac,ide_mac,$(HANDOFF_RUN_mac_b))
 	$(call handoff_partition,B,mac,ide_mac,$(B_MAC)/views)
 	$(call handoff_layout,B,slice,ide_slice,$(B_SLICE),$(B_SLICE_RESULTS),$(B_TREE)/flow/sdc)
-	$(call handoff_slice_views,B,$(B_SLICE_RESULTS),$(B_SLICE)/abstract,$(HANDOFF_RUN_slice_b),$(B_TREE)/flow/sdc)
+	$(call handoff_parasitics,B,slice,ide_slice,$(HANDOFF_RUN_slice_b))
+	$(call handoff_slice_views,B,$(B_SLICE_RESULTS),$(B_SLICE)/abstract,$(B_TREE)/flow/sdc)
 	python3 flow/handoff/manifest.py --folder $(HANDOFF)/A --stepping A --out $(HANDOFF)/A/manifest.txt \
 		--level lane ide_lane $(HANDOFF_RUN_lane) $(B)/lane/final.def $(B)/lane/final.gds \
 		--level mac ide_mac $(HANDOFF_RUN_mac) $(B)/mac/final.def $(B)/mac/final.gds \

@@ -61,6 +61,23 @@ def run_record(folder, layout):
     return lines, verdict == "PASS" and same
 
 
+# PARASITICS
+# Each corner's SPEF is a copy of the run's own extraction.
+def parasitics_record(folder, module, run):
+    lines, same = [], True
+    for view, corner in (("slow", "SS"), ("typical", "TT"), ("fast", "FF")):
+        copy, source = folder / f"{module}_{view}.spef", Path(run) / "parasitics" / f"{corner}.spef"
+        if not copy.is_file() or not source.is_file():
+            lines.append(f"  {copy.name}: {'missing' if not copy.is_file() else 'no ' + str(source)}")
+            same = False
+        elif checksum(copy) != checksum(source):
+            lines.append(f"  {copy.name}: differs from {source}")
+            same = False
+        else:
+            lines.append(f"  {copy.name}: the sign-off run's parasitics/{corner}.spef")
+    return lines, same
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
@@ -84,7 +101,10 @@ def main():
         folder = Path(options.folder) / level
         files = sorted(path for path in folder.iterdir() if path.is_file())
         record, signed = run_record(run, [(folder / f"{module}.def", def_file), (folder / f"{module}.gds", gds_file)])
-        failed |= not Path(run, "report.json").is_file()
+        parasitics, copied = parasitics_record(folder, module, run)
+        record.extend(parasitics)
+        signed &= copied
+        failed |= not Path(run, "report.json").is_file() or not copied
         lines.append(f"LEVEL {level} MODULE {module} STEPPING {options.stepping}")
         lines.extend(record)
         lines.append(f"  views signed off: {'yes' if signed else 'no'}")
