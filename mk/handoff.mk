@@ -2,8 +2,9 @@
 # Each stepping's views of every level, from its final layout, into build/handoff/A and
 # build/handoff/B, one folder a level. Stepping B shares stepping A's lanes. HANDOFF_STAGES names
 # the stages that make the layouts and the partitions' views; set it empty to take them as they
-# stand. HANDOFF_RUN_* name the sign-off runs that the manifests report, and HANDOFF_FLAT_* the
-# flat timing that the slice's views are checked against.
+# stand. HANDOFF_RUN_* name each level's sign-off run, whose parasitics are handed off and which
+# the manifests report, and HANDOFF_FLAT_* the flat timing that the slice's views are checked
+# against.
 HANDOFF := $(B)/handoff
 HANDOFF_STAGES ?= lane-views mac-views slice-final mac_b-views slice_b-final
 HANDOFF_RUN_lane ?= $(B)/signoff/lane
@@ -14,16 +15,13 @@ HANDOFF_RUN_slice_b ?= $(B)/signoff/slice_b
 HANDOFF_FLAT_A ?= $(B)/flat
 HANDOFF_FLAT_B ?= $(B)/flat_b
 
-# LAYOUT, NETLIST AND CONSTRAINTS
-# func is scan_off.sdc ahead of the level's own, as the sign-off runs read them.
-# $(1) stepping, $(2) level, $(3) module, $(4) build folder, $(5) flow results, $(6) constraints
+# LAYOUT AND NETLIST
+# $(1) stepping, $(2) level, $(3) module, $(4) build folder, $(5) flow results
 handoff_layout = mkdir -p $(HANDOFF)/$(1)/$(2) && \
 	cp $(4)/final.gds $(HANDOFF)/$(1)/$(2)/$(3).gds && \
 	cp $(4)/final.def $(HANDOFF)/$(1)/$(2)/$(3).def && \
 	cp $(4)/final.v $(HANDOFF)/$(1)/$(2)/$(3).v && \
-	cp $(5)/6_final.odb $(HANDOFF)/$(1)/$(2)/$(3).odb && \
-	cat $(6)/scan_off.sdc $(6)/$(2)_func.sdc > $(HANDOFF)/$(1)/$(2)/$(3)_func.sdc && \
-	cp $(6)/$(2)_shift.sdc $(HANDOFF)/$(1)/$(2)/$(3)_shift.sdc
+	cp $(5)/6_final.odb $(HANDOFF)/$(1)/$(2)/$(3).odb
 
 # PARASITICS
 # Each corner's SPEF is the sign-off run's own extraction of the level, since the flow's final
@@ -34,6 +32,29 @@ handoff_parasitics = test -d $(4)/parasitics || { echo "the sign-off run $(4) of
 	cp $(4)/parasitics/SS.spef $(HANDOFF)/$(1)/$(2)/$(3)_slow.spef && \
 	cp $(4)/parasitics/TT.spef $(HANDOFF)/$(1)/$(2)/$(3)_typical.spef && \
 	cp $(4)/parasitics/FF.spef $(HANDOFF)/$(1)/$(2)/$(3)_fast.spef
+
+# CONSTRAINTS
+# The level's SDC sources the sign-off helper, so each mode is read on the final database with the
+# slow parasitics and written out again by the timer (flow/handoff/constraints.tcl). func is
+# scan_off.sdc ahead of the level's own, as the sign-off runs read them.
+handoff_modes := func shift
+handoff_sdc_func = $(1)/scan_off.sdc $(1)/$(2)_func.sdc
+handoff_sdc_shift = $(1)/$(2)_shift.sdc
+
+# Each level's slow libraries, with the partitions' own views at the slice
+# $(1) level, $(2) the slice's partition views
+handoff_libs_lane = $(call corner_libs,SS) $(call macro_libs,$(LANE_MACROS))
+handoff_libs_mac = $(call corner_libs,SS) $(call macro_libs,$(MAC_MACROS))
+handoff_libs_slice = $(call corner_libs,SS) $(call macro_libs,$(SLICE_MACROS)) $(2)/ide_lane_slow.lib $(2)/ide_mac_slow.lib
+
+# $(1) stepping, $(2) level, $(3) module, $(4) partition views, $(5) SDC files, $(6) log, $(7) SDC to write
+handoff_session = env SDC_LIBS='$(call handoff_libs_$(2),$(2),$(4))' SDC_ODB=$(HANDOFF)/$(1)/$(2)/$(3).odb \
+	SDC_SPEF=$(HANDOFF)/$(1)/$(2)/$(3)_slow.spef SDC_FILES='$(5)' $(if $(7),SDC_OUT=$(7)) \
+	taskset -c $(CPUS) $(PNR_EXE) -exit -no_splash flow/handoff/constraints.tcl > $(6) 2>&1
+
+# $(1) stepping, $(2) level, $(3) module, $(4) partition views, $(5) constraints
+handoff_constraints = $(foreach mode,$(handoff_modes),\
+	$(call handoff_session,$(1),$(2),$(3),$(4),$(call handoff_sdc_$(mode),$(5),$(2)),$(HANDOFF)/logs/$(1)_$(3)_$(mode)_write.log,$(HANDOFF)/$(1)/$(2)/$(3)_$(mode).sdc) &&) true
 
 # A partition's LEF abstract and Liberty views come from its own views stage, which the slice reads.
 # $(1) stepping, $(2) level, $(3) module, $(4) views folder
@@ -61,22 +82,27 @@ B_SLICE_RESULTS := $(B_SLICE)/flow/results/asap7/slice/base
 handoff: $(HANDOFF_STAGES)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs $(HANDOFF)/B/lane
-	$(call handoff_layout,A,lane,ide_lane,$(B)/lane,$(call results,lane),flow/sdc)
+	$(call handoff_layout,A,lane,ide_lane,$(B)/lane,$(call results,lane))
 	$(call handoff_parasitics,A,lane,ide_lane,$(HANDOFF_RUN_lane))
 	$(call handoff_partition,A,lane,ide_lane,$(B)/lane/views)
-	$(call handoff_layout,A,mac,ide_mac,$(B)/mac,$(call results,mac),flow/sdc)
+	$(call handoff_constraints,A,lane,ide_lane,,flow/sdc)
+	$(call handoff_layout,A,mac,ide_mac,$(B)/mac,$(call results,mac))
 	$(call handoff_parasitics,A,mac,ide_mac,$(HANDOFF_RUN_mac))
 	$(call handoff_partition,A,mac,ide_mac,$(B)/mac/views)
-	$(call handoff_layout,A,slice,ide_slice,$(B)/slice,$(call results,slice),flow/sdc)
+	$(call handoff_constraints,A,mac,ide_mac,,flow/sdc)
+	$(call handoff_layout,A,slice,ide_slice,$(B)/slice,$(call results,slice))
 	$(call handoff_parasitics,A,slice,ide_slice,$(HANDOFF_RUN_slice))
 	$(call handoff_slice_views,A,$(call results,slice),$(SLICE_ABSTRACT),flow/sdc)
+	$(call handoff_constraints,A,slice,ide_slice,$(SLICE_ABSTRACT),flow/sdc)
 	cp -l $(HANDOFF)/A/lane/* $(HANDOFF)/B/lane/
-	$(call handoff_layout,B,mac,ide_mac,$(B_MAC),$(mac_b_results),$(B_TREE)/flow/sdc)
+	$(call handoff_layout,B,mac,ide_mac,$(B_MAC),$(mac_b_results))
 	$(call handoff_parasitics,B,mac,ide_mac,$(HANDOFF_RUN_mac_b))
 	$(call handoff_partition,B,mac,ide_mac,$(B_MAC)/views)
-	$(call handoff_layout,B,slice,ide_slice,$(B_SLICE),$(B_SLICE_RESULTS),$(B_TREE)/flow/sdc)
+	$(call handoff_constraints,B,mac,ide_mac,,$(B_TREE)/flow/sdc)
+	$(call handoff_layout,B,slice,ide_slice,$(B_SLICE),$(B_SLICE_RESULTS))
 	$(call handoff_parasitics,B,slice,ide_slice,$(HANDOFF_RUN_slice_b))
 	$(call handoff_slice_views,B,$(B_SLICE_RESULTS),$(B_SLICE)/abstract,$(B_TREE)/flow/sdc)
+	$(call handoff_constraints,B,slice,ide_slice,$(B_SLICE)/abstract,$(B_TREE)/flow/sdc)
 	python3 flow/handoff/manifest.py --folder $(HANDOFF)/A --stepping A --out $(HANDOFF)/A/manifest.txt \
 		--level lane ide_lane $(HANDOFF_RUN_lane) $(B)/lane/final.def $(B)/lane/final.gds \
 		--level mac ide_mac $(HANDOFF_RUN_mac) $(B)/mac/final.def $(B)/mac/final.gds \
@@ -102,8 +128,30 @@ handoff_check = python3 flow/handoff/check_views.py --cell ide_slice --lef $(HAN
 	--flat $(2)/SS.rpt --flat-top $(3) --load 4 --derate 1.05 --tolerance $(HANDOFF_TOLERANCE) \
 	| tee $(HANDOFF)/$(1)/check.txt
 
+# CONSTRAINTS CHECK
+# Each written SDC must stand alone: no source line and no sign-off path, and no warning or error
+# when a fresh session reads it on the handed-off database. Its worst setup and hold slack, overall
+# and for each path group, must equal those of the flow's SDC on the same database and slow
+# parasitics. Both are timed at SS, where the helper picked the reference registers.
+# $(1) stepping, $(2) level, $(3) module, $(4) partition views, $(5) constraints, $(6) mode
+handoff_check_mode = rm -f $(HANDOFF)/logs/$(1)_$(3)_$(6)_flow.log $(HANDOFF)/logs/$(1)_$(3)_$(6)_written.log && \
+	$(call handoff_session,$(1),$(2),$(3),$(4),$(call handoff_sdc_$(6),$(5),$(2)),$(HANDOFF)/logs/$(1)_$(3)_$(6)_flow.log) && \
+	$(call handoff_session,$(1),$(2),$(3),$(4),$(HANDOFF)/$(1)/$(2)/$(3)_$(6).sdc,$(HANDOFF)/logs/$(1)_$(3)_$(6)_written.log) ; \
+	python3 flow/handoff/check_constraints.py --name "$(1) $(2) $(6)" --sdc $(HANDOFF)/$(1)/$(2)/$(3)_$(6).sdc \
+		--flow $(HANDOFF)/logs/$(1)_$(3)_$(6)_flow.log --written $(HANDOFF)/logs/$(1)_$(3)_$(6)_written.log \
+		| tee -a $(HANDOFF)/$(1)/check.txt
+
+# $(1) stepping, $(2) level, $(3) module, $(4) partition views, $(5) constraints
+handoff_check_constraints = $(foreach mode,$(handoff_modes),\
+	{ $(call handoff_check_mode,$(1),$(2),$(3),$(4),$(5),$(mode)); } || status=1;)
+
 handoff-check:
 	status=0; \
 	$(call handoff_check,A,$(HANDOFF_FLAT_A),$(HANDOFF_RUN_slice)) || status=1; \
+	$(call handoff_check_constraints,A,lane,ide_lane,,flow/sdc) \
+	$(call handoff_check_constraints,A,mac,ide_mac,,flow/sdc) \
+	$(call handoff_check_constraints,A,slice,ide_slice,$(SLICE_ABSTRACT),flow/sdc) \
 	$(call handoff_check,B,$(HANDOFF_FLAT_B),$(HANDOFF_RUN_slice_b)) || status=1; \
+	$(call handoff_check_constraints,B,mac,ide_mac,,$(B_TREE)/flow/sdc) \
+	$(call handoff_check_constraints,B,slice,ide_slice,$(B_SLICE)/abstract,$(B_TREE)/flow/sdc) \
 	exit $$status
