@@ -38,30 +38,54 @@ committed, because every view rebuilds from the scripts. In each folder MODULE i
      - the router, one session per corner, from constraints without ``set_driving_cell``:
        flow/views.tcl for a partition, flow/handoff/slice_views.tcl for the slice
    * - MODULE_slow.spef, MODULE_typical.spef, MODULE_fast.spef
-     - parasitics of the final database
-     - the router's extraction in the flow's final report; the kit has one set of rules, so the three
-       files hold the same extraction
+     - parasitics of the final layout at SS, TT and FF
+     - copied from the level's sign-off run (parasitics/SS.spef, TT.spef and FF.spef); the kit has
+       one set of extraction rules, so the three files hold the same extraction
    * - MODULE_func.sdc, MODULE_shift.sdc
-     - constraints of each mode as the sign-off runs read them (``func`` is flow/sdc/scan_off.sdc
-       followed by the level's own)
-     - copied from flow/sdc; they source the sign-off command's ``at_mean_arrival`` from
-       /opt/signoff/sdc.tcl
+     - constraints of each mode, standing alone
+     - the router's timer (flow/handoff/constraints.tcl), which reads the level's SDC on the final
+       database with the slow parasitics and its clocks propagated, and writes it out again
 
-The slice's Liberty views time the partitions by their own views and the top's wires by the sign-off
-run's parasitics, which the flat timing reads too. The flow's own extraction gives slightly shorter
-delays than the sign-off run's, so the SPEF files are a little optimistic against sign-off. The
-views carry no derate and no clock source latency, and the clocks' insertion delay is in their arcs.
+The SDC files source nothing. The level's own SDC in flow/sdc counts each port delay from the
+mean clock arrival through the sign-off command's helper, which picks the register whose clock
+arrival is nearest the mean. The written file keeps that register's clock pin as ``-reference_pin``
+on every port delay, so a timer computes the same budget from the netlist alone. Every other
+constraint is spelled out per object, with times in ps and loads in fF as in the kit's Liberty
+files (``func`` holds flow/sdc/scan_off.sdc followed by the level's own). The comments that give
+each exception's reason stay in flow/sdc.
+
+Note that the reference registers are those picked at SS. At FF the helper picks others, so there
+the written SDC and the flow's SDC give slightly different port budgets. Timed at FF on both
+steppings' slices (flow/handoff/constraints.tcl at commit 82abf63), the worst slack of a path group
+moved by up to 8.9 ps in setup, where every group keeps more than 150 ps, and by up to 0.4 ps in
+hold (stepping B's ``mesh_clk``, 9.9 ps with the flow's SDC and 9.5 ps with the written one).
+
+The slice's Liberty views time the partitions by their own views and the top's wires by the same
+sign-off parasitics, which the flat timing reads too. The views carry no derate and no clock source
+latency, and the clocks' insertion delay is in their arcs.
 
 Each stepping's manifest.txt names the commit that ``make handoff`` ran at and whether the tree was
 clean, and every file with its size and SHA-256. For each level it names the sign-off run
 (build/signoff/LEVEL, stepping A's lane run for both steppings) with its verdict, setup and hold slack,
-IR drop and the checks that did not pass, and says whether that run read the same DEF and GDS. A
-level's views are marked signed off only where its run gave SIGNOFF PASS on that layout.
+IR drop and the checks that did not pass, and says whether that run read the same DEF and GDS and
+whether each SPEF is still that run's own file. A level's views are marked signed off only where its
+run gave SIGNOFF PASS on that layout. ``make handoff`` stops where a level's sign-off run has no
+parasitics, and the manifest fails where a copied SPEF differs from the run's.
 
 ``make handoff`` ends with ``make handoff-check``, whose result is check.txt beside the manifest. It
 holds the slice's LEF and slow Liberty view to the final DEF (size, and each pin's name, direction,
 layer and edge) and one clock-to-output arc of the slow view, derated as the flat timing is, to the
-flat timing of the same layout within 10 ps.
+flat timing of the same layout within 10 ps. For every level and mode it then holds the written SDC
+to these rules:
+
+- no ``source`` line and no name of the sign-off helper
+- no warning or error while a fresh session reads it on the handed-off database
+- at SS, with the slow SPEF, the same worst setup and hold slack as the flow's SDC, overall and in
+  each path group (each clock, ``asynchronous``, ``path delay``)
+
+At commit 82abf63 a copy of stepping A's slice func SDC with the ``mesh_clk`` period raised from
+666.6 to 680 ps failed that check in the ``mesh_clk`` group alone (setup 95.0 ps with the flow's
+SDC, 108.4 ps with the copy), since the slice's worst setup path is on ``core_clk``.
 
 Clocks and resets
 -----------------
