@@ -147,8 +147,15 @@ Software
   (``KEY_CTX``, ``KEY0`` to ``KEY7``, ``IV0`` to ``IV2``, ``KEY_CMD``), wait for ``KEY_STATUS.BUSY`` to
   fall and check ``RESULT``, then arm it on a stream.
 * Load each key once. The slice refuses a key equal to the one already in the same context, but it cannot
-  see a key that was used in another context or before a power cycle. After a core reset the keys must be
-  new ones.
+  see a key that was used in another context, before a core reset or before a power cycle. A core reset
+  keeps the key rows but restarts every invocation counter from its IV, so a key loaded again after it
+  would repeat GCM nonces. This is a known weakness of the design, and the driver must close it:
+
+  - keep, for each slice, a record of every key loaded since power-on (a keyed digest will do), which a
+    core reset does not clear;
+  - before each ``KEY_CMD``, refuse a key found in that record, whatever its context;
+  - after a core reset, take new keys for every stream from the IDE key exchange before arming any
+    context, and never replay the keys held before the reset.
 * Arm a new context ahead of time; it takes over at the stream's next epoch or TLP. Use ``FORCE`` only
   when the old key must stop at once, because it ends the open epoch early.
 * Do not load a retired context until the stream that used it has sent the tag or MAC of everything
