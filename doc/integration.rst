@@ -147,9 +147,9 @@ Software
   (``KEY_CTX``, ``KEY0`` to ``KEY7``, ``IV0`` to ``IV2``, ``KEY_CMD``), wait for ``KEY_STATUS.BUSY`` to
   fall and check ``RESULT``, then arm it on a stream.
 * Load each key once. The slice refuses a key equal to the one already in the same context, but it cannot
-  see a key that was used in another context, before a core reset or before a power cycle. A core reset
-  keeps the key rows but restarts every invocation counter from its IV, so a key loaded again after it
-  would repeat GCM nonces. This is a known weakness of the design, and the driver must close it:
+  see a key that was used in another context or before a power cycle, and a core reset unloads every
+  context. A key loaded again with its IV, into any context, would repeat (key, IV, counter) and so GCM
+  nonces. This is a known weakness of the design, and the driver must close it:
 
   - keep, for each slice, a record of every key loaded since power-on (a keyed digest will do), which a
     core reset does not clear;
