@@ -1,8 +1,7 @@
 # MESH STAGES
-# Stage 1 stands against the west edge, each flop in the corridor row of its own bus pin, so that
-# the input port paths stay a few microns long and the bus runs straight from it. Stage 2 stands in
-# the free margin beside the MAC partition, just above the corridor's east end. The flops are
-# locked before global placement.
+# Stage 1 stands against the west edge and stage 2 against the east edge, each flop in the
+# corridor row of its own bus pin, so that the input and output port paths stay a few microns
+# long and the bus runs straight. The flops are locked before global placement.
 set block [ord::get_db_block]
 
 # flops of a stage with the port of the same bit
@@ -57,7 +56,7 @@ proc free_at {spans x width} {
 # The first flop of a row stands 3 um in from the edge, which leaves the port buffers and, at the
 # east edge, the inverters behind the flops' QN outputs room beside the pins.
 # Rows that the partitions' halos cut short of the edge are passed over.
-proc place_in_rows {block pairs edge} {
+proc place_stage {block pairs edge} {
     set core [$block getCoreArea]
     set rows {}
     foreach row [$block getRows] {
@@ -102,65 +101,5 @@ proc place_in_rows {block pairs edge} {
     puts "mesh: [llength $pairs] stage flops against the $edge edge"
 }
 
-# The bus alone takes about 6.4 of each corridor row's 9.2 tracks on M4 and M6. At the east end each
-# row also carried its bits' wires into the stage flops, out of them through their QN inverters and
-# the port buffers, and the clock and scan enable, and with the flops in the corridor's rows that end
-# stayed 26 and 29 tracks over (slice 16, slice_b 1). Stage 2 therefore stands in the margin beside
-# the MAC partition, in the rows just above the corridor, which no other top wire crosses: a bit's
-# wire turns north at the corridor's end, and its wire out comes back down into its own row. Each
-# row is filled from the edge, the first flop 3 um in, which leaves the port buffers room beside the
-# pins, with two flop widths free after each flop for the clock and scan enable. The bits keep their
-# pins' order, the corridor's top bits in the lowest rows.
-# Stage 1 keeps its corridor rows. With both stages in the margins no end of a bus wire stood in its
-# own row, the router crowded the bus into the corridor's upper half, and the stage-to-stage path
-# missed by 251 ps at global routing.
-proc place_in_margin {block pairs edge} {
-    set core [$block getCoreArea]
-    set rows {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set at_edge [expr {($edge eq "west" && [$box xMin] == [$core xMin]) || ($edge eq "east" && [$box xMax] == [$core xMax])}]
-        set cut [expr {[$box xMin] > [$core xMin] || [$box xMax] < [$core xMax]}]
-        if {$at_edge && $cut} {
-            lappend rows [list [$box yMin] $row]
-        }
-    }
-    set rows [lsort -integer -index 0 $rows]
-    set site [[lindex $rows 0 1] getSite]
-    set site_width [$site getWidth]
-    set room [expr {[ord::microns_to_dbu 3.0] / $site_width * $site_width}]
-    set index 0
-    foreach item $rows {
-        set row [lindex $item 1]
-        set box [$row getBBox]
-        set spans [row_spans $block $row]
-        set x [expr {$edge eq "west" ? [$box xMin] + $room : [$box xMax] - $room}]
-        while {$index < [llength $pairs]} {
-            set inst [lindex $pairs $index 1]
-            set width [[$inst getMaster] getWidth]
-            set start [expr {$edge eq "west" ? $x : $x - $width}]
-            while {$start >= [$box xMin] && $start + $width <= [$box xMax] && ![free_at $spans $start $width]} {
-                set start [expr {$edge eq "west" ? $start + $site_width : $start - $site_width}]
-            }
-            if {$start < [$box xMin] || $start + $width > [$box xMax]} {
-                break
-            }
-            $inst setOrient [$row getOrient]
-            $inst setLocation $start [$box yMin]
-            $inst setPlacementStatus LOCKED
-            set x [expr {$edge eq "west" ? $start + 3 * $width : $start + $width - 3 * $width}]
-            incr index
-        }
-        if {$index == [llength $pairs]} {
-            set top [ord::dbu_to_microns [$box yMax]]
-            break
-        }
-    }
-    if {$index < [llength $pairs]} {
-        error "mesh: [expr {[llength $pairs] - $index}] stage flops find no room at the $edge edge"
-    }
-    puts [format "mesh: %d stage flops against the %s edge, up to y = %.2f um" [llength $pairs] $edge $top]
-}
-
-place_in_rows $block [stage_flops $block 1 mesh_in] west
-place_in_margin $block [stage_flops $block 2 mesh_out] east
+place_stage $block [stage_flops $block 1 mesh_in] west
+place_stage $block [stage_flops $block 2 mesh_out] east
