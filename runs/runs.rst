@@ -389,6 +389,69 @@ included.
      - 58
      - 0
      - 69476
+   * - slice 16 rebuilt
+     - ``make slice-grt``, d536cbd in a build folder of its own, with the partitions' views of slice 16
+     - global route
+     - +21.4
+     - 0
+     - +9.8
+     - 89
+     - n/a
+     - 69411
+   * - slice 17
+     - ``make slice-place``, d536cbd with the register files at the north end of the spine, both mesh stages in the margins and a 60% density strip before the MAC partition's key pins; failed the spine's cut check (3,038 wires), then the tree and global route by hand
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 63
+     - n/a
+     - not recorded
+   * - slice 18
+     - ``make slice-grt``, as slice 17 without the strip
+     - global route
+     - -251.5
+     - -50709.5
+     - +9.2
+     - 37
+     - n/a
+     - not recorded
+   * - slice 19
+     - ``make slice-grt``, d536cbd with the register files at the north end and mesh stage 2 alone in the margin beside the MAC partition
+     - global route
+     - +12.3
+     - 0
+     - +9.5
+     - 27
+     - n/a
+     - not recorded
+   * - slice_b 2
+     - ``make slice_b-grt``, the scripts of slice 19 around mac_b 2
+     - global route
+     - -2.1
+     - -4.9
+     - +9.1
+     - 59
+     - n/a
+     - not recorded
+   * - slice 20
+     - ``make slice-final``, 55c4077, mesh stage 2 in the margin beside the MAC partition, which the floorplan check fails (taken back at 4957f99)
+     - final
+     - +5.9
+     - 0
+     - +10.0
+     - 56
+     - 0
+     - 69559
+   * - slice_b 3
+     - ``make slice_b-final``, 55c4077, around mac_b 2, as slice 20
+     - final
+     - +20.1
+     - 0
+     - +7.7
+     - 52
+     - 0
+     - 69840
 
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
 (lane 5, mac 6 tree, lane 5 skew, mac 6 skew), ``mac_place.rst`` (mac 1 to 6), ``route.rst`` (lane

@@ -81,7 +81,12 @@ overflowed (slice 5), but the global route of the routed slice still did, most o
 the corridor's ends (slice 9). With two widths free and the 3 um the slice overflows by 69 tracks
 (slice 15), about a third of them at the corridor's ends and the rest in the spine beside the
 register files. The stages now reach 32 um in from each edge. Detailed routing leaves no violation
-in either place.
+in either place. The bus alone takes 6.4 of each row's 9.2 tracks on M4 and M6, 93% of what the
+global router leaves after its 25% adjustment, so the ends have little room for the stages' own
+wires: slice 16 and slice_b 1 kept 26 and 29 tracks over at the east end. With stage 2 in the margin
+east of the MAC partition, in the 65 rows just above the corridor, the east end had none (slice 20,
+slice_b 3, run record Global-route overflow of the slice), but the floorplan check holds both stages
+in the corridor's rows, so the flow keeps them there.
 Placed, the stage-to-stage path over the full width has +88.3 ps of slack and ``mesh_out_valid``
 +94.4 ps, both with ideal clocks.
 
@@ -143,19 +148,31 @@ both sides of a line across the spine, every 5 um. Placements with the partition
 partition. We take 3,000, which needs 3,000 / 23.06 = 130.1 um, and the check fails the placement if
 a cut ever needs more (a trial with lanes 0 and 3 turned upside down reached 3,081 and failed).
 
-The outline's height is fixed by the corridor and the columns, so its width is 2 x 252.72 =
-505.44 um. Inside the core's 2.16 um margins the columns and the spine take 416.1 um. The rest, 42.50 um on each side, stands
-free at the west and east edges beside the columns. With the whole width given to the spine (222 um,
-runs slice 1 and 2) the logic gathered near the MAC partition, 150 um from the west lanes' pins, and
-the paths from the lanes' outputs through the scheduler missed by up to 67 ps. With the spine at
-130 um the worst slack of eight placements lay between -38.6 and +7.4 ps (slice 3 to 6 and four
-trials of the placement density), set by paths inside the spine.
+The outline's height is fixed by the corridor and the columns, so its width is 2 x 252.72 = 505.44
+um. Inside the core's 2.16 um margins the columns and the spine take 416.1 um. The rest, 42.50 um on
+each side, stands free at the west and east edges beside the columns. Over a partition the top
+routes only north to south on M7, so the spine's logic cannot use these margins: every west-to-east
+wire between them and the spine would have to pass the channels between the partitions. With the
+whole width given to the spine (222 um, runs slice 1 and 2) the logic gathered near the MAC
+partition, 150 um from the west lanes' pins, and the paths from the lanes' outputs through the
+scheduler missed by up to 67 ps. With the spine at 130 um the worst slack of eight placements lay
+between -38.6 and +7.4 ps (slice 3 to 6 and four trials of the placement density), set by paths
+inside the spine.
 
 The four register files of the io hold buffer stand in a row across the middle of the spine, each
 with an 8 um channel in front of its west side, where all its pins are. Their pins lie on M4 at
 multiples of 48 nm from the macro's origin, so the row stands on 2.16 um, the common grid of the rows
 and the M4 tracks. Off that grid (slice 7) the global router found no access to any of their 630
 pins. Their lower left corners are at x = 197.262, 213.624, 229.986 and 246.348 um, y = 120.960 um.
+
+The row stands where the spine's west-to-east traffic is densest, between the MAC partition's key
+and IV pins and lane 1's entry and read pins (y = 100 to 175 um). It shuts M2 and M4 there, and the
+wires that would cross are pushed into the bands just above and below it, which overflow by 22 to 36
+tracks (slices 16 and 20). At the north end of the spine, against the core's edge (slice 19 and
+slice_b 2), the row left that band clear, but its read data then crossed the spine's worst cut, which
+reached 2,938 to 2,993 wires of the 3,002 that the spine carries. The io ingress also stood below
+the row, away from its pins, and its input paths set stepping B's worst slack at global routing,
+-2.1 ps against +25.6 ps. The row therefore stays in the middle.
 
 Pins
 ~~~~
