@@ -195,9 +195,9 @@ Stage 2 stood in the 65 rows just above the corridor in the margin east of the M
      - 58
      - 52
 
-The spine's figures move between runs that change nothing there (9 and 29 at stepping B, 36 and 22
-at stepping A), as its timing does (the placement record): every change of the netlist's placement
-reshuffles the spine. Only the east end's drop is the change's own. ``runs/slice_overflow.png``
+The spine's figures move between runs whose change lies outside the spine (9 and 29 at stepping B,
+36 and 22 at stepping A), as its timing does (the placement record): any change to what the global
+placer sees reshuffles the spine. Only the east end's drop is the change's own. ``runs/slice_overflow.png``
 shows slice 20 as the first picture showed slice 16. Stage 2 is the block in the margin above the
 corridor's east end, and the corridor's east end is no darker than its middle.
 
