@@ -286,6 +286,46 @@ The bars are 26 of 30 and 14 of 20. The lane and MAC coverage runs and the lane'
 FAIL only for the pending rows of the failing workload run, which were then stale and have since been
 removed.
 
+The RTL changed after that at 6b86d2c (the MAC partition's io fold queue). On the RTL of a1f5220 the
+bench of 4454d1b and 63b0244 gave the following, each from ``signoff run CONFIG --only
+lock,design,bench`` or ``--only lock,design,bench,coverage,mutants`` with ``-j 4`` and its own output
+folder under build/signoff. Stepping B's runs read the patched tree that ``make b-tree`` made from the
+commit named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - check (output folder)
+     - bench
+     - result
+   * - bench, slice (tb_slice_bench)
+     - 4454d1b
+     - all 11 runs pass; ``keystream_per_kcycle`` 956, ``cm_latency_cycles`` 5, ``io_fold_wait_cycles`` 4
+   * - bench, stepping B (tb_slice_b_bench)
+     - 4454d1b
+     - all 11 runs pass; ``keystream_per_kcycle`` 995, ``cm_latency_cycles`` 5, ``io_fold_wait_cycles`` 0,
+       ``io_fold_conflict_cycles`` 0
+   * - coverage, slice (tb_slice_mut)
+     - 63b0244
+     - all 12 runs pass; lines 1,450 of 1,450 (100%), branches 690 of 692 (99.7%)
+   * - mutants, slice (tb_slice_mut)
+     - 63b0244
+     - 27 of 30 over all modules, 19 of 20 in control logic (3 more proved equivalent by the command)
+   * - coverage, MAC partition (tb_mac_mut)
+     - 63b0244
+     - lines 455 of 455 (100%), branches 226 of 227 (99.6%)
+   * - mutants, MAC partition (tb_mac_mut)
+     - 63b0244
+     - 28 of 30 over all modules (1 more proved equivalent), 17 of 20 in control logic
+   * - coverage, stepping B (tb_slice_b_mut)
+     - 82abf63
+     - lines 1,460 of 1,460 (100%), branches 688 of 690 (99.7%)
+   * - mutants, stepping B (tb_slice_b_mut)
+     - 82abf63
+     - 26 of 30 over all modules, 19 of 20 in control logic (3 more proved equivalent); the twelve runs
+       took 23.0 s together
+
 Branches not reached: the cache-mem fold queue's full state (``ide_mac_fold``, the ``else`` of
 ``cm_count != 3'd4``), which the fold engine's rate keeps from filling in every run, and a held lane entry
 at the issue bus (``ide_core_issue``, the ``else`` of ``bus_free``). The subkey request's wait branch in
@@ -308,7 +348,9 @@ every row), a reloaded context forced back onto cache-mem, and a key load under 
 
 The contention run answers three of the next draw's survivors. Each was written by hand into a copy of
 the RTL under the build folder, switched by a plusarg, and failed the contention run there, while the
-same copy with no fault passed it:
+same copy with no fault passed it. The sign-off command's mutant runs in the table above then found all
+three caught by ``test=contention`` (the first in the slice's and stepping B's runs, the other two in
+the MAC partition's):
 
 * ``ide_core_issue``: the urgent subkey request stuck at 0 in the io grant (slice, control). Io and the
   subkey request are then granted the same slot, the load never ends, and the run fails with "key load
@@ -320,9 +362,9 @@ same copy with no fault passed it:
   sub-stream 1, expected REFUSED 0"). Under this load the subkey request waits until it goes ahead of
   both streams, so a load takes up to 196 cycles and 3 of the 8 arms reach the core while it runs.
 * ``ide_mac_fold``: the io fold context's valid stuck at 1 (MAC, control), one of the six fold-side
-  mutants. The io fold keeps the last TLP's context and H through a core reset, and the first TLP after
-  it, under the same context number with a new key, gets a wrong MAC ("io MAC sid 0 tlp 0 len 2:
-  expected 69431bd6..., seen e25e64ba...").
+  mutants of the earlier draw. The io fold keeps the last TLP's context and H through a core reset,
+  and the first TLP after it, under the same context number with a new key, gets a wrong MAC ("io MAC
+  sid 0 tlp 0 len 2: expected 69431bd6..., seen e25e64ba...").
 
 Those that remain are below. The slice's and the lane's were also written by hand into a copy of the
 RTL (the enable of every ``ide_sram_128x64`` instead of one), and all twelve runs passed on each. That
@@ -379,13 +421,16 @@ agrees with the arguments but proves none of them.
        forced rekey flushes in that cycle, whose context the same rekey retires, so no load of it can
        have started
    * - MAC
-     - ``ide_mac_fold``: the invalidate of the current and next cache-mem fold contexts (three mutants),
-       and one bit of ``next_ctx`` stuck at 0 between fetches
+     - ``ide_mac_fold``: the invalidate of the current and next cache-mem fold contexts (two mutants, in
+       control logic), and one bit of ``next_ctx`` stuck at 0 between fetches
      - alive. A reload reaches them only while the cache-mem fold side still holds the context, and a
        later epoch of that context must then find it there. After a forced rekey the next epoch's
        context is fetched over the read-ahead copy at once, so this needs the read-ahead of a context
        whose epoch a forced rekey flushes, with no epoch of another context between. No run has that
        sequence, and its timing through the APB is not fixed
+   * - MAC (control)
+     - ``ide_mac_fold``: the next context's valid kept at 1 after a swap
+     - alive, as in stepping B below
    * - MAC, stepping B
      - ``ide_mac_fold``: ``fetch_dropped`` stuck at 1 in the next context's valid, and one bit of
        ``next_ctx`` stuck at 0 (stepping B's whole run at 26be63e)
@@ -398,7 +443,7 @@ agrees with the arguments but proves none of them.
        drawn mutant reaches fewer contexts than that copy, and no run arms every context at once on a
        stream with no context and then again after it has retired
    * - MAC, stepping B (control)
-     - ``ide_mac_fold``: the next context's valid kept at 1 after a swap
+     - ``ide_mac_fold``: the next context's valid kept at 1 after a swap (in stepping A too)
      - alive. The stale valid names the context that has just become current, so by a reading of the RTL
        it can only hold back a fetch of that same context, or allow a swap to it, neither of which is
        needed while it is current. This is not proved, and no run has been added for it
