@@ -420,14 +420,21 @@ agrees with the arguments but proves none of them.
        to be folded, which software must let leave before it reloads the context, or for one that a
        forced rekey flushes in that cycle, whose context the same rekey retires, so no load of it can
        have started
+   * - MAC (control)
+     - ``ide_mac_fold``: the invalidate of the current context stuck at 0 in ``current_ready_q``
+     - equivalent under the specification. The flag then takes ``current_ready`` for a cycle instead of 0,
+       which differs only while the epoch at the head of the fold queue is under the context being
+       loaded. That epoch's tag has not left, and software must not reload its context before it has
    * - MAC
-     - ``ide_mac_fold``: the invalidate of the current and next cache-mem fold contexts (two mutants, in
-       control logic), and one bit of ``next_ctx`` stuck at 0 between fetches
-     - alive. A reload reaches them only while the cache-mem fold side still holds the context, and a
-       later epoch of that context must then find it there. After a forced rekey the next epoch's
-       context is fetched over the read-ahead copy at once, so this needs the read-ahead of a context
-       whose epoch a forced rekey flushes, with no epoch of another context between. No run has that
-       sequence, and its timing through the APB is not fixed
+     - ``ide_mac_fold``: the invalidate of the next cache-mem fold context stuck at 0 (control), and one
+       bit of ``next_ctx`` stuck at 0 between fetches
+     - alive. The first shows only if a context reloaded while it sits in the read-ahead register is
+       armed again and its epoch reaches the head with that copy still there. The second turns a
+       read-ahead of an odd context into the even one below it, and shows only if an epoch of that even
+       context reaches the head with the copy still there. A new head's context is fetched over the copy
+       at once, so both need the read-ahead of a context whose epoch a forced rekey then flushes, and the
+       second a forced rekey to the context one below. No run has that sequence, and its timing through
+       the APB is not fixed
    * - MAC (control)
      - ``ide_mac_fold``: the next context's valid kept at 1 after a swap
      - alive, as in stepping B below
