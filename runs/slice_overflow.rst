@@ -273,12 +273,12 @@ corridor's east end, and the corridor's east end is no darker than its middle.
      - +40.0
      - +30.2
      - +20.0
-     - not run
+     - +31.9
    * - hold, sign-off command, func, FF (ps)
      - +10.1
      - +9.8
      - +7.2
-     - not run
+     - +8.9
    * - IR drop (make slice-ir, make slice_b-ir)
      - 1.36% VDD, 1.80% VSS
      - not run
@@ -298,7 +298,12 @@ The sign-off command's timing of slice 20 (``signoff run signoff/slice.toml --on
 build/signoff/fp_overflow_slice -j 8``, 203 s, PASS) gives +30.2 ps setup from the MAC partition's
 ``io_fold_ready`` into ``u_io_ingress.io_in_ready`` and +9.8 ps hold on a scan path from the io
 fetch's J0 queue into the issue stage, both in the spine, where slice 16's run had +40.0 ps (from
-``io_in_valid``) and +10.1 ps. Its worst mesh_clk path has +73.2 ps.
+``io_in_valid``) and +10.1 ps. Its worst mesh_clk path has +73.2 ps. The same command on slice_b 3
+(``signoff/slice_b.toml``, ``--out build/signoff/fp_overflow_slice_b``, 221 s, PASS) gives +31.9 ps
+setup from the MAC partition's ``io_iss_valid`` into ``u_issue.io_key`` and +8.9 ps hold on a scan
+path from the cm path into the cm fetch, where slice_b 1's run had +20.0 ps and +7.2 ps, and +75.6 ps
+on mesh_clk. Setup moves by about 10 ps either way between the two steppings' runs, on spine paths
+that the change does not touch.
 
 ``make slice-check``'s floorplan check (``flow/check_layout.py --level slice`` on the final DEF)
 fails slice 20, and passes slice 16's final DEF::
@@ -328,7 +333,7 @@ The flow's floorplan keeps slice 16's overflow: 89 tracks at stepping A and 58 a
 * The corridor's west end (15 and 11) remains. Stage 1 cannot leave its rows while stage 2 is out
   of them, as slice 18 showed.
 
-Not run: the sign-off command's timing on slice_b 3, the whole sign-off runs, and the IR stand-in,
-which needs a sign-off run's power and database. No run was made after 4957f99, whose mesh.tcl is
+Not run: the whole sign-off runs on slices 20 and slice_b 3 (only the command's slack check ran),
+and the IR stand-in, which needs a sign-off run's power and database. No run was made after 4957f99, whose mesh.tcl is
 d536cbd's, so the flow's floorplan is that of the rebuilt slice 16 and of slice_b 1. Detailed routing was not run on slices
 17 to 19 or slice_b 2. Slice 17's timing after the tree and global routing was not recorded.
