@@ -333,7 +333,7 @@ The flow's floorplan keeps slice 16's overflow: 89 tracks at stepping A and 58 a
 * The corridor's west end (15 and 11) remains. Stage 1 cannot leave its rows while stage 2 is out
   of them, as slice 18 showed.
 
-Not run: the whole sign-off runs on slices 20 and slice_b 3 (only the command's slack check ran),
+Not run: the whole sign-off runs on slice 20 and slice_b 3 (only the command's slack check ran),
 and the IR stand-in, which needs a sign-off run's power and database. No run was made after 4957f99, whose mesh.tcl is
 d536cbd's, so the flow's floorplan is that of the rebuilt slice 16 and of slice_b 1. Detailed routing was not run on slices
 17 to 19 or slice_b 2. Slice 17's timing after the tree and global routing was not recorded.
