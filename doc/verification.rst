@@ -325,6 +325,12 @@ commit named.
      - 82abf63
      - 26 of 30 over all modules, 19 of 20 in control logic (3 more proved equivalent); the twelve runs
        took 23.0 s together
+   * - coverage, stepping B's MAC partition (tb_mac_b_mut)
+     - 2988e19
+     - lines 469 of 469 (100%), branches 226 of 228 (99.1%)
+   * - mutants, stepping B's MAC partition (tb_mac_b_mut)
+     - 2988e19
+     - 28 of 30 over all modules (1 more proved equivalent), 17 of 20 in control logic
 
 Branches not reached: the cache-mem fold queue's full state (``ide_mac_fold``, the ``else`` of
 ``cm_count != 3'd4``), which the fold engine's rate keeps from filling in every run, and a held lane entry
@@ -349,8 +355,8 @@ every row), a reloaded context forced back onto cache-mem, and a key load under 
 The contention run answers three of the next draw's survivors. Each was written by hand into a copy of
 the RTL under the build folder, switched by a plusarg, and failed the contention run there, while the
 same copy with no fault passed it. The sign-off command's mutant runs in the table above then found all
-three caught by ``test=contention`` (the first in the slice's and stepping B's runs, the other two in
-the MAC partition's):
+three caught by ``test=contention`` (the first in the slice's runs of both steppings, the other two in
+the MAC partition's runs of both steppings):
 
 * ``ide_core_issue``: the urgent subkey request stuck at 0 in the io grant (slice, control). Io and the
   subkey request are then granted the same slot, the load never ends, and the run fails with "key load
@@ -439,9 +445,10 @@ agrees with the arguments but proves none of them.
      - ``ide_mac_fold``: the next context's valid kept at 1 after a swap
      - alive, as in stepping B below
    * - MAC, stepping B
-     - ``ide_mac_fold``: ``fetch_dropped`` stuck at 1 in the next context's valid, and one bit of
-       ``next_ctx`` stuck at 0 (stepping B's whole run at 26be63e)
-     - as in stepping A: the first equivalent under the specification, the second alive
+     - ``ide_mac_fold``: the same as in stepping A, ``fetch_dropped`` stuck at 1, the invalidates of the
+       current and next contexts and one bit of ``next_ctx`` (stepping B's whole run at 26be63e and
+       tb_mac_b_mut)
+     - as in stepping A
    * - slice, stepping B
      - ``ide_mac_control``: the used flag that an immediate arm sets written as 0 (line 526, stepping B's
        whole slice run at 6982dd4)
