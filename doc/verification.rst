@@ -506,3 +506,13 @@ Known misses
   chains' flops in functional mode. Scan shift is covered by its own simulation.
 * ``io_fold_conflict_cycles`` and the stepping-B rules run only once a design reads ``4B494442h`` from
   ``ID``.
+* ``io_fold_wait_cycles`` sees fold waits only where they leave the output idle. In stepping A it counts
+  4 cycles, while a count at the MAC partition's io fold input, made once in a scratch copy of the bench
+  and not kept because the bench reads no signal inside the design, found that input waiting in 6,326
+  of the window's 8,000 cycles.
+* The contention run meets an urgent subkey request at a slot that io alone wants only through its
+  stimulus on the present RTL (5 of 25 urgent requests in a scratch count). A change to the issue
+  side's timing can leave the case unmet with every run still passing.
+* ``KEY_STATUS.BUSY`` is read about every 80 core cycles, so the 200-cycle bound of a load is checked
+  only that finely. In the contention run a scratch count inside the MAC partition found a load busy
+  for 196 cycles.
