@@ -508,8 +508,8 @@ Known misses
   ``ID``.
 * ``io_fold_wait_cycles`` sees fold waits only where they leave the output idle. In stepping A it counts
   4 cycles, while a count at the MAC partition's io fold input, made once in a scratch copy of the bench
-  and not kept because the bench reads no signal inside the design, found that input waiting in 6,326
-  of the window's 8,000 cycles.
+  on the RTL of c92c33e and not kept because the bench reads no signal inside the design, found that
+  input waiting in 6,326 of the window's 8,000 cycles (0 in stepping B).
 * The contention run meets an urgent subkey request at a slot that io alone wants only through its
   stimulus on the present RTL (5 of 25 urgent requests in a scratch count). A change to the issue
   side's timing can leave the case unmet with every run still passing.
