@@ -312,6 +312,12 @@ commit named.
    * - mutants, slice (tb_slice_mut)
      - 63b0244
      - 27 of 30 over all modules, 19 of 20 in control logic (3 more proved equivalent by the command)
+   * - coverage, lane (tb_lane_mut)
+     - 7f57bf3
+     - lines 88 of 88, branches 30 of 30 (100%)
+   * - mutants, lane (tb_lane_mut)
+     - 7f57bf3
+     - 29 of 30 over all modules, 19 of 20 in control logic; the survivors are the two lane rows below
    * - coverage, MAC partition (tb_mac_mut)
      - 63b0244
      - lines 455 of 455 (100%), branches 226 of 227 (99.6%)
