@@ -34,3 +34,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # edge, so they get 20% of the period and the fold logic behind the pins the rest.
 set_input_delay {*}$outside -max 148 $fold_inputs
 set_input_delay {*}$outside -min 0 $fold_inputs
+
+# SCAN PORTS
+# The chains leave the slice at its south edge, so after the pin a scan output still crosses the
+# spine to its port: 204 ps of buffered wire at SS in the slice (u_mac/scan_out[0] to scan_out[8]),
+# on top of the 296 ps that the slice gives its core chains outside.
+set_output_delay {*}$outside -max 500 [get_ports {scan_out*}]
