@@ -1,0 +1,65 @@
+Sign-off
+========
+
+The design is signed off by the installed ``signoff`` command, configured in signoff/ with one file a
+level: ``lane``, ``mac`` and ``slice`` for stepping A, and ``mac_b`` and ``slice_b`` for stepping B,
+which keep stepping A's limits and outline through their ``[frozen]`` tables. The command runs the
+testbench, coverage and mutants, equivalence, crossings, timing in every mode and corner, the layout,
+the power grid, IR drop, DRC and LVS. It writes its report to build/signoff/LEVEL/report.json, and only
+SIGNOFF PASS signs a level off. Items that fail for a reason we have recorded stand in signoff/pending,
+and a level with nothing else failing reads SIGNOFF OPEN.
+
+The project's own scripts cover what the command does not judge. Each of them was seen to fail once on
+a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - what it holds
+   * - flat timing
+     - ``make flat-timing``
+     - the slice with the partitions' netlists and the sign-off runs' parasitics in place of their views,
+       both modes, SS and FF, one session a corner, with skew and insertion delay at every sink
+   * - the top's IR drop
+     - ``make slice-ir``, ``make slice_b-ir``
+     - the top's grid from the sign-off run's database, powers and feed points, with each partition's
+       current spread over columns of its pins (runs/slice_ir.rst)
+   * - feed points
+     - ``make slice-sources``, ``make slice_b-sources``
+     - the configured feed points lie on the grid's M7 straps
+   * - frozen outline
+     - ``make LEVEL-frozen``
+     - outline, pins and macro places equal those of flow/frozen at RTL freeze
+   * - routed layout
+     - ``make LEVEL-check-route``
+     - router violations, opens, supply pins, unconstrained endpoints and slack
+   * - floorplan
+     - ``make LEVEL-check``
+     - utilization, macro orientation and keep-outs, pin edges and layers, channels, the mesh corridor
+       and its stages, scan chains, and routing layers
+   * - threshold share
+     - ``make LEVEL-vt``
+     - SLVT cells at most 32% of each level's cells
+   * - scan shift
+     - ``make LEVEL-scan``
+     - random bits shifted through every chain of the final netlist, the partitions' netlists inside
+       the slice's, and compared at ``scan_out``
+   * - four-state reset
+     - ``make xcheck``
+     - no control output unknown after reset in a short four-state simulation of the slice
+   * - hand-off views
+     - ``make handoff-check``
+     - the slice's LEF and Liberty against its DEF and one port arc against the flat timing, and each
+       written SDC read back with the same slack as the flow's (doc/integration.rst)
+
+The SDC sets no clock-path transition limit, so no clock slew script of our own is needed.
+
+Whole run
+---------
+
+``make signoff`` (mk/signoff.mk) builds both steppings to their final layouts from a clean checkout,
+then runs the command at each level with ``--record``, one run at a time, and each level's own checks
+beside the next level's run. It lists every step with its status and time in
+build/signoff/summary.txt. runs/signoff_whole.rst records the last whole run and its figures.
