@@ -452,6 +452,51 @@ included.
      - 52
      - 0
      - 69840
+   * - lane 8
+     - ``make signoff``, d86cb45 from a clean checkout
+     - final
+     - +40.5
+     - 0
+     - +9.2
+     - 6
+     - 0
+     - 4438
+   * - mac 9
+     - the same, MAC partition with the io queue's select and the scan output budget
+     - final
+     - +34.5
+     - 0
+     - +8.1
+     - 11
+     - 0
+     - 11909
+   * - mac_b 3
+     - the same, stepping B's MAC partition
+     - final
+     - +26.6
+     - 0
+     - +7.9
+     - 119
+     - 0
+     - 15433
+   * - slice 21
+     - the same, around lane 8 and mac 9
+     - final
+     - +16.9
+     - 0
+     - +10.2
+     - 79
+     - 0
+     - 69508
+   * - slice_b 4
+     - the same, around lane 8 and mac_b 3
+     - final
+     - +23.3
+     - 0
+     - +8.9
+     - 84
+     - 0
+     - 69483
 
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
 (lane 5, mac 6 tree, lane 5 skew, mac 6 skew), ``mac_place.rst`` (mac 1 to 6), ``route.rst`` (lane
@@ -474,3 +519,9 @@ patched tree by ``mk/stepping_b.mk``. ``mac_b_place.png`` is written by ``make m
 ``slice_b.rst`` records mac_b 2 and slice_b 1, stepping B's slice with its partial sign-off runs.
 ``pictures/slice_b_route.png`` is the picture that ``make slice_b-picture`` (``flow/slice/picture.tcl``)
 writes from the final DEF of slice_b 1.
+
+``slice_overflow.rst`` records slice 16 rebuilt, slices 17 to 20 and slice_b 2 and 3, the trials
+against the slice's global-route overflow. ``mac_io_queue.rst`` records the MAC partition's io queue
+fix. ``signoff_whole.rst`` records lane 8, mac 9, mac_b 3, slice 21 and slice_b 4, the whole sign-off
+run of every level at d86cb45, whose pictures in pictures/ (``LEVEL_final.png``) the picture targets
+wrote from each final DEF.
