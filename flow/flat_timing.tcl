@@ -293,6 +293,14 @@ foreach mode $::env(FLAT_MODES) {
         puts $report "PATHS $side\n$text\nEND PATHS"
     }
 
+    # WORST PATHS TO OUTPUT PORTS
+    # The hand-off check compares the slice's Liberty arcs against these.
+    with_output_to_variable text {
+        report_checks -path_delay max -to [all_outputs] -group_path_count $paths_per_group \
+            -format full_clock_expanded -fields {slew capacitance} -digits 2
+    }
+    puts $report "PATHS outputs\n$text\nEND PATHS"
+
     set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
     puts $report [format "END MODE %s CORNER %s seconds %.0f" $mode $corner $seconds]
     flush $report

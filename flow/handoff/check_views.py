@@ -131,7 +131,7 @@ def lookup(template, rows, transition, load):
 
 
 # FLAT TIMING
-# The first setup path of the mode that ends at an output port: the clock port's arrival and
+# The worst setup path of the mode to an output port: the clock port's arrival and
 # slew, and the arrival and edge at the output port.
 def flat_output_path(path, mode, corner, cell, top):
     text = open(path).read()
@@ -141,9 +141,9 @@ def flat_output_path(path, mode, corner, cell, top):
     section = re.search(rf"^MODE {mode} CORNER {corner}\n(.*?)^END MODE {mode} CORNER {corner}", text, re.S | re.M)
     if not section:
         raise ValueError(f"{path} has no mode {mode} at corner {corner}")
-    paths = re.search(r"^PATHS setup\n(.*?)^END PATHS", section.group(1), re.S | re.M)
+    paths = re.search(r"^PATHS outputs\n(.*?)^END PATHS", section.group(1), re.S | re.M)
     if not paths:
-        raise ValueError(f"{path} has no setup paths for mode {mode}")
+        raise ValueError(f"{path} has no setup paths to output ports for mode {mode}")
     for block in paths.group(1).split("Startpoint: ")[1:]:
         end = re.search(r"Endpoint: (\S+) \(output port clocked by (\w+)\)", block)
         if not end:
