@@ -87,29 +87,13 @@ At commit 82abf63 a copy of stepping A's slice func SDC with the ``mesh_clk`` pe
 666.6 to 680 ps failed that check in the ``mesh_clk`` group alone (setup 95.0 ps with the flow's
 SDC, 108.4 ps with the copy), since the slice's worst setup path is on ``core_clk``.
 
-Clocks and resets
------------------
+Placement
+---------
 
-The slice needs three free-running clocks, asynchronous to each other: ``core_clk`` at 1.35 GHz,
-``mesh_clk`` at 1.5 GHz and ``apb_clk`` at 100 MHz. In scan shift every clock runs at 100 MHz with
-``scan_en`` high. The ``mesh_clk`` pin is on the south edge at the middle of the mesh corridor, so that
-both mesh stages see about the same insertion delay.
-
-Each reset may be asserted at any time and released at any time; the slice synchronizes the release.
-Hold ``core_rst_n`` and ``apb_rst_n`` low for at least 40 ns and ``mesh_rst_n`` for at least 10 ns with
-the clocks running. The resets of different domains need no order.
-
-Port timing
------------
-
-The port budgets of the interface specification hold at the slice's pins, counted from the mean clock
-arrival at the slice's registers: 300 ps outside the slice for ``cm_in_``, 370 ps for ``io_in_``, 260 ps
-for ``ct_out_``, 330 ps for ``mesh_in_`` and ``mesh_out_``, and 4 ns for the APB. Each input expects a
-driver no weaker than ``BUFx2_ASAP7_75t_L`` and each output drives 4 fF within that budget. A larger
-load or a longer wire belongs to the bridge's budget.
-
-Pins
-----
+The slice is one hard block of 505.44 x 252.72 um in ASAP7, placed north up. It routes on M1 to M7 and
+its abstract blocks them over its whole area, so the bridge crosses it on M8 and M9 only. Its power grid
+ends on M7 straps, which the bridge's grid above must meet. The signal pins stand on M4 to M7 at the
+edges below.
 
 .. list-table::
    :header-rows: 1
@@ -125,20 +109,147 @@ Pins
    * - east
      - ``mesh_out_`` in the mesh corridor; the APB at the channel between lane 3 and the MAC partition
 
-Power
------
+Clocks
+------
 
-The slice's grid ends on M7 straps over the whole die. The bridge feeds it at the points listed in
-flow/slice/sources.tcl, which stand for the bridge's grid above. The slice's static drop is analysed
-from those points with a limit of 2.0% at the top and 1.0% inside each partition. The bridge's own drop
-above M7 adds to these.
+The slice needs three free-running clocks, asynchronous to each other: ``core_clk`` at 1.35 GHz,
+``mesh_clk`` at 1.5 GHz and ``apb_clk`` at 100 MHz. In scan shift every clock runs at 100 MHz with
+``scan_en`` high. The ``mesh_clk`` pin is on the south edge at the middle of the mesh corridor, so that
+both mesh stages see about the same insertion delay. The trees inside the slice give these insertion
+delays from each clock pin to its registers and macros, partitions included (flat timing of the whole
+run at d86cb45, runs/signoff_whole.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - SS, earliest to latest (ps)
+     - FF, earliest to latest (ps)
+   * - ``core_clk``
+     - 33,825
+     - 269.2 to 331.5
+     - 162.0 to 210.0
+   * - ``mesh_clk``
+     - 1,156
+     - 215.2 to 252.9
+     - 133.4 to 158.6
+   * - ``apb_clk``
+     - 88
+     - 252.0 to 305.1
+     - 159.9 to 201.5
+
+Resets
+------
+
+Each reset may be asserted at any time and released at any time; the slice synchronizes the release.
+Hold ``core_rst_n`` and ``apb_rst_n`` low for at least 40 ns and ``mesh_rst_n`` for at least 10 ns with
+the clocks running. The resets of different domains need no order.
+
+Port budgets
+------------
+
+The budgets hold at the slice's pins and count from the mean clock arrival at the registers that the
+ports meet. They give the time left to the bridge outside the slice. Each input expects a driver no
+weaker than ``BUFx2_ASAP7_75t_L`` and each output drives 4 fF within its budget, so a larger load or a
+longer wire belongs to the bridge's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - outside the slice
+   * - ``cm_in_``
+     - ``func``
+     - 300 ps
+   * - ``io_in_``
+     - ``func``
+     - 370 ps
+   * - ``ct_out_``
+     - ``func``
+     - 260 ps
+   * - ``mesh_in_``, ``mesh_out_``
+     - ``func``
+     - 330 ps
+   * - ``apb_p*``
+     - ``func``
+     - 4 ns
+   * - ``scan_in``, ``scan_out`` of the core chains (bits 0 to 12)
+     - ``func``
+     - 296 ps
+   * - ``scan_in``, ``scan_out`` of the mesh chains (bits 14 and 15)
+     - ``func``
+     - 266 ps
+   * - ``scan_in[13]``, ``scan_out[13]`` (APB chain)
+     - ``func``
+     - 4 ns
+   * - every port
+     - ``shift``
+     - 2 ns of the 10 ns period
 
 Scan
 ----
 
 The slice has 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``), each inside one clock domain: 8 in
 the lanes, 2 in the MAC partition, 3 in the top's core domain, 1 on ``apb_clk`` and 2 on ``mesh_clk``.
-Chains invert at every flop. The lengths are in the DFT section of the specification.
+``scan_en`` is one port for all of them. Chains invert at every flop, and the longest holds 3,343 core
+flops, so a shift takes that many cycles. The lengths and polarities are in the DFT section of the
+specification.
+
+Power
+-----
+
+The bridge feeds the slice's M7 straps at the points listed in flow/slice/sources.tcl, one on each strap
+every 21.6 um, which stand for the bridge's grid above. The specification allows 3% of static drop a rail,
+of which the top takes 2.0% and each partition 1.0%. The bridge's own drop above M7 adds to these.
+The figures below are from the whole run at d86cb45; the SRAM power behind them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - top (own check)
+     - worst partition
+     - total against 3%
+     - margin at the top's 2.0%
+   * - VDD, stepping A
+     - 1.34%
+     - 0.55% (MAC partition)
+     - 1.89%
+     - 0.66 points
+   * - VSS, stepping A
+     - 1.37%
+     - 0.52% (MAC partition)
+     - 1.89%
+     - 0.63 points
+
+The top's figures are those of ``make slice-ir``, which spreads each partition's current over columns of
+its pins. The sign-off command hangs a partition's current on one node at its centre and reads 3.50% and
+3.66% there; that item is open against the command (runs/slice_ir.rst).
+
+Power on the link-rate workload (the bench's ``linkrate`` run, typical corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stepping A
+   * - lane, each of four
+     - 38.0 mW
+   * - MAC partition
+     - 74.7 mW
+   * - slice with its partitions
+     - 328.4 mW
+
+SRAM models
+-----------
+
+The 17 SRAMs and register files are the kit's fakeram and fakeregfile macros. Their LEF and GDS are the
+kit's, but their Liberty views are typical only and carry no real power, and their simulation models
+are our own, written from the LEF pins. Paths through them are timed at every corner from the typical
+view with a 10% derate, and each counts 3 mW in power and IR. Every timing figure through an SRAM and
+every power and IR figure is therefore an estimate, to be redone on the production memories.
 
 Software
 --------
