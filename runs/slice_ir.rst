@@ -101,3 +101,27 @@ IR_LANE_OUT=build/signoff/lane-final`` (with stepping B's MAC partition's passin
 The top's drop adds to each partition's own (lane 0.40%, MAC 0.55%), which gives at most 2.35% in
 total against the specification's 3%. Not measured: a flat analysis with the partitions' own grids and
 cells, and the current density, which no limit asks for.
+
+Whole run at d86cb45
+--------------------
+
+The sign-off command's version 1.6d models a partition's current as before. On slice 16's database it
+read the same 3.50% and 3.66% (``signoff run signoff/slice.toml --only ir``, run ir-retry), and so did
+both slices of the whole run at d86cb45. ``make signoff`` then ran the stand-in on each slice's
+database, with the partitions' powers of the same run::
+
+  ir: VDD 1.34% (9.4 mV) at clkbuf_leaf_243_core_clk (226.9620, 153.6300), limit 2.0%, 328.0 mW: pass
+  ir: VSS 1.37% (9.6 mV) at clkbuf_leaf_242_core_clk (227.0160, 153.3600), limit 2.0%, 328.0 mW: pass
+
+  ir: VDD 1.25% (8.8 mV) at u_core.u_io_hold.g_bank\[0\].g_half\[1\].u_regfile.u_macro (217.8040, 137.9040), limit 2.0%, 338.0 mW: pass
+  ir: VSS 1.22% (8.6 mV) at u_core.u_io_hold.g_bank\[0\].g_half\[1\].u_regfile.u_macro (217.8040, 137.5200), limit 2.0%, 338.0 mW: pass
+
+The worst nodes are again those of the io hold buffer's register files, whose channels hold the top's
+densest logic. With the worst partition's own drop (MAC partition, 0.55% VDD and 0.52% VSS) each rail
+totals 1.89% in stepping A and at most 1.80% in stepping B against the specification's 3%.
+
+We did not change the top's grid. The grid already carries M7 straps every 10.8 um a net over the
+whole die, with a feed point on each strap every 21.6 um, and the worst node lies in the channels
+between the register files' own grids, not under a strap gap. Denser straps there would shape the grid
+to the register files, which the channels' routing needs, for a drop that already keeps 0.63 points of
+the top's share.
