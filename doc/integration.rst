@@ -87,6 +87,37 @@ At commit 82abf63 a copy of stepping A's slice func SDC with the ``mesh_clk`` pe
 666.6 to 680 ps failed that check in the ``mesh_clk`` group alone (setup 95.0 ps with the flow's
 SDC, 108.4 ps with the copy), since the slice's worst setup path is on ``core_clk``.
 
+The views of the whole run at d86cb45 stand as follows. A level's views are signed off only where
+its run gave SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stepping
+     - sign-off run
+     - status of its views
+   * - lane
+     - both
+     - SIGNOFF PASS
+     - signed off
+   * - MAC partition
+     - A
+     - SIGNOFF PASS
+     - signed off
+   * - MAC partition
+     - B
+     - SIGNOFF PASS
+     - signed off
+   * - slice
+     - A
+     - SIGNOFF OPEN (IR in the command's model)
+     - not signed off; the view check misses one arc by 0.96 ps beyond its tolerance
+   * - slice
+     - B
+     - SIGNOFF OPEN (IR in the command's model)
+     - not signed off
+
 Placement
 ---------
 
@@ -123,21 +154,40 @@ run at d86cb45, runs/signoff_whole.rst):
    :header-rows: 1
 
    * - clock
+     - stepping
      - sinks
      - SS, earliest to latest (ps)
      - FF, earliest to latest (ps)
    * - ``core_clk``
+     - A
      - 33,825
      - 269.2 to 331.5
      - 162.0 to 210.0
+   * - ``core_clk``
+     - B
+     - 35,044
+     - 285.9 to 360.0
+     - 171.5 to 220.0
    * - ``mesh_clk``
+     - A
      - 1,156
      - 215.2 to 252.9
      - 133.4 to 158.6
+   * - ``mesh_clk``
+     - B
+     - 1,156
+     - 216.5 to 256.8
+     - 134.0 to 160.2
    * - ``apb_clk``
+     - A
      - 88
      - 252.0 to 305.1
      - 159.9 to 201.5
+   * - ``apb_clk``
+     - B
+     - 88
+     - 320.1 to 383.3
+     - 206.1 to 243.7
 
 Resets
 ------
@@ -223,10 +273,20 @@ The figures below are from the whole run at d86cb45; the SRAM power behind them 
      - 0.52% (MAC partition)
      - 1.89%
      - 0.63 points
+   * - VDD, stepping B
+     - 1.25%
+     - 0.55% (MAC partition)
+     - 1.80%
+     - 0.75 points
+   * - VSS, stepping B
+     - 1.22%
+     - 0.52% (MAC partition)
+     - 1.74%
+     - 0.78 points
 
-The top's figures are those of ``make slice-ir``, which spreads each partition's current over columns of
+The top's figures are those of ``make slice-ir`` and ``make slice_b-ir``, which spread each partition's current over columns of
 its pins. The sign-off command hangs a partition's current on one node at its centre and reads 3.50% and
-3.66% there; that item is open against the command (runs/slice_ir.rst).
+3.66% there in both steppings; that item is open against the command (runs/slice_ir.rst).
 
 Power on the link-rate workload (the bench's ``linkrate`` run, typical corner):
 
@@ -235,12 +295,16 @@ Power on the link-rate workload (the bench's ``linkrate`` run, typical corner):
 
    * - level
      - stepping A
+     - stepping B
    * - lane, each of four
+     - 38.0 mW
      - 38.0 mW
    * - MAC partition
      - 74.7 mW
+     - 82.6 mW
    * - slice with its partitions
      - 328.4 mW
+     - 337.6 mW
 
 SRAM models
 -----------
