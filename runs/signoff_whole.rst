@@ -128,10 +128,22 @@ run passed (build/signoff/summary.txt); the builds took 14 minutes and the five 
 Hand-off views
 --------------
 
-``make handoff`` then ran in the same checkout (4 minutes on four cores) and wrote every view of both
-steppings, but its check failed on stepping A's slice: the worst setup path to an output port in the flat
-timing is ``apb_clk`` to ``apb_prdata[31]``, 1,047.9 ps through 21 buffers, and the slice's slow Liberty
+``make handoff`` first ran in the same checkout at d86cb45 and wrote every view of both steppings, but
+its check could not read a port arc, since none of the flat timing's worst setup paths ended at an output
+port. At 5da2ea6 the flat timing writes its worst paths to output ports in a section of their own. We
+brought the checkout to 815c7a1, where every design file equals d86cb45's and no stage of the flow
+reran, ran ``make flat-timing`` for both steppings again (the same slack) and ``make handoff`` (3 minutes
+54 seconds on four cores). Its manifest names 815c7a1, clean, and each level's run of d86cb45 with the
+same DEF and GDS. The check failed on stepping A's slice: the worst setup path to an output port in the
+flat timing is ``apb_clk`` to ``apb_prdata[31]``, 1,047.9 ps through 21 buffers, and the slice's slow Liberty
 view gives 1,037.0 ps for that arc after the same 5% derate, 10.96 ps short against the check's 10 ps.
 Stepping B's arc (``apb_clk`` to ``apb_prdata[16]``) differs by 4.75 ps, and every written SDC gave
 the flow's slack in every path group. The cause of the 11 ps was not found. It stands in
 signoff/pending as ``handoff-check``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 415122f with an empty HOME and the four CPU sets side by side took 841
+seconds, 40 steps passed and none failed (the slice's bench alone 739 s on four cores). Step by step at
+613a3c8 it had taken 2,178 seconds.
