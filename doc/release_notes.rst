@@ -85,7 +85,9 @@ Open items
    * - hand-off view check (``handoff-check``)
      - stepping A's slice view gives ``apb_clk`` to ``apb_prdata[31]`` 10.96 ps shorter than the flat
        timing (1,037.0 against 1,047.9 ps), against 10 ps; stepping B's arc is within 4.75 ps
-     - not found; the arc runs through 21 buffers across the slice (runs/signoff_whole.rst)
+     - the timing model writes that arc 1.0% shorter than the timer gives for the same path on the same
+       database, constraints and parasitics; the arc runs through 21 buffers across the slice
+       (runs/signoff_whole.rst)
    * - key reuse (``key-reuse``)
      - not detected
      - the slice refuses only the same key in the same context. The driver must keep every key unique

@@ -138,8 +138,11 @@ same DEF and GDS. The check failed on stepping A's slice: the worst setup path t
 flat timing is ``apb_clk`` to ``apb_prdata[31]``, 1,047.9 ps through 21 buffers, and the slice's slow Liberty
 view gives 1,037.0 ps for that arc after the same 5% derate, 10.96 ps short against the check's 10 ps.
 Stepping B's arc (``apb_clk`` to ``apb_prdata[16]``) differs by 4.75 ps, and every written SDC gave
-the flow's slack in every path group. The cause of the 11 ps was not found. It stands in
-signoff/pending as ``handoff-check``.
+the flow's slack in every path group. A session on the same database, the view's constraints and the handed-off slow SPEF times that path at
+1,048.0 ps from the clock pin, as the flat timing does, so the difference lies in the timing model's
+arc itself: 987.6 ps before the check's 5% derate against the timer's 998.1 ps, 1.0% short on a path of
+21 buffers. The item stands in signoff/pending as ``handoff-check``; no change was made to the views or
+the check.
 
 CI
 --
