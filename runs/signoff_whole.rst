@@ -121,8 +121,10 @@ The project's own checks
    * - four-state reset
      - pass
 
-``make signoff`` does not run the scan shift and SLVT checks on stepping B's layouts. Every step of the
-run passed (build/signoff/summary.txt); the builds took 14 minutes and the five sign-off runs 2 hours
+``make signoff`` does not run the scan shift and SLVT checks on stepping B's layouts, so we ran them
+after it in the same checkout (``make slice_b-scan slice_b-vt``): the shift passes through every chain of
+stepping B's slice with its partitions, and SLVT is 0.7% of the MAC partition's cells, 19.6% of the top's
+and 6.3% of the whole slice's. Every step of the run passed (build/signoff/summary.txt); the builds took 14 minutes and the five sign-off runs 2 hours
 39 minutes one after another.
 
 Hand-off views
