@@ -23,9 +23,9 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 # SOURCES
 PACKAGE := rtl/ide_pkg.sv
-LANE_RTL := $(PACKAGE) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/mem/*.sv))
+LANE_RTL := $(PACKAGE) rtl/cells/ide_clock_gate.sv $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/mem/*.sv))
 LANE_MACROS := fakeram7_128x64
-MAC_RTL := $(PACKAGE) $(sort $(wildcard rtl/mac/*.sv)) $(sort $(wildcard rtl/mem/*.sv))
+MAC_RTL := $(PACKAGE) rtl/cells/ide_clock_gate.sv $(sort $(wildcard rtl/mac/*.sv)) $(sort $(wildcard rtl/mem/*.sv))
 MAC_MACROS := fakeram7_64x256 fakeregfile_64x64
 
 # One corner's cell libraries: $(1) is SS, TT or FF.

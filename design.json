@@ -2,6 +2,7 @@
   "top": "ide_slice",
   "files": [
     "rtl/ide_pkg.sv",
+    "rtl/cells/ide_clock_gate.sv",
     "rtl/cdc/ide_reset_sync.sv",
     "rtl/cdc/ide_sync.sv",
     "rtl/mem/ide_regfile_128x64.sv",

@@ -2,6 +2,7 @@
   "top": "ide_lane",
   "files": [
     "rtl/ide_pkg.sv",
+    "rtl/cells/ide_clock_gate.sv",
     "rtl/mem/ide_sram_128x64.sv",
     "rtl/lane/ide_gf16_invert.sv",
     "rtl/lane/ide_gf16_multiply.sv",

@@ -2,6 +2,7 @@
   "top": "ide_mac",
   "files": [
     "rtl/ide_pkg.sv",
+    "rtl/cells/ide_clock_gate.sv",
     "rtl/mem/ide_regfile_64x64.sv",
     "rtl/mem/ide_sram_64x256.sv",
     "rtl/mac/ide_mac.sv",

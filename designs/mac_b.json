@@ -2,6 +2,7 @@
   "top": "ide_mac",
   "files": [
     "build/b/tree/rtl/ide_pkg.sv",
+    "build/b/tree/rtl/cells/ide_clock_gate.sv",
     "build/b/tree/rtl/mem/ide_regfile_64x64.sv",
     "build/b/tree/rtl/mem/ide_sram_64x256.sv",
     "build/b/tree/rtl/mac/ide_mac.sv",

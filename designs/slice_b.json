@@ -2,6 +2,7 @@
   "top": "ide_slice",
   "files": [
     "build/b/tree/rtl/ide_pkg.sv",
+    "build/b/tree/rtl/cells/ide_clock_gate.sv",
     "build/b/tree/rtl/cdc/ide_reset_sync.sv",
     "build/b/tree/rtl/cdc/ide_sync.sv",
     "build/b/tree/rtl/mem/ide_regfile_128x64.sv",

@@ -7,7 +7,7 @@
 # partition is routed: from 4_cts with the partition's tree propagated, from 3_place with ideal
 # clocks. The top's tree is balanced against the insertion delay that the views give.
 SLICE_PARTITIONS ?= lane-views mac-views
-SLICE_RTL := $(PACKAGE) $(sort $(wildcard rtl/cdc/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+SLICE_RTL := $(PACKAGE) rtl/cells/ide_clock_gate.sv $(sort $(wildcard rtl/cdc/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
 	$(sort $(wildcard rtl/mem/*.sv)) rtl/lane/ide_lane.sv rtl/mac/ide_mac.sv
 SLICE_MACROS := fakeregfile_128x64
 SLICE_ABSTRACT := $(B)/slice/abstract

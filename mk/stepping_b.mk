@@ -12,7 +12,7 @@ mac_b_results = $(B_MAC)/flow/results/asap7/mac_b/base
 mac_b_reports = $(B_MAC)/flow/reports/asap7/mac_b/base
 
 # The tree's file list is read when a recipe runs, after the tree is made.
-MAC_B_RTL = $(addprefix $(B_TREE)/,$(shell cd $(B_TREE) && ls rtl/ide_pkg.sv rtl/mac/*.sv rtl/mem/*.sv))
+MAC_B_RTL = $(addprefix $(B_TREE)/,$(shell cd $(B_TREE) && ls rtl/ide_pkg.sv rtl/cells/*.sv rtl/mac/*.sv rtl/mem/*.sv))
 
 orfs_b = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(B_TREE)/flow/mac_b/config.mk WORK_HOME=$(CURDIR)/$(B_MAC)/flow \

@@ -1,4 +1,6 @@
 rtl/ide_pkg.sv
+rtl/models/ICGx1_ASAP7_75t_L.v
+rtl/cells/ide_clock_gate.sv
 rtl/models/fakeregfile_128x64.v
 rtl/mem/ide_regfile_128x64.sv
 rtl/top/ide_core_fifo.sv
