@@ -9,7 +9,7 @@ PICTURE_EXE ?= $(shell command -v openroad)
 # tools/synth.tcl reads these from the environment. Flops stay in LVT, the flow's first Vt;
 # flops with an asynchronous reset (the reset synchronizers) have no scan twin and stay plain.
 SYNTH_EFFORT ?= medium
-SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_SL
+SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_SL
 synth_command = env SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_INCLUDE='$(3)' \
 	SYNTH_BLACKBOXES='$(4)' SYNTH_LIBS='$(5)' SYNTH_LEFS='$(6)' SYNTH_SDC='$(7)' \
 	SYNTH_SDC_DIR=/opt/signoff SYNTH_OUT='$(8)' SYNTH_REPORTS='$(9)' \
