@@ -100,7 +100,7 @@ $(1)-place: $(1)-floorplan
 
 $(1)-cts: $(1)-place
 	$(STAGE) --stamp $(B)/$(1)/cts.stamp \
-		--input $(call results,$(1))/3_place.odb flow/$(1)/config.mk flow/cts.tcl \
+		--input $(call results,$(1))/3_place.odb flow/$(1)/config.mk flow/clock_gates.tcl flow/cts.tcl \
 			flow/report.tcl tools/write_def.tcl \
 		--output $(B)/$(1)/cts.def $(B)/$(1)/cts.v $(B)/$(1)/cts_timing.rpt -- \
 		"$(call orfs,$(1)) do-cts && \

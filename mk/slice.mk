@@ -94,7 +94,7 @@ slice-place: slice-floorplan
 # CLOCK TREE
 slice-cts: slice-place
 	$(STAGE) --stamp $(B)/slice/cts.stamp \
-		--input $(call results,slice)/3_place.odb flow/slice/config.mk flow/cts.tcl flow/report.tcl \
+		--input $(call results,slice)/3_place.odb flow/slice/config.mk flow/clock_gates.tcl flow/cts.tcl flow/report.tcl \
 			flow/slice/report_clocks.tcl tools/write_def.tcl \
 		--output $(B)/slice/cts.def $(B)/slice/cts.v $(B)/slice/cts_timing.rpt $(B)/slice/cts_clocks.rpt -- \
 		"$(call orfs,slice) do-cts && \

@@ -67,7 +67,7 @@ mac_b-place: mac_b-floorplan
 mac_b-cts: mac_b-place
 	$(STAGE) --stamp $(B_MAC)/cts.stamp \
 		--input $(mac_b_results)/3_place.odb $(B_TREE)/flow/mac_b/config.mk $(B_TREE)/flow/mac/config.mk \
-			$(B_TREE)/flow/cts.tcl $(B_TREE)/flow/report.tcl $(B_TREE)/tools/write_def.tcl \
+			$(B_TREE)/flow/clock_gates.tcl $(B_TREE)/flow/cts.tcl $(B_TREE)/flow/report.tcl $(B_TREE)/tools/write_def.tcl \
 		--output $(B_MAC)/cts.def $(B_MAC)/cts.v $(B_MAC)/cts_timing.rpt -- \
 		"$(orfs_b) do-cts && \
 		ODB_IN=$(mac_b_results)/4_cts.odb DEF_OUT=$(B_MAC)/cts.def VERILOG_OUT=$(B_MAC)/cts.v \

@@ -49,6 +49,7 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 # tree exists (flow/cts.tcl), and timing is repaired there, not in the stock step.
 export CTS_ARGS = -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_gates.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
 export SDC_FLOW = $(PROJECT_ROOT)/flow/sdc/mac_func.sdc
 export HOLD_SLACK_MARGIN = 10

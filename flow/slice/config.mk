@@ -43,6 +43,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/slice/scan_stitch.tcl
 # 80 ps before the top's. The bound also holds for the repairs after it.
 export CTS_ARGS = -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_gates.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
 export SDC_FLOW = $(PROJECT_ROOT)/flow/sdc/slice_func.sdc
 export HOLD_SLACK_MARGIN = 10
