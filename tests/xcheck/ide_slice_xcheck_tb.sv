@@ -1,4 +1,4 @@
-// Four-state check that no control output of the slice is unknown once its reset has acted.
+// Four-state check that no control output or clock gate of the slice is unknown once its reset has acted.
 `timescale 1ps/1ps
 
 module ide_slice_xcheck_tb;
@@ -56,6 +56,7 @@ module ide_slice_xcheck_tb;
 
   // CHECKS
   int errors = 0;
+  int gates = 0;      // clock gates checked, counted by their bound checkers
   logic checking = 1'b0;
 
   always @(posedge core_clk) begin
@@ -159,10 +160,14 @@ module ide_slice_xcheck_tb;
     mesh_in_valid <= 1'b0;
 
     repeat (400) @(posedge core_clk);
-    if (errors == 0) begin
+    $display("clock gates checked: %0d", gates);
+    if (gates == 0) begin
+      $display("XCHECK FAIL: no clock gate was checked");
+      $error("no clock gate checked");
+    end else if (errors == 0) begin
       $display("XCHECK PASS at %0t ps", $time);
     end else begin
-      $display("XCHECK FAIL: %0d unknown control outputs", errors);
+      $display("XCHECK FAIL: %0d unknown control outputs or clock gates", errors);
       $error("unknown control outputs");
     end
     $finish;
