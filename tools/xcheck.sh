@@ -8,6 +8,7 @@ cd "$root"
 {
   echo rtl/ide_pkg.sv
   ls rtl/cells/*.sv rtl/cdc/*.sv rtl/mem/*.sv rtl/lane/*.sv rtl/mac/*.sv rtl/top/*.sv rtl/models/*.v
+  echo tests/xcheck/ide_clock_gate_xcheck.sv
   echo tests/xcheck/ide_slice_xcheck_tb.sv
 } > "$out/files.f"
 status=0
