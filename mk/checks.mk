@@ -49,6 +49,20 @@ slice_b-ir:
 		--partition ide_lane=$(IR_LANE_OUT) ide_mac=$(IR_MAC_B_OUT) --rc $(PLATFORM_DIR)/setRC.tcl \
 		--column-um $(IR_COLUMN_UM) --out $(B)/b/slice/ir --threads 2 2>&1 | tee $(B)/b/slice/ir.log
 
+# LOGIC POWER
+# The specification's bound on standard-cell power over the whole slice, which the sign-off command
+# does not sum: four lanes, the MAC partition and the top's own cells, each from its own run.
+.PHONY: power-logic power-logic-b
+power-logic:
+	mkdir -p $(B)/slice
+	python3 flow/power/logic_power.py --lane $(IR_LANE_OUT) --mac $(IR_MAC_OUT) --slice $(IR_SLICE_OUT) \
+		--max-mw 159.5 2>&1 | tee $(B)/slice/logic_power.log
+
+power-logic-b:
+	mkdir -p $(B)/b/slice
+	python3 flow/power/logic_power.py --lane $(IR_LANE_OUT) --mac $(IR_MAC_B_OUT) --slice $(IR_SLICE_B_OUT) \
+		--max-mw 167.3 2>&1 | tee $(B)/b/slice/logic_power.log
+
 # FROZEN OUTLINE AND PINS
 # From RTL freeze on, each level's outline, pins and macro places must stay those of
 # flow/frozen/LEVEL.txt, which flow/check_frozen.py --write made from the final layouts then.

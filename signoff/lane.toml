@@ -58,3 +58,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# POWER
+# No more than release 1.0's power at the same workload.
+[[goal]]
+figure = "power_mw"
+max = 38.01

@@ -73,3 +73,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 module = "ide_mac_control"
 text = ["if (hreq_ready) begin"]
 reason = "one load at a time raises hreq_valid, and the previous load ended only after its answer, which sets hreq_ready again; both ends share the synchronized core reset"
+
+# POWER
+# No more than release 1.0's power at the same workload.
+[[goal]]
+figure = "power_mw"
+max = 74.67

@@ -83,3 +83,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "constant_output"
 names = ["fold_conflict"]
 reason = "stepping B's second fold engine takes every io fold that meets a cache-mem fold, so no io fold ever waits; the port is held at 0 and kept for stepping A's pins"
+
+# POWER
+# No more than release 1.0's power at the same workload.
+[[goal]]
+figure = "power_mw"
+max = 82.56

@@ -151,3 +151,9 @@ reason = "stepping B's second fold engine takes every io fold, so the MAC partit
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are 32-bit words, so the byte address bits are unused, and the APB end takes a select seen in IDLE whether or not apb_penable is already high"
+
+# POWER
+# At least 10% below release 1.0's power at the same workload, with the clocks gated.
+[[goal]]
+figure = "power_mw"
+max = 303.8
