@@ -68,6 +68,7 @@ module ide_lane
     ) u_unit (
       .core_clk      (core_clk),
       .core_rst_n    (core_rst_n),
+      .scan_en       (scan_en),
       .in_valid      (ring_valid[SOURCE]),
       .in_pass       (ring_pass[SOURCE]),
       .in_addr       (ring_addr[SOURCE]),
@@ -133,15 +134,29 @@ module ide_lane
     end
   end
 
-  // Round key 0 is added on the way in. The register loads whenever it is ready, valid or
-  // not, so that the wide enable comes from a flop and not from entry_valid.
+  // Round key 0 is added on the way in. The register's gate opens only for an accepted block,
+  // and entry_valid reaches that one gate alone, so its wide fanout is gone.
+  logic held_clk;
+
+  ide_clock_gate u_held_gate (
+    .clk         (core_clk),
+    .enable      (entry_accept),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_addr <= entry_addr;
+    held_write <= entry_write;
+    held_tag <= entry_tag;
+    held_state <= entry_block ^ entry_key[255:128];
+    held_key <= entry_key;
+  end
+
+  // the ring reads the register only after a block was accepted into it
   always_ff @(posedge core_clk) begin
-    if (entry_ready) begin
-      held_addr <= entry_addr;
-      held_write <= entry_write;
-      held_tag <= entry_tag;
-      held_state <= entry_block ^ entry_key[255:128];
-      held_key <= entry_key;
+    if (core_rst_n && entry_take) begin
+      assert (entry_full);
     end
   end
 

@@ -7,6 +7,7 @@ module ide_lane_unit
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,
+  input  logic                   scan_en,
 
   // RING INPUT
   input  logic                   in_valid,
@@ -100,7 +101,18 @@ module ide_lane_unit
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // An empty slot leaves the stage registers as they were: nothing reads a slot that is not
+  // valid, and scan_en opens the gate so that every register shifts.
+  logic one_clk;
+
+  ide_clock_gate u_one_gate (
+    .clk         (core_clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (one_clk)
+  );
+
+  always_ff @(posedge one_clk) begin
     one_pass <= in_pass;
     one_addr <= in_addr;
     one_write <= in_write;
@@ -210,7 +222,17 @@ module ide_lane_unit
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // stage two gate, as in stage one
+  logic out_clk;
+
+  ide_clock_gate u_out_gate (
+    .clk         (core_clk),
+    .enable      (ring_valid),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     out_pass <= ring_pass;
     out_addr <= ring_addr;
     out_write <= ring_write;
@@ -222,17 +244,28 @@ module ide_lane_unit
   // RESULT REGISTER
   // Round 14 has no MixColumns; its result leaves here and the slot goes on empty.
   if (EXIT) begin : g_exit
-    assign write_pending = one_valid && final_round && one_write;
+    logic done_enable;
+    logic done_clk;
+
+    assign done_enable = one_valid && final_round;
+    assign write_pending = done_enable && one_write;
 
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         done_valid <= 1'b0;
       end else begin
-        done_valid <= one_valid && final_round;
+        done_valid <= done_enable;
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    ide_clock_gate u_done_gate (
+      .clk         (core_clk),
+      .enable      (done_enable),
+      .test_enable (scan_en),
+      .gated_clk   (done_clk)
+    );
+
+    always_ff @(posedge done_clk) begin
       done_addr <= one_addr;
       done_write <= one_write;
       done_tag <= one_tag;

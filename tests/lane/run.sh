@@ -3,7 +3,7 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/lane_rtl/bench
 mkdir -p "$build"
-verilator --binary --timing --assert -j 4 --unroll-count 4 --timescale 1ns/1ps --top-module tb_ide_lane \
+verilator --binary --timing --assert -Wno-LATCH -j 4 --unroll-count 4 --timescale 1ns/1ps --top-module tb_ide_lane \
   -Mdir "$build" -o tb_ide_lane \
   "$root/rtl/ide_pkg.sv" \
   "$root/rtl/cells/ide_clock_gate.sv" \
