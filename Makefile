@@ -211,3 +211,4 @@ include mk/model.mk
 include mk/handoff.mk
 include mk/flat.mk
 include mk/signoff.mk
+include mk/gating.mk
