@@ -58,18 +58,20 @@ def elaborate(tree, design_path, out, threads):
     return json.load(open(f"{out}/enables.json"))
 
 
-def bit_names(module):
+def bit_names(module, level=None):
     names = {}
     for name, net in module["netnames"].items():
         if name.startswith("$") or net.get("hide_name"):
             continue
+        top = name.split(".")[0]
+        inside = top == level if level in LEVELS else top not in LEVELS
         for index, bit in enumerate(net["bits"]):
             if isinstance(bit, str):
                 continue
             label = name if len(net["bits"]) == 1 else f"{name}[{index}]"
-            rank = (-name.count("."), len(name))
-            if bit not in names or rank < (-names[bit][0].count("."), len(names[bit][0])):
-                names[bit] = (name, label, len(net["bits"]), index)
+            rank = (not inside if level else False, -name.count("."), len(name))
+            if bit not in names or rank < names[bit][4]:
+                names[bit] = (name, label, len(net["bits"]), index, rank)
     return names
 
 
@@ -89,7 +91,7 @@ def expression(bit, module, names, driven, depth):
     if bit in names:
         return names[bit][1]
     if bit not in driven or depth == 0:
-        return "?"
+        return "<net>"
     cell = module["cells"][driven[bit][0]]
     kind = cell["type"]
     pins = cell["connections"]
@@ -105,6 +107,13 @@ def expression(bit, module, names, driven, depth):
             return f"{first[0]}[{first[3] + len(bits) - 1}:{first[3]}]"
         if all(b in ("0", "1") for b in bits):
             return str(int("".join(reversed(bits)), 2))
+        parts = []
+        for b in reversed(bits):
+            part = names[b][0] if b in names else expression(b, module, names, driven, depth - 1)
+            if not parts or parts[-1] != part:
+                parts.append(part)
+        if len(parts) <= 4:
+            return "{" + ", ".join(parts) + "}"
         return "{...}"
 
     if kind in OPERATORS and len(pins["Y"]) == 1:
@@ -116,10 +125,23 @@ def expression(bit, module, names, driven, depth):
     return f"<{kind}>"
 
 
+def describe(enable, reset, module, names, driven):
+    if enable is None:
+        return "1 (always)"
+    text = expression(enable[0], module, names, driven, 6)
+    if not enable[1]:
+        text = f"!{text}"
+    if reset is not None:
+        reset_text = expression(reset[0], module, names, driven, 3)
+        text = f"{text} || {'' if reset[1] else '!'}{reset_text}"
+    return text
+
+
 # LOAD AND STATE VECTORS
 def instrument(netlist):
     module = netlist["modules"]["ide_slice"]
     names = bit_names(module)
+    level_names = {level: bit_names(module, level) for level in LEVELS + ["top"]}
     driven = drivers(module)
     ports = {port["bits"][0]: name for name, port in module["ports"].items() if len(port["bits"]) == 1}
     next_bit = [max(b for net in module["netnames"].values() for b in net["bits"] if isinstance(b, int)) + 1]
@@ -160,7 +182,7 @@ def instrument(netlist):
             enable = (pins["EN"][0], polarity("EN_POLARITY"))
         if kind == "$sdffe":
             reset = (pins["SRST"][0], polarity("SRST_POLARITY"))
-        clock = ports.get(pins["CLK"][0], names.get(pins["CLK"][0], ("?", "?"))[1])
+        clock = ports.get(pins["CLK"][0], names.get(pins["CLK"][0], ("<net>", "<net>"))[1])
         key = (clock, enable, reset)
         groups.setdefault(key, []).append((name, pins["Q"]))
 
@@ -176,18 +198,13 @@ def instrument(netlist):
                 by_level[level].append((bit, label))
         if enable is None:
             load = "1"
-            text = "1 (always)"
         else:
             load = enable[0] if enable[1] else gate("$not", [enable[0]])
-            text = expression(enable[0], module, names, driven, 4)
-            if not enable[1]:
-                text = f"!{text}"
             if reset is not None:
                 active = reset[0] if reset[1] else gate("$not", [reset[0]])
                 load = gate("$or", [load, active])
-                reset_text = expression(reset[0], module, names, driven, 3)
-                text = f"{text} || {'' if reset[1] else '!'}{reset_text}"
         for level, members in by_level.items():
+            text = describe(enable, reset, module, level_names[level], driven)
             domain = re.sub(r"\W", "_", clock)
             index = len(vectors[domain])
             vectors[domain].append(load)
@@ -285,6 +302,11 @@ def registers_text(registers):
     return text
 
 
+def percent(count, cycles):
+    share = 100 * count / cycles
+    return f"{share:.1f}%" if share >= 1 or share == 0 else f"{share:.2f}%"
+
+
 def report(records, table_path, command, commit, figures, rows):
     lines = []
     levels = ["u_lane0", "u_lane1", "u_lane2", "u_lane3", "u_mac", "top"]
@@ -297,18 +319,19 @@ def report(records, table_path, command, commit, figures, rows):
         always = sum(r["bits"] for r in chosen if r["enable"] == "1 (always)")
         loading = sum(r["bits"] * r["loads"] / r["cycles"] for r in chosen)
         lines.append(f"{level}\n{'~' * len(level)}\n")
-        lines.append(f"{total} flop bits in {len(chosen)} groups. {gateable} bits load in under half the "
+        cycles = ", ".join(sorted({f"{r['cycles']} {r['clock']}" for r in chosen}))
+        lines.append(f"{total} flop bits in {len(chosen)} groups, over {cycles} cycles. {gateable} bits load in under half the "
                      f"cycles, {always} bits load in every cycle, and the bit-weighted load share is "
                      f"{100 * loading / total:.1f}%.\n")
         lines.append(".. list-table::\n   :header-rows: 1\n")
         lines.append("   * - group\n     - registers\n     - bits\n     - enable\n     - clock\n"
-                     "     - loading\n     - changing\n")
+                     "     - loading (cycles)\n     - changing\n")
         for number, r in enumerate(chosen[:rows]):
             enable = r["enable"] if len(r["enable"]) < 90 else r["enable"][:87] + "..."
             lines.append(f"   * - {number + 1}\n     - {registers_text(r['registers'])}\n     - {r['bits']}\n"
                          f"     - ``{enable}``\n     - {r['clock']}\n"
-                         f"     - {100 * r['loads'] / r['cycles']:.1f}%\n"
-                         f"     - {100 * r['changes'] / r['cycles']:.1f}%\n")
+                         f"     - {percent(r['loads'], r['cycles'])} ({r['loads']})\n"
+                         f"     - {percent(r['changes'], r['cycles'])}\n")
         rest = chosen[rows:]
         if rest:
             bits = sum(r["bits"] for r in rest)
