@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Measure how often each group of flops loads in the bench's workload run.
-
-Usage: activity.py [--tree DIR] [--out DIR] [--plusargs ARGS] [--threads N] [--table FILE]
-"""
 import argparse
 import collections
 import json
