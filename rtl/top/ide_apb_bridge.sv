@@ -3,6 +3,7 @@ module ide_apb_bridge (
   input  logic        apb_clk,
   input  logic        apb_rst_n,          // own domain, synchronized
   input  logic        core_rst_apb_n,     // core reset synchronized to apb_clk
+  input  logic        scan_en,
 
   // APB
   input  logic        psel,
@@ -63,12 +64,19 @@ module ide_apb_bridge (
   assign id_access = (paddr[11:2] == 10'd0);
 
   // Held request, changed only in IDLE while req is low
-  always_ff @(posedge apb_clk) begin
-    if (start) begin
-      req_addr <= paddr[11:2];
-      req_wdata <= pwdata;
-      req_write <= pwrite;
-    end
+  logic request_clk;
+
+  ide_clock_gate u_gate_request (
+    .clk         (apb_clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    req_addr <= paddr[11:2];
+    req_wdata <= pwdata;
+    req_write <= pwrite;
   end
 
   // STATE MACHINE
@@ -77,14 +85,10 @@ module ide_apb_bridge (
       state <= IDLE;
       req <= 1'b0;
       pready_q <= 1'b0;
-      prdata <= 32'd0;
-      pslverr <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (start && id_access) begin
-            prdata <= pwrite ? 32'd0 : ID_VALUE;
-            pslverr <= pwrite;
             pready_q <= 1'b1;
             state <= DONE;
           end else if (start) begin
@@ -99,8 +103,6 @@ module ide_apb_bridge (
             req <= 1'b0;
           end else if (req && ack_sync) begin
             req <= 1'b0;
-            prdata <= ack_rdata;
-            pslverr <= ack_error;
             pready_q <= 1'b1;
             state <= DONE;
           end else if (!req && !ack_sync) begin
@@ -113,6 +115,31 @@ module ide_apb_bridge (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // READ DATA
+  // It loads in reset, at an ID access and at the acknowledge, each a cycle of start or of
+  // WAIT with ack_sync high.
+  logic answer_clk;
+
+  ide_clock_gate u_gate_answer (
+    .clk         (apb_clk),
+    .enable      (!apb_rst_n || start || (state == WAIT && ack_sync)),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (!apb_rst_n) begin
+      prdata <= 32'd0;
+      pslverr <= 1'b0;
+    end else if (start && id_access) begin
+      prdata <= pwrite ? 32'd0 : ID_VALUE;
+      pslverr <= pwrite;
+    end else if (state == WAIT && core_running && req && ack_sync) begin
+      prdata <= ack_rdata;
+      pslverr <= ack_error;
     end
   end
 

@@ -2,6 +2,7 @@
 module ide_core (
   input  logic          core_clk,
   input  logic          core_rst_n,
+  input  logic          scan_en,
 
   // CACHE-MEM IN
   input  logic          cm_in_valid,
@@ -155,6 +156,7 @@ module ide_core (
   ide_core_issue u_issue (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .lane_entry_ready    (lane_entry_ready),
     .lane_entry_valid    (lane_entry_valid),
     .lane_entry_key      (lane_entry_key),
@@ -269,6 +271,7 @@ module ide_core (
   ) u_cm_fetch (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .flush            (cm_flush),
     .issue_data       (cm_issue_data),
     .issue_j0         (cm_issue_j0),
@@ -324,6 +327,7 @@ module ide_core (
   ) u_io_fetch (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .flush            (1'b0),
     .issue_data       (io_issue_data),
     .issue_j0         (io_issue_j0),
@@ -370,6 +374,7 @@ module ide_core (
   ide_core_cm_path u_cm_path (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .cm_in_valid       (cm_in_valid),
     .cm_in_ready       (cm_in_ready),
     .cm_in_data        (cm_in_data),
@@ -436,6 +441,7 @@ module ide_core (
   ide_core_io_ingress u_io_ingress (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .io_in_valid   (io_in_valid),
     .io_in_ready   (io_in_ready),
     .io_in_data    (io_in_data),
@@ -466,6 +472,7 @@ module ide_core (
 
   ide_core_io_hold u_io_hold (
     .clk           (core_clk),
+    .scan_en       (scan_en),
     .write_a       (hold_write_a),
     .write_a_index (hold_write_a_index),
     .write_a_data  (hold_write_a_data),
@@ -491,6 +498,7 @@ module ide_core (
   ide_core_io_desc u_io_desc (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .alloc        (desc_alloc),
     .alloc_sid    (desc_alloc_sid),
     .alloc_len    (desc_alloc_len),
@@ -533,6 +541,7 @@ module ide_core (
   ide_core_io_path u_io_path (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .desc_valid     (desc_head_valid),
     .desc_sid       (desc_head_sid),
     .desc_len       (desc_head_len),
@@ -581,6 +590,7 @@ module ide_core (
   ide_core_egress u_egress (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .cm_valid         (cm_data_valid),
     .cm_data          (cm_data),
     .cm_take          (cm_data_take),

@@ -2,6 +2,7 @@
 module ide_core_cm_path (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // PORT
   input  logic         cm_in_valid,
@@ -58,6 +59,7 @@ module ide_core_cm_path (
   // INPUT STAGE
   logic         beat_valid;
   logic [127:0] beat_data;
+  logic         beat_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,10 +69,15 @@ module ide_core_cm_path (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cm_in_valid && cm_in_ready) begin
-      beat_data <= cm_in_data;
-    end
+  ide_clock_gate u_gate_beat (
+    .clk         (clk),
+    .enable      (cm_in_valid && cm_in_ready),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= cm_in_data;
   end
 
   assign cm_accept = beat_valid;
@@ -118,6 +125,8 @@ module ide_core_cm_path (
   end
 
   // FOLD OUTPUT
+  logic fold_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cm_fold_valid <= 1'b0;
@@ -126,11 +135,16 @@ module ide_core_cm_path (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      cm_fold_data <= cipher;
-      cm_fold_last <= beat_last;
-    end
+  ide_clock_gate u_gate_fold (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fold_clk)
+  );
+
+  always_ff @(posedge fold_clk) begin
+    cm_fold_data <= cipher;
+    cm_fold_last <= beat_last;
   end
 
   // CIPHERTEXT QUEUE
@@ -143,6 +157,7 @@ module ide_core_cm_path (
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (1'b0),
     .push      (beat_valid),
     .push_data ({cipher, beat_last}),
@@ -162,6 +177,7 @@ module ide_core_cm_path (
   logic [1:0] tag_released;
   logic       tag_formed;
   logic       tag_form;
+  logic       tag_clk;
 
   assign cm_ghash_ready = !tag_formed && j0q_valid;
   assign tag_form = cm_ghash_valid && cm_ghash_ready;
@@ -184,10 +200,15 @@ module ide_core_cm_path (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag_form) begin
-      tag_out <= cm_ghash ^ j0q_data;
-    end
+  ide_clock_gate u_gate_tag (
+    .clk         (clk),
+    .enable      (tag_form),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag_out <= cm_ghash ^ j0q_data;
   end
 
   // FORCED REKEY

@@ -2,6 +2,7 @@
 module ide_core_egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // CACHE-MEM
   input  logic         cm_valid,
@@ -75,6 +76,28 @@ module ide_core_egress (
   // ct_out_ready only steers these two registers, so the port sees one gate before a flop.
   assign take = ct_out_valid && ct_out_ready;
 
+  // The output register loads only for a beat, and holds while ct_out_valid is low. The skid
+  // clock runs in stalled cycles, and push still picks the one that loads.
+  logic out_load;
+  logic out_clk;
+  logic skid_clk;
+
+  assign out_load = (!ct_out_valid || ct_out_ready) && (skid_valid || tag_valid || cm_valid || io_valid);
+
+  ide_clock_gate u_gate_out (
+    .clk         (clk),
+    .enable      (!rst_n || out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  ide_clock_gate u_gate_skid (
+    .clk         (clk),
+    .enable      (ct_out_valid && !ct_out_ready),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ct_out_valid <= 1'b0;
@@ -90,36 +113,43 @@ module ide_core_egress (
   end
 
   // the small fields have a reset, so no control output is unknown before the first beat
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_clk) begin
     if (!rst_n) begin
       ct_out_kind <= '0;
       ct_out_sid <= '0;
       ct_out_hdr_valid <= 1'b0;
       ct_out_len <= '0;
-    end else if (!ct_out_valid || ct_out_ready) begin
-      if (skid_valid) begin
-        {ct_out_kind, ct_out_sid, ct_out_hdr_valid, ct_out_len} <= {skid[138:133], skid[4:0]};
-      end else begin
-        {ct_out_kind, ct_out_sid, ct_out_hdr_valid, ct_out_len} <= {pick[138:133], pick[4:0]};
-      end
+    end else if (skid_valid) begin
+      {ct_out_kind, ct_out_sid, ct_out_hdr_valid, ct_out_len} <= {skid[138:133], skid[4:0]};
+    end else begin
+      {ct_out_kind, ct_out_sid, ct_out_hdr_valid, ct_out_len} <= {pick[138:133], pick[4:0]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!ct_out_valid || ct_out_ready) begin
-      if (skid_valid) begin
-        ct_out_data <= skid[BEAT_W-1 -: 128];
-        ct_out_hdr <= skid[132:5];
-      end else begin
-        ct_out_data <= pick[BEAT_W-1 -: 128];
-        ct_out_hdr <= pick[132:5];
-      end
-    end else if (push) begin
+  always_ff @(posedge out_clk) begin
+    if (skid_valid) begin
+      ct_out_data <= skid[BEAT_W-1 -: 128];
+      ct_out_hdr <= skid[132:5];
+    end else begin
+      ct_out_data <= pick[BEAT_W-1 -: 128];
+      ct_out_hdr <= pick[132:5];
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    if (push) begin
       skid <= pick;
     end
   end
 
   assign held = 2'(ct_out_valid) + 2'(skid_valid);
+
+  // a beat that becomes valid is one that the output register loaded
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!((!ct_out_valid || ct_out_ready) && (skid_valid || push) && !out_load));
+    end
+  end
 
   // BEAT COUNTERS
   always_ff @(posedge clk) begin

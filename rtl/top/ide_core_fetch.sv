@@ -7,6 +7,7 @@ module ide_core_fetch #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   flush,
 
   // ISSUE
@@ -126,9 +127,29 @@ module ide_core_fetch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_data) begin
-      order_lane[order_tail] <= issue_lane;
+  // The queue's clock runs for the group of four entries under the tail. issue_data is late
+  // and stays in the data path.
+  for (genvar group = 0; group < ORDER_DEPTH / 4; group++) begin : g_order
+    logic            order_clk;
+    logic [3:0][1:0] stored;
+
+    ide_clock_gate u_gate_order (
+      .clk         (clk),
+      .enable      (order_tail[5:2] == 4'(group)),
+      .test_enable (scan_en),
+      .gated_clk   (order_clk)
+    );
+
+    always_ff @(posedge order_clk) begin
+      for (int position = 0; position < 4; position++) begin
+        if (issue_data && order_tail[1:0] == 2'(position)) begin
+          stored[position] <= issue_lane;
+        end
+      end
+    end
+
+    for (genvar position = 0; position < 4; position++) begin : g_position
+      assign order_lane[4 * group + position] = stored[position];
     end
   end
 
@@ -227,11 +248,24 @@ module ide_core_fetch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (ret_data[lane]) begin
-        lane_entry[lane][lane_write[lane]] <= read_data[lane];
+  // one clock gate for each prefetch entry
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    for (genvar entry = 0; entry < PREFETCH; entry++) begin : g_entry
+      logic         entry_clk;
+      logic [127:0] stored;
+
+      ide_clock_gate u_gate_entry (
+        .clk         (clk),
+        .enable      (ret_data[lane] && lane_write[lane] == ENTRY_W'(entry)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored <= read_data[lane];
       end
+
+      assign lane_entry[lane][entry] = stored;
     end
   end
 
@@ -277,6 +311,7 @@ module ide_core_fetch #(
   ) u_records (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (flush),
     .push      (issue_j0),
     .push_data ({issue_lane, j0_write[issue_lane], issue_info}),
@@ -342,6 +377,7 @@ module ide_core_fetch #(
   ) u_j0_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (1'b0),
     .push      ((|ret_j0) && !j0_drop),
     .push_data (j0_return),

@@ -6,6 +6,7 @@ module ide_core_fifo #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               clear,
   input  logic               push,
   input  logic [WIDTH-1:0]   push_data,
@@ -53,10 +54,26 @@ module ide_core_fifo #(
   end
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_index] <= push_data;
+  // Each entry's clock runs only while the write pointer is on it. push can come late, so it
+  // stays in the data path and the gate sees flops alone.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored;
+
+    ide_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (write_index == INDEX_W'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (push) begin
+        stored <= push_data;
+      end
     end
+
+    assign entry[index] = stored;
   end
 
   // a loop over the entries keeps the read of a queue that is not a power of two defined

@@ -2,6 +2,7 @@
 module ide_core_io_desc (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // INGRESS
   input  logic        alloc,
@@ -103,21 +104,45 @@ module ide_core_io_desc (
   end
 
   // FIELDS
-  always_ff @(posedge clk) begin
-    if (alloc) begin
-      sid[alloc_index] <= alloc_sid;
-      len[alloc_index] <= alloc_len;
-      start[alloc_index] <= alloc_start;
+  // An entry's clock runs while one of the three pointers is on it, and the write strobes
+  // still pick what loads.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic       entry_clk;
+    logic [2:0] entry_sid;
+    logic [4:0] entry_len;
+    logic [7:0] entry_start;
+    logic [4:0] entry_beats;
+    logic [5:0] entry_ctx;
+
+    ide_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (alloc_index == 4'(index) || last_index == 4'(index) || issue_index == 4'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (alloc && alloc_index == 4'(index)) begin
+        entry_sid <= alloc_sid;
+        entry_len <= alloc_len;
+        entry_start <= alloc_start;
+      end
+      if (close && last_index == 4'(index)) begin
+        entry_beats <= close_beats;
+      end
+      if (alloc && alloc_closed && alloc_index == 4'(index)) begin
+        entry_beats <= alloc_beats;
+      end
+      if (issue_decide && issue_index == 4'(index)) begin
+        entry_ctx <= issue_ctx;
+      end
     end
-    if (close) begin
-      beats[last_index] <= close_beats;
-    end
-    if (alloc && alloc_closed) begin
-      beats[alloc_index] <= alloc_beats;
-    end
-    if (issue_decide) begin
-      ctx[issue_index] <= issue_ctx;
-    end
+
+    assign sid[index] = entry_sid;
+    assign len[index] = entry_len;
+    assign start[index] = entry_start;
+    assign beats[index] = entry_beats;
+    assign ctx[index] = entry_ctx;
   end
 
   // the counts tell a full queue from an empty one

@@ -1,6 +1,7 @@
 // io hold buffer: 256 words of 128 bits in two banks, even and odd words.
 module ide_core_io_hold (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         write_a,
   input  logic [7:0]   write_a_index,
   input  logic [127:0] write_a_data,
@@ -51,6 +52,7 @@ module ide_core_io_hold (
     for (genvar half = 0; half < 2; half++) begin : g_half
       ide_regfile_128x64 u_regfile (
         .clk        (clk),
+        .scan_en    (scan_en),
         .read       (bank_read[bank]),
         .read_addr  (read_index[7:1]),
         .read_data  (bank_read_data[bank][64*half +: 64]),

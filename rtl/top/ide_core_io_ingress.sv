@@ -2,6 +2,7 @@
 module ide_core_io_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // PORT
   input  logic         io_in_valid,
@@ -47,6 +48,7 @@ module ide_core_io_ingress (
   logic [127:0] beat_hdr;
   logic [2:0]   beat_sid;
   logic [4:0]   beat_len;
+  logic         beat_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,14 +58,19 @@ module ide_core_io_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (io_in_valid && io_in_ready) begin
-      beat_data <= io_in_data;
-      beat_first <= io_in_first;
-      beat_hdr <= io_in_hdr;
-      beat_sid <= io_in_sid;
-      beat_len <= io_in_len;
-    end
+  ide_clock_gate u_gate_beat (
+    .clk         (clk),
+    .enable      (io_in_valid && io_in_ready),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= io_in_data;
+    beat_first <= io_in_first;
+    beat_hdr <= io_in_hdr;
+    beat_sid <= io_in_sid;
+    beat_len <= io_in_len;
   end
 
   // TLP FRAMING

@@ -2,6 +2,7 @@
 module ide_core_io_path (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // DESCRIPTOR AT THE HEAD
   input  logic         desc_valid,
@@ -211,6 +212,7 @@ module ide_core_io_path (
   ) u_stage (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (1'b0),
     .push      (flight),
     .push_data ({hold_data, flight_header, flight_last, flight_sid, flight_len, flight_ctx}),
@@ -267,7 +269,18 @@ module ide_core_io_path (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The fold register's clock runs while the stage holds a word. stage_pop waits on the
+  // keystream and the partition's ready, too late for the gate.
+  logic fold_clk;
+
+  ide_clock_gate u_gate_fold (
+    .clk         (clk),
+    .enable      (stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fold_clk)
+  );
+
+  always_ff @(posedge fold_clk) begin
     if (stage_pop) begin
       io_fold_data <= stage_header ? stage_data : cipher;
       io_fold_first <= stage_header;
@@ -283,6 +296,7 @@ module ide_core_io_path (
   ) u_out (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (1'b0),
     .push      (out_push),
     .push_data (out_push_data),
@@ -304,6 +318,7 @@ module ide_core_io_path (
   ) u_header (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (1'b0),
     .push      (header_push),
     .push_data ({stage_data, stage_len}),
@@ -371,10 +386,20 @@ module ide_core_io_path (
     end
   end
 
+  logic mac_clk;
+
+  ide_clock_gate u_gate_mac (
+    .clk         (clk),
+    .enable      (j0q_pop),
+    .test_enable (scan_en),
+    .gated_clk   (mac_clk)
+  );
+
+  always_ff @(posedge mac_clk) begin
+    mac_data <= io_ghash ^ j0q_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (j0q_pop) begin
-      mac_data <= io_ghash ^ j0q_data;
-    end
     if (out_pop && head_mac_after) begin
       mac_sid <= head_sid;
     end
@@ -384,6 +409,7 @@ module ide_core_io_path (
     if (rst_n) begin
       assert (!(out_take && !out_valid));
       assert (!(header_push && header_count == 2'd2));
+      assert (!(stage_pop && !stage_valid));
     end
   end
 

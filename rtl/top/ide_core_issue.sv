@@ -4,6 +4,7 @@ module ide_core_issue
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // LANE ENTRY
   input  logic [3:0]            lane_entry_ready,
@@ -387,10 +388,20 @@ module ide_core_issue
     if (io_state == IO_IDLE && desc_valid) begin
       io_iss_sid <= desc_sid;
     end
-    if (io_state == IO_REQUEST && io_iss_valid) begin
-      io_key <= io_iss_key;
-      io_iv <= io_iss_iv;
-    end
+  end
+
+  logic io_key_clk;
+
+  ide_clock_gate u_gate_io_key (
+    .clk         (clk),
+    .enable      (io_state == IO_REQUEST && io_iss_valid),
+    .test_enable (scan_en),
+    .gated_clk   (io_key_clk)
+  );
+
+  always_ff @(posedge io_key_clk) begin
+    io_key <= io_iss_key;
+    io_iv <= io_iss_iv;
   end
 
   assign desc_decide = (io_state == IO_REQUEST) && (io_iss_valid || io_iss_drop);
@@ -427,14 +438,43 @@ module ide_core_issue
     end
   end
 
+  // The result register's clock runs while a request is outstanding, which covers the edge
+  // of hash_done.
+  logic hash_key_clk;
+  logic hash_result_clk;
+
+  ide_clock_gate u_gate_hash_key (
+    .clk         (clk),
+    .enable      (hreq_valid && hreq_ready),
+    .test_enable (scan_en),
+    .gated_clk   (hash_key_clk)
+  );
+
+  ide_clock_gate u_gate_hash_result (
+    .clk         (clk),
+    .enable      (!hreq_ready),
+    .test_enable (scan_en),
+    .gated_clk   (hash_result_clk)
+  );
+
+  always_ff @(posedge hash_key_clk) begin
+    hash_key <= hreq_key;
+  end
+
   always_ff @(posedge clk) begin
-    if (hreq_valid && hreq_ready) begin
-      hash_key <= hreq_key;
-    end
     if (hash_grant) begin
       hash_lane <= lane_pick;
     end
+  end
+
+  always_ff @(posedge hash_result_clk) begin
     hresp_data <= lane_done_data[128*hash_lane +: 128];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(hash_done && hreq_ready));
+    end
   end
 
 endmodule

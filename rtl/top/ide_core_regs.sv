@@ -3,6 +3,7 @@ module ide_core_regs (
   input  logic          core_clk,
   input  logic          core_rst_n,         // own domain, synchronized
   input  logic          apb_rst_core_n,     // APB reset synchronized to core_clk
+  input  logic          scan_en,
 
   // CROSSING FROM THE APB DOMAIN
   input  logic          req,
@@ -136,21 +137,46 @@ module ide_core_regs (
     end
   end
 
+  // CLOCK GATES
+  // Registers written over APB load in a cycle of apply with a write, or in reset. The
+  // decode stays in the data path, so each gate sees flops and one or two gates.
+  logic command_clk;
+  logic answer_clk;
+  logic write_clk;
+  logic [3:0] count_clk;
+
+  ide_clock_gate u_gate_command (
+    .clk         (core_clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  ide_clock_gate u_gate_answer (
+    .clk         (core_clk),
+    .enable      (apply),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  ide_clock_gate u_gate_write (
+    .clk         (core_clk),
+    .enable      (!core_rst_n || (apply && cmd_write)),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   // Request data is stable from before req rose until ack is seen
-  always_ff @(posedge core_clk) begin
-    if (take) begin
-      cmd_addr <= req_addr;
-      cmd_wdata <= req_wdata;
-      cmd_write <= req_write;
-    end
+  always_ff @(posedge command_clk) begin
+    cmd_addr <= req_addr;
+    cmd_wdata <= req_wdata;
+    cmd_write <= req_write;
   end
 
   // Answer held until the next request
-  always_ff @(posedge core_clk) begin
-    if (apply) begin
-      ack_rdata <= read_value;
-      ack_error <= error;
-    end
+  always_ff @(posedge answer_clk) begin
+    ack_rdata <= read_value;
+    ack_error <= error;
   end
 
   // DECODE
@@ -228,7 +254,7 @@ module ide_core_regs (
   assign write_enable = apply & cmd_write & !error;
 
   // CONFIGURATION REGISTERS
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge write_clk) begin
     if (!core_rst_n) begin
       ctrl_cm_en <= 1'b0;
       ctrl_io_en <= 8'd0;
@@ -267,7 +293,7 @@ module ide_core_regs (
   assign cfg_epoch_len = epoch_len;
 
   // STATUS
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge write_clk) begin
     if (!core_rst_n) begin
       status_core_reset <= 1'b1;
     end else if (write_enable && (cmd_addr == WORD_STATUS) && cmd_wdata[0]) begin
@@ -302,7 +328,7 @@ module ide_core_regs (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge write_clk) begin
     if (!core_rst_n) begin
       load_ctx <= 6'd0;
     end else if (key_command) begin
@@ -310,7 +336,7 @@ module ide_core_regs (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge write_clk) begin
     if (key_command) begin
       load_key <= key_stage;
       load_iv <= iv_stage;
@@ -332,7 +358,7 @@ module ide_core_regs (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge write_clk) begin
     if (!core_rst_n) begin
       arm_stream <= 4'd0;
       arm_ctx <= 6'd0;
@@ -345,25 +371,56 @@ module ide_core_regs (
   end
 
   // COUNTERS
-  always_ff @(posedge core_clk) begin
+  // one gate per counter, open in reset and at its count pulse
+  logic [3:0] count_pulse;
+
+  assign count_pulse = {fold_conflict, stat_io_dropped, stat_io_mac_sent, stat_cm_tag_sent};
+
+  for (genvar counter = 0; counter < 4; counter++) begin : g_count_gate
+    ide_clock_gate u_gate_count (
+      .clk         (core_clk),
+      .enable      (!core_rst_n || count_pulse[counter]),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk[counter])
+    );
+  end
+
+  always_ff @(posedge count_clk[0]) begin
     if (!core_rst_n) begin
       cm_epochs <= 32'd0;
+    end else begin
+      cm_epochs <= cm_epochs + 32'd1;
+    end
+  end
+
+  always_ff @(posedge count_clk[1]) begin
+    if (!core_rst_n) begin
       io_tlps <= 32'd0;
+    end else begin
+      io_tlps <= io_tlps + 32'd1;
+    end
+  end
+
+  always_ff @(posedge count_clk[2]) begin
+    if (!core_rst_n) begin
       io_dropped <= 32'd0;
+    end else begin
+      io_dropped <= io_dropped + 32'd1;
+    end
+  end
+
+  always_ff @(posedge count_clk[3]) begin
+    if (!core_rst_n) begin
       fold_conflicts <= 32'd0;
     end else begin
-      if (stat_cm_tag_sent) begin
-        cm_epochs <= cm_epochs + 32'd1;
-      end
-      if (stat_io_mac_sent) begin
-        io_tlps <= io_tlps + 32'd1;
-      end
-      if (stat_io_dropped) begin
-        io_dropped <= io_dropped + 32'd1;
-      end
-      if (fold_conflict) begin
-        fold_conflicts <= fold_conflicts + 32'd1;
-      end
+      fold_conflicts <= fold_conflicts + 32'd1;
+    end
+  end
+
+  // every APB write to a register happens with its gate open
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (!(write_enable && !(apply && cmd_write)));
     end
   end
 

@@ -6,6 +6,7 @@ module ide_regs (
   input  logic          core_clk,
   input  logic          core_rst_n,         // core reset synchronized to core_clk
   input  logic          apb_rst_core_n,     // APB reset synchronized to core_clk
+  input  logic          scan_en,
 
   // APB
   input  logic          apb_psel,
@@ -59,6 +60,7 @@ module ide_regs (
     .apb_clk        (apb_clk),
     .apb_rst_n      (apb_rst_n),
     .core_rst_apb_n (core_rst_apb_n),
+    .scan_en        (scan_en),
     .psel           (apb_psel),
     .penable        (apb_penable),
     .pwrite         (apb_pwrite),
@@ -80,6 +82,7 @@ module ide_regs (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
     .apb_rst_core_n      (apb_rst_core_n),
+    .scan_en             (scan_en),
     .req                 (req),
     .req_addr            (req_addr),
     .req_wdata           (req_wdata),

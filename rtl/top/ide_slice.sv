@@ -190,6 +190,7 @@ module ide_slice (
   ide_core u_core (
     .core_clk             (core_clk),
     .core_rst_n           (core_rst_sync_n),
+    .scan_en              (scan_en),
     .cm_in_valid          (cm_in_valid),
     .cm_in_data           (cm_in_data),
     .cm_in_ready          (core_cm_in_ready),
@@ -442,6 +443,7 @@ module ide_slice (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_sync_n),
     .apb_rst_core_n      (apb_rst_core_n),
+    .scan_en             (scan_en),
     .apb_psel            (apb_psel),
     .apb_penable         (apb_penable),
     .apb_pwrite          (apb_pwrite),

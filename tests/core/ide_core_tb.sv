@@ -113,7 +113,7 @@ module ide_core_tb;
   logic          stat_io_mac_sent;
   logic          stat_io_dropped;
 
-  ide_core dut (.*, .core_clk(clk), .core_rst_n(rst_n));
+  ide_core dut (.*, .core_clk(clk), .core_rst_n(rst_n), .scan_en(1'b0));
 
   // STAND-IN FUNCTIONS
   // The lanes return a keyed mix of the block and the MAC a rotate-and-XOR chain; both only

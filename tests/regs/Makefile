@@ -2,7 +2,8 @@ ROOT := $(abspath ../..)
 RTL_DIR ?= $(ROOT)/rtl
 BUILD ?= $(ROOT)/build/top_rtl/regs_tb
 SEEDS := 1 2 3
-RTL := $(RTL_DIR)/cdc/ide_sync.sv $(RTL_DIR)/cdc/ide_reset_sync.sv \
+RTL := $(RTL_DIR)/models/ICGx1_ASAP7_75t_L.v $(RTL_DIR)/cells/ide_clock_gate.sv \
+       $(RTL_DIR)/cdc/ide_sync.sv $(RTL_DIR)/cdc/ide_reset_sync.sv \
        $(RTL_DIR)/top/ide_apb_bridge.sv $(RTL_DIR)/top/ide_core_regs.sv \
        $(RTL_DIR)/top/ide_regs.sv $(RTL_DIR)/top/ide_mesh.sv
 BENCH := ide_mac_stub.sv ide_regs_tb.sv

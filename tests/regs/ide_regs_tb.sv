@@ -126,6 +126,7 @@ module ide_regs_tb;
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_sync_n),
     .apb_rst_core_n      (apb_rst_core_n),
+    .scan_en             (1'b0),
     .apb_psel            (psel),
     .apb_penable         (penable),
     .apb_pwrite          (pwrite),
