@@ -55,22 +55,17 @@ module ide_core_fifo #(
 
   // STORAGE
   // Each entry's clock runs only while the write pointer is on it. push can come late, so it
-  // stays in the data path and the gate sees flops alone. An entry narrower than eight bits
-  // would not pay for its gate and takes the clock as it comes.
+  // stays in the data path and the gate sees flops alone.
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] stored;
 
-    if (WIDTH >= 8) begin : g_gated
-      ide_clock_gate u_gate_entry (
-        .clk         (clk),
-        .enable      (write_index == INDEX_W'(index)),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-    end else begin : g_free
-      assign entry_clk = clk;
-    end
+    ide_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (write_index == INDEX_W'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
     always_ff @(posedge entry_clk) begin
       if (push) begin
