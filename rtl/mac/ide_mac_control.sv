@@ -151,6 +151,7 @@ module ide_mac_control (
   logic [3:0] arm_q_stream;
   logic [5:0] arm_q_ctx;
   logic       arm_q_force;
+  logic [3:0] arm_slot;
   logic       arm_refuse;
   logic       arm_accept;
   logic       arm_immediate;
@@ -171,6 +172,11 @@ module ide_mac_control (
     arm_q_force <= arm_force;
   end
 
+  // Streams 9 to 15 are refused, yet the arrays are read before the refusal masks them. Bit 3
+  // alone selects the last entry, so those codes still name an entry and no access leaves the
+  // nine.
+  assign arm_slot = arm_q_stream[3] ? 4'd8 : arm_q_stream;
+
   // A context that is being loaded counts as not loaded.
   assign arm_refuse = arm_q_stream > 4'd8
                       || !loaded[arm_q_ctx]
@@ -178,7 +184,7 @@ module ide_mac_control (
                       || context_in_use(arm_q_ctx, active_valid, pending_valid)
                       || (load_state != LOAD_IDLE && load_ctx_q == arm_q_ctx);
   assign arm_accept = arm_q_valid && !arm_refuse;
-  assign arm_immediate = arm_accept && !active_valid[arm_q_stream];
+  assign arm_immediate = arm_accept && !active_valid[arm_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -361,12 +367,12 @@ module ide_mac_control (
         io_fresh[io_target] <= 1'b0;
       end
       if (arm_immediate) begin
-        active_valid[arm_q_stream] <= 1'b1;
+        active_valid[arm_slot] <= 1'b1;
         if (arm_q_stream != 4'd0) begin
           io_fresh[3'(arm_q_stream - 4'd1)] <= 1'b1;
         end
       end else if (arm_accept) begin
-        pending_valid[arm_q_stream] <= 1'b1;
+        pending_valid[arm_slot] <= 1'b1;
         if (arm_q_stream == 4'd0 && arm_q_force) begin
           force_pending <= 1'b1;
         end
@@ -382,9 +388,9 @@ module ide_mac_control (
       active_ctx[io_stream] <= pending_ctx[io_stream];
     end
     if (arm_immediate) begin
-      active_ctx[arm_q_stream] <= arm_q_ctx;
+      active_ctx[arm_slot] <= arm_q_ctx;
     end else if (arm_accept) begin
-      pending_ctx[arm_q_stream] <= arm_q_ctx;
+      pending_ctx[arm_slot] <= arm_q_ctx;
     end
   end
 
@@ -563,6 +569,9 @@ module ide_mac_control (
       assert (!(key_write && !phase));
       assert (!(subkey_read && phase));
       assert (!(subkey_write && phase));
+      assert (!arm_accept || arm_q_stream < 4'd9);
+      assert (io_stream < 4'd9);
+      assert (io_target_stream < 4'd9);
     end
   end
 
