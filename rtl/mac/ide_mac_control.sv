@@ -152,6 +152,7 @@ module ide_mac_control (
   logic [5:0] arm_q_ctx;
   logic       arm_q_force;
   logic [3:0] arm_slot;
+  logic       arm_slot_active;
   logic       arm_refuse;
   logic       arm_accept;
   logic       arm_immediate;
@@ -176,6 +177,7 @@ module ide_mac_control (
   // alone selects the last entry, so those codes still name an entry and no access leaves the
   // nine.
   assign arm_slot = arm_q_stream[3] ? 4'd8 : arm_q_stream;
+  assign arm_slot_active = arm_q_stream[3] ? active_valid[8] : active_valid[arm_q_stream[2:0]];
 
   // A context that is being loaded counts as not loaded.
   assign arm_refuse = arm_q_stream > 4'd8
@@ -184,7 +186,7 @@ module ide_mac_control (
                       || context_in_use(arm_q_ctx, active_valid, pending_valid)
                       || (load_state != LOAD_IDLE && load_ctx_q == arm_q_ctx);
   assign arm_accept = arm_q_valid && !arm_refuse;
-  assign arm_immediate = arm_accept && !active_valid[arm_slot];
+  assign arm_immediate = arm_accept && !arm_slot_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
