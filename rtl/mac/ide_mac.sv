@@ -121,6 +121,7 @@ module ide_mac (
   ide_mac_control u_control (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .phase              (phase),
     .load_valid         (load_valid),
     .load_ready         (load_ready),
@@ -192,6 +193,7 @@ module ide_mac (
   ide_mac_fold u_fold (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .phase          (phase),
     .cm_fold_valid  (cm_fold_valid),
     .cm_fold_data   (cm_fold_data),
@@ -248,9 +250,46 @@ module ide_mac (
   assign count_read_enable = count_read && core_rst_n;
   assign count_write_enable = count_write && core_rst_n;
 
+  // MEMORY CLOCK GATES
+  // A macro's clock pin draws power in every cycle, and these macros are accessed rarely, so
+  // each clock runs only in a cycle with an access. The read data then holds instead of
+  // turning unknown, and no reader looks at it after its own cycle.
+  logic key_clk;
+  logic subkey_clk;
+  logic square_clk;
+  logic count_clk;
+
+  ide_clock_gate u_key_gate (
+    .clk         (core_clk),
+    .enable      (key_read_enable || key_write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
+  ide_clock_gate u_subkey_gate (
+    .clk         (core_clk),
+    .enable      (subkey_read_enable || subkey_write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (subkey_clk)
+  );
+
+  ide_clock_gate u_square_gate (
+    .clk         (core_clk),
+    .enable      (fold_read_enable || square_write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  ide_clock_gate u_count_gate (
+    .clk         (core_clk),
+    .enable      (count_read_enable || count_write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
   // key store: row c holds the key of context c
   ide_sram_64x256 u_key_store (
-    .clk   (core_clk),
+    .clk   (key_clk),
     .read  (key_read_enable),
     .write (key_write_enable),
     .addr  (key_addr),
@@ -260,7 +299,7 @@ module ide_mac (
 
   // subkey store: row c holds {H, IV, 32 zero bits}
   ide_sram_64x256 u_subkey_store (
-    .clk   (core_clk),
+    .clk   (subkey_clk),
     .read  (subkey_read_enable),
     .write (subkey_write_enable),
     .addr  (phase ? fold_read_ctx : issue_subkey_addr),
@@ -270,7 +309,7 @@ module ide_mac (
 
   // H squared of context c, high and low halves
   ide_regfile_64x64 u_square_high (
-    .clk        (core_clk),
+    .clk        (square_clk),
     .read       (fold_read_enable),
     .read_addr  (fold_read_ctx),
     .read_data  (square_rdata[127:64]),
@@ -281,7 +320,7 @@ module ide_mac (
   );
 
   ide_regfile_64x64 u_square_low (
-    .clk        (core_clk),
+    .clk        (square_clk),
     .read       (fold_read_enable),
     .read_addr  (fold_read_ctx),
     .read_data  (square_rdata[63:0]),
@@ -293,7 +332,7 @@ module ide_mac (
 
   // invocation of each stream's active context, row s for stream s
   ide_regfile_64x64 u_invocation (
-    .clk        (core_clk),
+    .clk        (count_clk),
     .read       (count_read_enable),
     .read_addr  (count_read_addr),
     .read_data  (count_rdata),

@@ -2,6 +2,7 @@
 module ide_mac_control (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         phase,               // 0 in the issue side's cycles, 1 in the fold side's
 
   // key load
@@ -231,10 +232,30 @@ module ide_mac_control (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic cm_context_clk;
+  logic cm_invocation_clk;
+
+  ide_clock_gate u_cm_context_gate (
+    .clk         (clk),
+    .enable      (cm_state == ISSUE_CAPTURE),
+    .test_enable (scan_en),
+    .gated_clk   (cm_context_clk)
+  );
+
+  ide_clock_gate u_cm_invocation_gate (
+    .clk         (clk),
+    .enable      (cm_state == ISSUE_CAPTURE || cm_boundary),
+    .test_enable (scan_en),
+    .gated_clk   (cm_invocation_clk)
+  );
+
+  always_ff @(posedge cm_context_clk) begin
+    cm_key_q <= key_rdata;
+    cm_iv_high_q <= subkey_rdata[127:96];
+  end
+
+  always_ff @(posedge cm_invocation_clk) begin
     if (cm_state == ISSUE_CAPTURE) begin
-      cm_key_q <= key_rdata;
-      cm_iv_high_q <= subkey_rdata[127:96];
       cm_invocation_q <= subkey_rdata[95:32];
     end else if (cm_boundary && !cm_activate) begin
       cm_invocation_q <= cm_invocation_q + 64'd1;
@@ -310,11 +331,34 @@ module ide_mac_control (
     if (io_switch) begin
       io_target <= io_iss_sid;
     end
+  end
+
+  logic io_context_clk;
+  logic io_invocation_clk;
+
+  ide_clock_gate u_io_context_gate (
+    .clk         (clk),
+    .enable      (io_state == IO_CAPTURE),
+    .test_enable (scan_en),
+    .gated_clk   (io_context_clk)
+  );
+
+  ide_clock_gate u_io_invocation_gate (
+    .clk         (clk),
+    .enable      (io_state == IO_CAPTURE || io_iss_tlp_done),
+    .test_enable (scan_en),
+    .gated_clk   (io_invocation_clk)
+  );
+
+  always_ff @(posedge io_context_clk) begin
+    io_sid_q <= io_target;
+    io_ctx_q <= active_ctx[io_target_stream];
+    io_key_q <= key_rdata;
+    io_iv_high_q <= subkey_rdata[127:96];
+  end
+
+  always_ff @(posedge io_invocation_clk) begin
     if (io_state == IO_CAPTURE) begin
-      io_sid_q <= io_target;
-      io_ctx_q <= active_ctx[io_target_stream];
-      io_key_q <= key_rdata;
-      io_iv_high_q <= subkey_rdata[127:96];
       if (io_fresh[io_target]) begin
         io_invocation_q <= subkey_rdata[95:32];
       end else begin
@@ -382,7 +426,28 @@ module ide_mac_control (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // STREAM STATE GATE
+  // Open for an arm, for a cache-mem boundary or switch with stream 0 armed, for an io request
+  // with an io stream armed, for the load's write and store, and in reset. These contain every
+  // change of the stream contexts and of the loaded and used flags, from flops and pins alone.
+  logic stream_enable;
+  logic stream_clk;
+
+  assign stream_enable = arm_q_valid
+                         || (pending_valid[0] && (cm_iss_epoch_done || cm_force_switch))
+                         || (pending_valid[8:1] != '0 && io_iss_req)
+                         || load_state == LOAD_WRITE
+                         || load_state == LOAD_STORE
+                         || !rst_n;
+
+  ide_clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (stream_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk) begin
     if (cm_activate) begin
       active_ctx[0] <= pending_ctx[0];
     end
@@ -474,18 +539,44 @@ module ide_mac_control (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_state == LOAD_IDLE) begin
-      load_ctx_q <= load_ctx;
-      load_key_q <= load_key;
-      load_iv_q <= load_iv;
-    end
-    if (load_state == LOAD_RESPONSE) begin
-      load_h_q <= hresp_data;
-    end
-    if (load_state == LOAD_SQUARE) begin
-      load_square_q <= derive_result;
-    end
+  // The request is taken only when accepted, so the key, IV and context hold from then on.
+  logic load_request_clk;
+  logic load_h_clk;
+  logic load_square_clk;
+
+  ide_clock_gate u_load_request_gate (
+    .clk         (clk),
+    .enable      (load_state == LOAD_IDLE && load_valid),
+    .test_enable (scan_en),
+    .gated_clk   (load_request_clk)
+  );
+
+  ide_clock_gate u_load_h_gate (
+    .clk         (clk),
+    .enable      (load_state == LOAD_RESPONSE),
+    .test_enable (scan_en),
+    .gated_clk   (load_h_clk)
+  );
+
+  ide_clock_gate u_load_square_gate (
+    .clk         (clk),
+    .enable      (load_state == LOAD_SQUARE),
+    .test_enable (scan_en),
+    .gated_clk   (load_square_clk)
+  );
+
+  always_ff @(posedge load_request_clk) begin
+    load_ctx_q <= load_ctx;
+    load_key_q <= load_key;
+    load_iv_q <= load_iv;
+  end
+
+  always_ff @(posedge load_h_clk) begin
+    load_h_q <= hresp_data;
+  end
+
+  always_ff @(posedge load_square_clk) begin
+    load_square_q <= derive_result;
   end
 
   always_ff @(posedge clk) begin
@@ -512,7 +603,7 @@ module ide_mac_control (
   assign invalidate_ctx = load_ctx_q;
 
   // A context is used from its activation until its next load.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stream_clk) begin
     if (!rst_n) begin
       loaded <= '0;
       used <= '0;
@@ -574,6 +665,7 @@ module ide_mac_control (
       assert (!arm_accept || arm_q_stream < 4'd9);
       assert (io_stream < 4'd9);
       assert (io_target_stream < 4'd9);
+      assert (!(cm_activate || io_activate || arm_accept) || stream_enable);
     end
   end
 

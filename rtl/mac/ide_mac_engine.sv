@@ -4,6 +4,8 @@ module ide_mac_engine #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 operand_enable,  // 1 in every cycle with issue
   input  logic                 issue,           // operand and multiplicand below enter stage 1
   input  logic [TAG_WIDTH-1:0] issue_tag,
   input  logic [127:0]         operand,         // B, or X xor B, GCM block order
@@ -51,6 +53,8 @@ module ide_mac_engine #(
   logic [158:0] partial_q [4];
   logic [254:0] full_product;
   logic [127:0] reduced;
+  logic         operand_clk;
+  logic         partial_clk;
 
   // The result of stage 2 arrives last, so it joins the operand through one gate.
   assign operand_full = operand ^ (result & {128{add_result}});
@@ -62,15 +66,32 @@ module ide_mac_engine #(
     assign result[127 - i] = reduced[i];
   end
 
+  // CLOCK GATES
+  // Both stages hold while no operation passes, so the array does not toggle between blocks.
+  ide_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_enable),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  ide_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
   // OPERAND REGISTERS
   // The multiplicand reaches all 128 rows, so it is held in four register copies, one for
   // each group of 32 rows, instead of one net with a buffer tree. The operand is copied the
   // same way by column group.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     for (int copy = 0; copy < 4; copy++) begin
       operand_copy[copy] <= operand_poly;
       multiplicand_copy[copy] <= multiplicand_poly;
     end
+    stage1_tag <= issue_tag;
   end
 
   always_ff @(posedge clk) begin
@@ -81,11 +102,6 @@ module ide_mac_engine #(
       stage1_valid <= issue;
       result_valid <= stage1_valid;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    stage1_tag <= issue_tag;
-    result_tag <= stage1_tag;
   end
 
   // STAGE 1: four row groups of 32 by 128
@@ -102,10 +118,11 @@ module ide_mac_engine #(
     );
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge partial_clk) begin
     for (int g = 0; g < 4; g++) begin
       partial_q[g] <= group_product[g];
     end
+    result_tag <= stage1_tag;
   end
 
   // STAGE 2: join the groups and reduce
@@ -119,6 +136,13 @@ module ide_mac_engine #(
   for (genvar i = 0; i < 128; i++) begin : g_reduce
     localparam logic [126:0] FOLD = fold_column(i);
     assign reduced[i] = full_product[i] ^ (^(full_product[254:128] & FOLD));
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(issue && !operand_enable));
+    end
   end
 
 endmodule

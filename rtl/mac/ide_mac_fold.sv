@@ -2,6 +2,7 @@
 module ide_mac_fold (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         phase,             // 1 in the fold side's cycles of the subkey store
 
   // cache-mem fold
@@ -52,7 +53,7 @@ module ide_mac_fold (
 
   // INPUT REGISTERS
   // The fold inputs have 20% of the period outside, so they are registered at the pins.
-  // The data registers load in every cycle, and only the valids have a reset.
+  // The data registers load with their valid, and only the valids have a reset.
   logic         cm_pin_valid;
   logic [127:0] cm_pin_data;
   logic         cm_pin_last;
@@ -76,9 +77,29 @@ module ide_mac_fold (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic cm_pin_clk;
+  logic io_pin_clk;
+
+  ide_clock_gate u_cm_pin_gate (
+    .clk         (clk),
+    .enable      (cm_fold_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cm_pin_clk)
+  );
+
+  ide_clock_gate u_io_pin_gate (
+    .clk         (clk),
+    .enable      (io_fold_valid),
+    .test_enable (scan_en),
+    .gated_clk   (io_pin_clk)
+  );
+
+  always_ff @(posedge cm_pin_clk) begin
     cm_pin_data <= cm_fold_data;
     cm_pin_last <= cm_fold_last;
+  end
+
+  always_ff @(posedge io_pin_clk) begin
     io_pin_data <= io_fold_data;
     io_pin_first <= io_fold_first;
     io_pin_last <= io_fold_last;
@@ -118,13 +139,24 @@ module ide_mac_fold (
     end
   end
 
-  // The free entry at the write pointer takes the inputs in every cycle, so the valid does
-  // not fan out to the entry's enables.
-  always_ff @(posedge clk) begin
-    if (cm_count != 3'd4) begin
-      cm_data[cm_write_pointer] <= cm_pin_data;
-      cm_end[cm_write_pointer] <= cm_push_end;
-      cm_has_data[cm_write_pointer] <= cm_pin_valid;
+  // Each entry has its own clock gate, which opens for a push at the write pointer.
+  for (genvar e = 0; e < 4; e++) begin : g_cm_entry
+    logic load;
+    logic gated_clk;
+
+    assign load = cm_push && cm_count != 3'd4 && cm_write_pointer == 2'(e);
+
+    ide_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      cm_data[e] <= cm_pin_data;
+      cm_end[e] <= cm_push_end;
+      cm_has_data[e] <= cm_pin_valid;
     end
   end
 
@@ -267,21 +299,32 @@ module ide_mac_fold (
 
   // The pointers count 0 to 2. Bit 1 alone selects the last entry and bit 0 the other two, so
   // that code 3, which is never reached, still names an entry and no access leaves the array.
-  always_ff @(posedge clk) begin
-    if (io_count != 2'(IO_DEPTH)) begin
-      if (io_write_pointer[1]) begin
-        io_data[IO_DEPTH-1] <= io_pin_data;
-        io_first[IO_DEPTH-1] <= io_pin_first;
-        io_last[IO_DEPTH-1] <= io_pin_last;
-        io_ctx[IO_DEPTH-1] <= io_pin_ctx;
-        io_length[IO_DEPTH-1] <= io_pin_len;
-      end else begin
-        io_data[io_write_pointer[0]] <= io_pin_data;
-        io_first[io_write_pointer[0]] <= io_pin_first;
-        io_last[io_write_pointer[0]] <= io_pin_last;
-        io_ctx[io_write_pointer[0]] <= io_pin_ctx;
-        io_length[io_write_pointer[0]] <= io_pin_len;
-      end
+  // Each entry has its own clock gate, which opens for a push at the write pointer.
+  for (genvar e = 0; e < IO_DEPTH; e++) begin : g_io_entry
+    logic selected;
+    logic load;
+    logic gated_clk;
+
+    if (e == IO_DEPTH - 1) begin : g_last
+      assign selected = io_write_pointer[1];
+    end else begin : g_other
+      assign selected = !io_write_pointer[1] && io_write_pointer[0] == 1'(e);
+    end
+    assign load = io_push && io_count != 2'(IO_DEPTH) && selected;
+
+    ide_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      io_data[e] <= io_pin_data;
+      io_first[e] <= io_pin_first;
+      io_last[e] <= io_pin_last;
+      io_ctx[e] <= io_pin_ctx;
+      io_length[e] <= io_pin_len;
     end
   end
 
@@ -359,22 +402,51 @@ module ide_mac_fold (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_pending && !fetch_for_io) begin
-      next_ctx <= fetch_ctx;
-      next_h <= h_rdata;
-      next_square <= square_rdata;
-    end
+  // The current context's gate opens while a next context is held, which every swap needs,
+  // because the swap itself comes too late in the cycle for a gate.
+  logic next_clk;
+  logic current_clk;
+  logic io_context_clk;
+
+  ide_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (fetch_pending && !fetch_for_io),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  ide_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (next_valid),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  ide_clock_gate u_io_context_gate (
+    .clk         (clk),
+    .enable      (fetch_pending && fetch_for_io),
+    .test_enable (scan_en),
+    .gated_clk   (io_context_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_ctx <= fetch_ctx;
+    next_h <= h_rdata;
+    next_square <= square_rdata;
+  end
+
+  always_ff @(posedge current_clk) begin
     if (current_swap) begin
       current_ctx <= next_ctx;
       current_h <= next_h;
       current_square <= next_square;
     end
-    if (fetch_pending && fetch_for_io) begin
-      io_context_ctx <= fetch_ctx;
-      io_h <= h_rdata;
-      io_square <= square_rdata;
-    end
+  end
+
+  always_ff @(posedge io_context_clk) begin
+    io_context_ctx <= fetch_ctx;
+    io_h <= h_rdata;
+    io_square <= square_rdata;
   end
 
   // STREAMS
@@ -399,6 +471,7 @@ module ide_mac_fold (
   logic [127:0] io_multiplicand;
   logic         io_grant;
   logic         io_closed;
+  logic         engine_busy;
 
   ide_mac_stream #(
     .STREAM (1'b0),
@@ -406,6 +479,7 @@ module ide_mac_fold (
   ) u_cm_stream (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .head_valid           (cm_count != 3'd0),
     .head_has_data        (cm_has_data[cm_read_pointer]),
     .head_end             (cm_end[cm_read_pointer]),
@@ -438,6 +512,7 @@ module ide_mac_fold (
   ) u_io_stream (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .head_valid           (io_count != 2'd0),
     .head_has_data        (1'b1),
     .head_end             (io_head_last),
@@ -471,6 +546,10 @@ module ide_mac_fold (
   assign io_grant = io_request && !cm_request && !derive_request;
   assign engine_issue = cm_request || derive_request || io_request;
 
+  // A request needs a queued block or a pending join, so this opens the engine's operand
+  // gate from flops alone.
+  assign engine_busy = cm_count != 3'd0 || cm_joining || derive_request || io_count != 2'd0 || io_joining;
+
   always_comb begin
     engine_tag = io_tag;
     engine_operand = io_operand;
@@ -492,16 +571,18 @@ module ide_mac_fold (
   ide_mac_engine #(
     .TAG_WIDTH (4)
   ) u_engine (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .issue        (engine_issue),
-    .issue_tag    (engine_tag),
-    .operand      (engine_operand),
-    .add_result   (engine_add_result),
-    .multiplicand (engine_multiplicand),
-    .result_valid (engine_result_valid),
-    .result_tag   (engine_result_tag),
-    .result       (engine_result)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .operand_enable (engine_busy),
+    .issue          (engine_issue),
+    .issue_tag      (engine_tag),
+    .operand        (engine_operand),
+    .add_result     (engine_add_result),
+    .multiplicand   (engine_multiplicand),
+    .result_valid   (engine_result_valid),
+    .result_tag     (engine_result_tag),
+    .result         (engine_result)
   );
 
   assign derive_done = engine_result_valid && engine_result_tag[2:1] == KIND_DERIVE;

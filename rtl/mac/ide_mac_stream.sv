@@ -5,6 +5,7 @@ module ide_mac_stream #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // head of the input queue
   input  logic         head_valid,
@@ -147,9 +148,23 @@ module ide_mac_stream #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_block) begin
-      accumulator[result_tag[0]] <= result;
+  // ACCUMULATORS
+  // Each accumulator's clock runs only in the cycle that its block result arrives.
+  for (genvar k = 0; k < 2; k++) begin : g_accumulator
+    logic load;
+    logic gated_clk;
+
+    assign load = result_block && result_tag[0] == 1'(k);
+
+    ide_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      accumulator[k] <= result;
     end
   end
 
@@ -171,7 +186,16 @@ module ide_mac_stream #(
   end
 
   // two entries, the older in entry 0
-  always_ff @(posedge clk) begin
+  logic ghash_clk;
+
+  ide_clock_gate u_ghash_gate (
+    .clk         (clk),
+    .enable      (ghash_read || ghash_write),
+    .test_enable (scan_en),
+    .gated_clk   (ghash_clk)
+  );
+
+  always_ff @(posedge ghash_clk) begin
     if (ghash_read) begin
       ghash_entry[0] <= ghash_entry[1];
     end
