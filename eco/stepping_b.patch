@@ -29,13 +29,15 @@ diff -ruN a/rtl/mac/ide_mac_clmul_rows.sv b/rtl/mac/ide_mac_clmul_rows.sv
 diff -ruN a/rtl/mac/ide_mac_engine_karatsuba.sv b/rtl/mac/ide_mac_engine_karatsuba.sv
 --- a/rtl/mac/ide_mac_engine_karatsuba.sv
 +++ b/rtl/mac/ide_mac_engine_karatsuba.sv
-@@ -0,0 +1,142 @@
+@@ -0,0 +1,166 @@
 +// GHASH multiplier of the io engine: one-level Karatsuba in GF(2^128), two stages.
 +module ide_mac_engine_karatsuba #(
 +  parameter int TAG_WIDTH = 4
 +) (
 +  input  logic                 clk,
 +  input  logic                 rst_n,
++  input  logic                 scan_en,
++  input  logic                 operand_enable,  // 1 in every cycle with issue
 +  input  logic                 issue,           // operand and multiplicand below enter stage 1
 +  input  logic [TAG_WIDTH-1:0] issue_tag,
 +  input  logic [127:0]         operand,         // B, or X xor B, GCM block order
@@ -86,6 +88,8 @@ diff -ruN a/rtl/mac/ide_mac_engine_karatsuba.sv b/rtl/mac/ide_mac_engine_karatsu
 +  logic [126:0] half_product [3];
 +  logic [254:0] full_product;
 +  logic [127:0] reduced;
++  logic         operand_clk;
++  logic         partial_clk;
 +
 +  // The result of stage 2 arrives last, so it joins the operand through one gate.
 +  assign operand_full = operand ^ (result & {128{add_result}});
@@ -100,14 +104,31 @@ diff -ruN a/rtl/mac/ide_mac_engine_karatsuba.sv b/rtl/mac/ide_mac_engine_karatsu
 +  // The multiplicand is ready early, so its half sum is formed ahead of the register.
 +  assign factor_next = {multiplicand_poly[63:0] ^ multiplicand_poly[127:64], multiplicand_poly};
 +
++  // CLOCK GATES
++  // Both stages hold while no io operation passes, so the arrays do not toggle between blocks.
++  ide_clock_gate u_operand_gate (
++    .clk         (clk),
++    .enable      (operand_enable),
++    .test_enable (scan_en),
++    .gated_clk   (operand_clk)
++  );
++
++  ide_clock_gate u_partial_gate (
++    .clk         (clk),
++    .enable      (stage1_valid),
++    .test_enable (scan_en),
++    .gated_clk   (partial_clk)
++  );
++
 +  // OPERAND REGISTERS
 +  // Register copies keep every register at 32 gates of the arrays or fewer, one more for
 +  // the operand's half sum.
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge operand_clk) begin
 +    for (int copy = 0; copy < 2; copy++) begin
 +      operand_copy[copy] <= operand_poly;
 +      multiplicand_copy[copy] <= factor_next;
 +    end
++    stage1_tag <= issue_tag;
 +  end
 +
 +  always_ff @(posedge clk) begin
@@ -118,11 +139,6 @@ diff -ruN a/rtl/mac/ide_mac_engine_karatsuba.sv b/rtl/mac/ide_mac_engine_karatsu
 +      stage1_valid <= issue;
 +      result_valid <= stage1_valid;
 +    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    stage1_tag <= issue_tag;
-+    result_tag <= stage1_tag;
 +  end
 +
 +  // STAGE 1: three 64 by 64 products, each in two row groups of 32
@@ -147,12 +163,13 @@ diff -ruN a/rtl/mac/ide_mac_engine_karatsuba.sv b/rtl/mac/ide_mac_engine_karatsu
 +    end
 +  end
 +
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge partial_clk) begin
 +    for (int p = 0; p < 3; p++) begin
 +      for (int g = 0; g < 2; g++) begin
 +        partial_q[p][g] <= group_product[p][g];
 +      end
 +    end
++    result_tag <= stage1_tag;
 +  end
 +
 +  // STAGE 2: join the groups, recombine the halves and reduce
@@ -171,6 +188,13 @@ diff -ruN a/rtl/mac/ide_mac_engine_karatsuba.sv b/rtl/mac/ide_mac_engine_karatsu
 +    assign reduced[i] = full_product[i] ^ (^(full_product[254:128] & FOLD));
 +  end
 +
++  // CHECKS
++  always_ff @(posedge clk) begin
++    if (rst_n) begin
++      assert (!(issue && !operand_enable));
++    end
++  end
++
 +endmodule
 diff -ruN a/rtl/mac/ide_mac_fold.sv b/rtl/mac/ide_mac_fold.sv
 --- a/rtl/mac/ide_mac_fold.sv
@@ -181,19 +205,21 @@ diff -ruN a/rtl/mac/ide_mac_fold.sv b/rtl/mac/ide_mac_fold.sv
  module ide_mac_fold (
    input  logic         clk,
    input  logic         rst_n,
-@@ -397,8 +397,10 @@
+@@ -469,9 +469,12 @@
    logic [127:0] io_operand;
    logic         io_add_result;
    logic [127:0] io_multiplicand;
 -  logic         io_grant;
    logic         io_closed;
+   logic         engine_busy;
++  logic         io_engine_busy;
 +  logic         io_result_valid;
 +  logic [3:0]   io_result_tag;
 +  logic [127:0] io_result;
  
    ide_mac_stream #(
      .STREAM (1'b0),
-@@ -455,33 +457,28 @@
+@@ -530,37 +533,33 @@
      .request_operand      (io_operand),
      .request_add_result   (io_add_result),
      .request_multiplicand (io_multiplicand),
@@ -220,6 +246,14 @@ diff -ruN a/rtl/mac/ide_mac_fold.sv b/rtl/mac/ide_mac_fold.sv
 -  assign engine_issue = cm_request || derive_request || io_request;
 +  assign engine_issue = cm_request || derive_request;
  
+-  // A request needs a queued block or a pending join, so this opens the engine's operand
+-  // gate from flops alone.
+-  assign engine_busy = cm_count != 3'd0 || cm_joining || derive_request || io_count != 2'd0 || io_joining;
++  // A request needs a queued block or a pending join, so these open the engines' operand
++  // gates from flops alone.
++  assign engine_busy = cm_count != 3'd0 || cm_joining || derive_request;
++  assign io_engine_busy = io_count != 2'd0 || io_joining;
+ 
    always_comb begin
 -    engine_tag = io_tag;
 -    engine_operand = io_operand;
@@ -239,23 +273,25 @@ diff -ruN a/rtl/mac/ide_mac_fold.sv b/rtl/mac/ide_mac_fold.sv
        engine_tag = {1'b0, KIND_DERIVE, 1'b0};
        engine_operand = derive_h;
        engine_add_result = 1'b0;
-@@ -504,16 +501,24 @@
-     .result       (engine_result)
+@@ -585,16 +584,26 @@
+     .result         (engine_result)
    );
  
 +  ide_mac_engine_karatsuba #(
 +    .TAG_WIDTH (4)
 +  ) u_io_engine (
-+    .clk          (clk),
-+    .rst_n        (rst_n),
-+    .issue        (io_request),
-+    .issue_tag    (io_tag),
-+    .operand      (io_operand),
-+    .add_result   (io_add_result),
-+    .multiplicand (io_multiplicand),
-+    .result_valid (io_result_valid),
-+    .result_tag   (io_result_tag),
-+    .result       (io_result)
++    .clk            (clk),
++    .rst_n          (rst_n),
++    .scan_en        (scan_en),
++    .operand_enable (io_engine_busy),
++    .issue          (io_request),
++    .issue_tag      (io_tag),
++    .operand        (io_operand),
++    .add_result     (io_add_result),
++    .multiplicand   (io_multiplicand),
++    .result_valid   (io_result_valid),
++    .result_tag     (io_result_tag),
++    .result         (io_result)
 +  );
 +
    assign derive_done = engine_result_valid && engine_result_tag[2:1] == KIND_DERIVE;
@@ -287,7 +323,7 @@ diff -ruN a/rtl/top/ide_apb_bridge.sv b/rtl/top/ide_apb_bridge.sv
 diff -ruN a/tests/mac/files.f b/tests/mac/files.f
 --- a/tests/mac/files.f
 +++ b/tests/mac/files.f
-@@ -4,6 +4,7 @@
+@@ -6,6 +6,7 @@
  rtl/mem/ide_regfile_64x64.sv
  rtl/mac/ide_mac_clmul_rows.sv
  rtl/mac/ide_mac_engine.sv
