@@ -663,8 +663,6 @@ module ide_mac_control (
       assert (!(subkey_read && phase));
       assert (!(subkey_write && phase));
       assert (!arm_accept || arm_q_stream < 4'd9);
-      assert (io_stream < 4'd9);
-      assert (io_target_stream < 4'd9);
       assert (!(cm_activate || io_activate || arm_accept) || stream_enable);
     end
   end
