@@ -287,6 +287,10 @@ module ide_mac_control (
   logic         io_drop;
   logic         io_hit;
   logic         io_switch;
+  logic         io_stream_active;
+  logic         io_stream_pending;
+  logic [5:0]   io_stream_pending_ctx;
+  logic [5:0]   io_target_ctx;
 
   localparam logic [1:0] IO_IDLE = 2'd0;
   localparam logic [1:0] IO_READ = 2'd1;
@@ -296,9 +300,16 @@ module ide_mac_control (
   assign io_target_stream = 4'(io_target) + 4'd1;
   assign io_evaluate = io_iss_req && !io_answer_valid && !io_answer_drop && !io_iss_tlp_done
                        && io_state == IO_IDLE;
-  assign io_activate = io_evaluate && pending_valid[io_stream];
-  assign io_drop = io_evaluate && !pending_valid[io_stream] && !active_valid[io_stream];
-  assign io_hit = io_evaluate && !pending_valid[io_stream] && active_valid[io_stream]
+  // io streams are 1 to 8, so bit 3 alone selects entry 8 and bits 2 to 0 the others, and
+  // every read stays inside the nine entries, as for the arm.
+  assign io_stream_active = io_stream[3] ? active_valid[8] : active_valid[io_stream[2:0]];
+  assign io_stream_pending = io_stream[3] ? pending_valid[8] : pending_valid[io_stream[2:0]];
+  assign io_stream_pending_ctx = io_stream[3] ? pending_ctx[8] : pending_ctx[io_stream[2:0]];
+  assign io_target_ctx = io_target_stream[3] ? active_ctx[8] : active_ctx[io_target_stream[2:0]];
+
+  assign io_activate = io_evaluate && io_stream_pending;
+  assign io_drop = io_evaluate && !io_stream_pending && !io_stream_active;
+  assign io_hit = io_evaluate && !io_stream_pending && io_stream_active
                   && io_loaded && io_sid_q == io_iss_sid;
   assign io_switch = io_evaluate && !io_drop && !io_hit;
 
@@ -352,7 +363,7 @@ module ide_mac_control (
 
   always_ff @(posedge io_context_clk) begin
     io_sid_q <= io_target;
-    io_ctx_q <= active_ctx[io_target_stream];
+    io_ctx_q <= io_target_ctx;
     io_key_q <= key_rdata;
     io_iv_high_q <= subkey_rdata[127:96];
   end
@@ -452,7 +463,7 @@ module ide_mac_control (
       active_ctx[0] <= pending_ctx[0];
     end
     if (io_activate) begin
-      active_ctx[io_stream] <= pending_ctx[io_stream];
+      active_ctx[io_stream] <= io_stream_pending_ctx;
     end
     if (arm_immediate) begin
       active_ctx[arm_slot] <= arm_q_ctx;
@@ -618,7 +629,7 @@ module ide_mac_control (
         if (cm_activate && pending_ctx[0] == 6'(c)) begin
           used[c] <= 1'b1;
         end
-        if (io_activate && pending_ctx[io_stream] == 6'(c)) begin
+        if (io_activate && io_stream_pending_ctx == 6'(c)) begin
           used[c] <= 1'b1;
         end
         if (arm_immediate && arm_q_ctx == 6'(c)) begin
@@ -636,7 +647,7 @@ module ide_mac_control (
 
   assign key_read = cm_read || io_read || (load_state == LOAD_READ && phase);
   assign key_write = load_state == LOAD_WRITE;
-  assign key_addr = phase ? load_ctx_q : (cm_read ? active_ctx[0] : active_ctx[io_target_stream]);
+  assign key_addr = phase ? load_ctx_q : (cm_read ? active_ctx[0] : io_target_ctx);
   assign key_wdata = load_key_q;
 
   assign subkey_read = cm_read || io_read;
