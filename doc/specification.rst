@@ -150,6 +150,30 @@ LEVEL-frozen`` fails on any difference, in CI as well. Stepping B's MAC partitio
 outline and pins by its own sign-off configuration. From here on an RTL change needs a reason from a
 report, a review or a failing test.
 
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - commits
+     - change
+     - reason
+   * - 6b86d2c, a1f5220
+     - the MAC partition's io fold queue selects its three entries by the pointers' bits
+     - the equivalence run found an access past the array
+   * - 93e2c27, c5c8a16, e3e5c78, 9e7def7
+     - ``ide_mac_control`` selects its nine stream entries by bit 3 and bits 2 to 0 of the stream
+       number, and asserts that an accepted arm names one of them
+     - the equivalence run found a read past the array with a four-bit stream number
+   * - 017d2af, 84be7ec, 5480938, cbf5150
+     - clock gates in the lanes, the top and the MAC partition of both steppings (see Clock gating)
+     - the flop activity of release 1.0's workload run, in which most of the top's and the MAC
+       partition's flops load in under half the cycles, against the requirement that clock gates
+       stand behind wrappers in the RTL
+
+Neither change moves a port, pin or macro, or changes a cycle count.
+
 .. include:: spec/lane.rst
 .. include:: spec/mac.rst
 .. include:: spec/top.rst

@@ -275,6 +275,188 @@ The register files' views are typical only, so figures that touch them are estim
 end of the corridor and the stage 2 flops at the east end: 1,156 sinks at 228.2 to 234.7 ps. ``apb_clk``
 enters with the APB pins on the east edge and reaches its 88 registers at 349.8 to 364.4 ps.
 
+Clock gating
+~~~~~~~~~~~~
+
+Every clock gate is an ``ide_clock_gate`` (rtl/cells), a wrapper around the kit's integrated clock gate
+``ICGx1_ASAP7_75t_L``. Its enable is latched while the clock is low and ANDed with the clock, so a gated
+register loads at the rising edge after a cycle in which the enable was true. The test enable of every
+gate is ``scan_en``, so in ``shift`` every gate is open and every register shifts. The plan rests on the
+flop activity of the ``workload`` run of release 1.0 (runs/clock_gating_activity.rst).
+
+The gates follow these rules:
+
+* One gate drives one group of registers that share one load condition, and at least 8 bits (the io
+  J0 record queue keeps 5 live bits behind each of its gates after synthesis, since the io class never
+  reads the rest).
+* A register with a synchronous clear has that clear in its gate's enable, so a reset of its domain
+  reaches it with the gate closed. No gate's enable or output is unknown once the resets have acted.
+* The enable comes from flops of the gate's own clock, within two levels of logic where it can. The
+  exceptions are the lane's entry gate (``entry_valid`` and one AND, from the port) and the egress output
+  gate (five to six levels). A gate whose load condition comes too late opens on a wider condition from
+  flops, and the load condition still selects inside (marked "wider" below).
+* A gate never serves two clocks. The synchronizers stay on the free-running clock, and so do the mesh
+  stages, since the mesh bus names no qualifier for its data. Registers that load in every cycle stay
+  ungated.
+* A memory's clock pins are gated by its access (``read`` or ``write``). The memory models charge their
+  clock pin's energy in every cycle, so that saving rests on an estimated model and is reported apart.
+* The flow moves each gate to the centre of its registers before the tree is built (flow/clock_gates.tcl),
+  and the timer checks each enable against the gate's clock pin (clock-gating setup and hold) in both modes
+  at both corners.
+
+.. list-table:: Gated groups
+   :header-rows: 1
+
+   * - level
+     - gate
+     - enable
+     - bits
+     - cycles open in the workload run
+   * - lane
+     - ``g_unit[*].u_unit.u_one_gate``, round unit stage one
+     - ``in_valid``
+     - 510 each
+     - 37% to 49%
+   * - lane
+     - ``g_unit[*].u_unit.u_out_gate``, round unit stage two (state, key, pass, tag)
+     - the stage's slot valid
+     - 398 each
+     - 37% to 49%
+   * - lane
+     - ``u_held_gate``, key and counter bundle (entry register)
+     - ``entry_valid && entry_ready``
+     - 396
+     - 12%
+   * - lane
+     - ``g_unit[1].u_unit.g_exit.u_done_gate``, keystream buffer write staging
+     - ``one_valid && final_round``
+     - 140
+     - 12%
+   * - MAC
+     - fold engine operands (``u_fold.u_engine.u_operand_gate``)
+     - ``engine_busy``: a block queued, a join pending or an H squared derivation
+     - 1,028
+     - new enable, not measured
+   * - MAC
+     - fold engine partial products (``u_partial_gate``)
+     - ``stage1_valid``
+     - 640
+     - new enable, not measured
+   * - MAC
+     - each stream's two accumulators and its GHASH entries (``u_cm_stream``, ``u_io_stream``)
+     - a result for that accumulator, a GHASH read or write
+     - 128, 256
+     - under 40%
+   * - MAC
+     - fold inputs (``u_cm_pin_gate``, ``u_io_pin_gate``) and fold queue entries (four cache-mem,
+       three io)
+     - the fold valids, a push to that entry
+     - 129 to 141 each
+     - 4% to 53%
+   * - MAC
+     - next and current context, io context (hash subkey, H squared, context number)
+     - a fetch for cache-mem or io, ``next_valid`` (wider: the swap comes late in the cycle)
+     - 262 each
+     - under 3%
+   * - MAC
+     - key, IV and invocation registers of the cache-mem and io issue (``u_control``)
+     - the issue state's capture, an epoch boundary or the end of a TLP
+     - 64 to 297
+     - under 3%
+   * - MAC
+     - key load request, subkey and H squared results (``u_control``)
+     - the load state
+     - 358, 128, 128
+     - under 2%
+   * - MAC
+     - stream contexts, loaded and used bits (``u_stream_gate``)
+     - an arm, an epoch switch, an io request, a load's write or store, or the reset
+     - 236
+     - under 5%
+   * - MAC
+     - the five memories (key store, subkeys, both H squared files, invocation counters)
+     - the memory's access
+     - clock pins
+     - estimated model
+   * - MAC, stepping B
+     - the second fold engine's operands and partial products
+     - an io block queued or an io join pending, its ``stage1_valid``
+     - 644, 574
+     - new enable, not measured
+   * - top
+     - ingress staging (``u_cm_path.u_gate_beat``, ``u_io_ingress.u_gate_beat``)
+     - an accepted beat
+     - 128, 265
+     - 49%, 9%
+   * - top
+     - MAC insertion staging (cache-mem fold and tag, io fold and MAC beat)
+     - ``beat_valid``, ``tag_form``, ``stage_valid`` (wider), ``j0q_pop``
+     - 128 to 141
+     - 11% to 38%
+   * - top
+     - egress output register and skid
+     - a beat to send while the output is free, the output stalled (wider)
+     - 267 each
+     - up to 100%, 0%
+   * - top
+     - queue entries (cache-mem ciphertext, J0 queues and records, io stage, io output, io header),
+       prefetch entries, issue order, io descriptors
+     - the entry's write index (push still selects)
+     - 5 to 134 each, 6,500 in all
+     - 1% to 6% each
+   * - top
+     - io key and IV, hash key and hash result holding registers
+     - the request's handshake
+     - 352, 256, 128
+     - 0.05% to 2.2%
+   * - top
+     - register file on ``core_clk`` (configuration, key and IV staging, load, arm, status), its command
+       and answer, the four counters
+     - ``!core_rst_n`` or an applied write, ``take``, ``apply``, a counter pulse
+     - 745, 43, 33, 4 x 32
+     - under 1%
+   * - top
+     - register crossing on ``apb_clk`` (request and read data)
+     - ``start``, a reset or the answer
+     - 43, 33
+     - 19%
+   * - top
+     - the four register files of the io hold buffer
+     - the memory's access
+     - clock pins
+     - estimated model
+
+The lane's ring registers loaded in every cycle in release 1.0, so they gained an enable, their slot's
+valid bit, which no reader of an empty slot needs. Their shares are those of the gates in the lane's
+trial run. Each group keeps its names and its function; only registers that nothing reads while the
+gate is closed changed when they load (the ``ct_out_`` data and sideband fields and ``hresp_data`` now
+hold while their valid is low, where the interface specification leaves them free).
+
+Trial runs of each level with the gates gave this power at the ``workload`` run (``signoff run
+--only power``), against release 1.0's whole run:
+
+.. list-table:: Expected saving
+   :header-rows: 1
+
+   * - level
+     - logic in 1.0 (mW)
+     - logic with gates (mW)
+     - memories
+   * - lane
+     - 24.45
+     - 11.96
+     - no change (not gated)
+   * - MAC partition
+     - 29.83
+     - 17.55
+     - 28.4 mW less, estimated model
+   * - slice top
+     - 60.02
+     - 42.52
+     - about 26 mW less, estimated model
+
+The release notes give the figures of the whole run.
+
 Scan
 ~~~~
 
