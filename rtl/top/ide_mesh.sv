@@ -2,6 +2,7 @@
 module ide_mesh (
   input  logic          mesh_clk,
   input  logic          mesh_rst_n,         // synchronized
+  input  logic          scan_en,
   input  logic          mesh_in_valid,
   input  logic [575:0]  mesh_in_data,
   output logic          mesh_out_valid,
@@ -24,8 +25,23 @@ module ide_mesh (
     end
   end
 
-  always_ff @(posedge mesh_clk) begin
+  // The data is don't-care while its valid is low, so stage 1 loads only with a valid beat, on an
+  // enable from the port at the same edge. Stage 2 stays on the free-running clock, because its
+  // enable would have to cross the slice's width ahead of the gate's early clock.
+  logic stage1_clk;
+
+  ide_clock_gate u_stage1_gate (
+    .clk         (mesh_clk),
+    .enable      (mesh_in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     stage1_data <= mesh_in_data;
+  end
+
+  always_ff @(posedge mesh_clk) begin
     stage2_data <= stage1_data;
   end
 

@@ -483,6 +483,7 @@ module ide_slice (
   ide_mesh u_mesh (
     .mesh_clk       (mesh_clk),
     .mesh_rst_n     (mesh_rst_sync_n),
+    .scan_en        (scan_en),
     .mesh_in_valid  (mesh_in_valid),
     .mesh_in_data   (mesh_in_data),
     .mesh_out_valid (mesh_out_valid),

@@ -186,6 +186,7 @@ module ide_regs_tb;
   ide_mesh u_mesh (
     .mesh_clk       (mesh_clk),
     .mesh_rst_n     (mesh_rst_sync_n),
+    .scan_en        (1'b0),
     .mesh_in_valid  (mesh_in_valid),
     .mesh_in_data   (mesh_in_data),
     .mesh_out_valid (mesh_out_valid),
@@ -311,7 +312,7 @@ module ide_regs_tb;
       if (mesh_out_valid !== expected_valid) begin
         fail($sformatf("mesh_out_valid %b expected %b", mesh_out_valid, expected_valid));
       end
-      if (mesh_out_data !== mesh_hist_data[2]) begin
+      if (expected_valid && mesh_out_data !== mesh_hist_data[2]) begin
         fail("mesh_out_data differs from the input two cycles earlier");
       end
       mesh_checked++;
