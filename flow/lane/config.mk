@@ -20,6 +20,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 export UTILIZATION_TARGET = 56
+# Width of the outline frozen with the RTL, which the smaller gated netlist would otherwise narrow
+export DIE_WIDTH_UM = 112.266
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/lane/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/lane/macros.tcl
