@@ -289,20 +289,73 @@ The gates follow these rules:
 * One gate drives one group of registers that share one load condition, and at least 8 bits (the io
   J0 record queue keeps 5 live bits behind each of its gates after synthesis, since the io class never
   reads the rest).
-* A register with a synchronous clear has that clear in its gate's enable, so a reset of its domain
-  reaches it with the gate closed. No gate's enable or output is unknown once the resets have acted.
+* Every clear of a gated register (its domain's synchronized reset, a reset crossed in from the other
+  domain, a flush) is ORed into its gate's enable, so the clear reaches it with the gate closed. Of the
+  register file, the configuration, key staging, load, arm and status registers and the four counters
+  clear on the core reset, whose synchronized form opens their gates. The crossing's held command and
+  answer words have no clear; the crossing's flags, which the APB reset clears, are not gated. No
+  gate's enable or output is unknown once the resets have acted.
 * The enable comes from flops of the gate's own clock, within two levels of logic where it can. The
-  exceptions are the lane's entry gate (``entry_valid`` and one AND, from the port) and the egress output
-  gate (five to six levels). A gate whose load condition comes too late opens on a wider condition from
-  flops, and the load condition still selects inside (marked "wider" below).
-* A gate never serves two clocks. The synchronizers stay on the free-running clock, and so do the mesh
-  stages, since the mesh bus names no qualifier for its data. Registers that load in every cycle stay
-  ungated.
-* A memory's clock pins are gated by its access (``read`` or ``write``). The memory models charge their
-  clock pin's energy in every cycle, so that saving rests on an estimated model and is reported apart.
+  egress output gate has five to six levels. Enables that start at a port of their level are listed
+  below with the port's budget. A gate whose load condition comes too late opens on a wider condition,
+  and the load condition still selects inside (marked "wider" below). Each wider enable holds every
+  load: the current context swaps only with a next context held, so ``next_valid`` is part of the swap;
+  a queue entry loads only at its write index; the io fold register pops only with ``stage_valid``
+  (asserted); the skid loads only with the output stalled; the fold engine's operands load only on an
+  issue, which ``engine_busy`` covers (asserted), and the MAC's stream state changes only with
+  ``u_stream_gate`` open (asserted).
+* A gate never serves two clocks. The synchronizers stay on the free-running clock. The mesh bus's
+  data is don't-care while its valid is low, so stage 1's data loads only with ``mesh_in_valid``, from
+  the port at the west edge. Stage 2 stays free-running, because its enable would have to cross the
+  slice's width ahead of the gate's early clock. Registers that load in every cycle stay ungated.
+* A memory's clock pins are gated by its access (``read`` or ``write``), with ``scan_en`` as the test
+  enable as for every gate, so in shift the memories are clocked as in release 1.0. The gate opens only
+  in a cycle in which the memory's enable pin is high, so it adds no access, also around a reset. The
+  memory models charge their clock pin's energy in every cycle, so that saving rests on an estimated
+  model and is reported apart.
 * The flow moves each gate to the centre of its registers before the tree is built (flow/clock_gates.tcl),
   and the timer checks each enable against the gate's clock pin (clock-gating setup and hold) in both modes
   at both corners.
+
+Enables that start at a port of their level:
+
+.. list-table:: Port-driven enables
+   :header-rows: 1
+
+   * - level
+     - gate
+     - port
+     - budget outside
+   * - lane
+     - ``u_held_gate``
+     - ``entry_valid`` (and ``entry_ready``, a flop)
+     - 296 ps
+   * - MAC
+     - ``u_cm_pin_gate``, ``u_io_pin_gate``
+     - ``cm_fold_valid``, ``io_fold_valid``
+     - 148 ps
+   * - top
+     - ``u_cm_path.u_gate_beat``, ``u_io_ingress.u_gate_beat``
+     - ``cm_in_valid``, ``io_in_valid``
+     - 300 ps, 370 ps
+   * - top
+     - ``u_egress.u_gate_out``, ``u_gate_skid``
+     - ``ct_out_ready``
+     - 260 ps
+   * - top
+     - ``u_mesh.u_stage1_gate``
+     - ``mesh_in_valid``
+     - 330 ps
+   * - top
+     - ``u_apb_bridge.u_gate_request``
+     - ``apb_psel`` through ``start``
+     - 4 ns
+
+The shares below are over the whole ``workload`` run, as the sign-off power counts it; the run ramps up
+and idles at its ends. A lane's figure is ``u_lane0``'s, which the lane partition's own power run
+measures, as release 1.0 did. Over the sustained window each lane takes about 0.24 blocks a cycle, so
+the round unit stages there are open an estimated 72% to 96% of cycles and the entry and result gates
+about 24%, and the lanes save less at the sustained link rate than the whole-run figures show.
 
 .. list-table:: Gated groups
    :header-rows: 1
@@ -420,6 +473,11 @@ The gates follow these rules:
      - ``start``, a reset or the answer
      - 43, 33
      - 19%
+   * - top
+     - mesh bus stage 1 data (``u_mesh.u_stage1_gate``)
+     - ``mesh_in_valid``
+     - 576
+     - new enable, not measured
    * - top
      - the four register files of the io hold buffer
      - the memory's access

@@ -209,8 +209,8 @@ finds the engine taken waits, and ``fold_conflict`` is high in the next cycle fo
 ``cm_fold_`` has no ready, so a four-entry queue takes blocks while a join holds the engine. The top
 leaves one output slot free in each epoch for the tag, which drains that queue. ``cm_fold_close`` enters
 the queue as an end without a block, and closes the open epoch with the blocks folded so far. If that
-count is zero, no result is made. Every fold input is registered at the partition's pins, so nothing but those flops sits behind the fold
-pins' budget of 20% of the period. The io input is then a three-entry queue behind ``io_fold_ready``, one
+count is zero, no result is made. Every fold input is registered at the partition's pins, so nothing but those flops and their clock
+gates' enables sits behind the fold pins' budget of 20% of the period. The io input is then a three-entry queue behind ``io_fold_ready``, one
 entry more than before the pin register, so that io still folds one block per cycle.
 
 Each stream holds two finished results. A join is issued only with an entry free for its result, counted

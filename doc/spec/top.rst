@@ -5,7 +5,8 @@ The core-domain datapath at the top is ``ide_core``. It takes cache-mem and io b
 hands counter blocks to the four lanes over one shared entry bus, reads their keystream back by address,
 applies it, and sends ciphertext, tags and MACs to ``ct_out_``. Every slice port of ``ide_core`` has one
 flop stage at the boundary. The only port that steers logic before a flop is ``ct_out_ready``, which
-selects between the output register and its skid entry.
+selects between the output register and its skid entry. Ports also reach clock gate enables (see Clock
+gating).
 
 .. list-table::
    :header-rows: 1
