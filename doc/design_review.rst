@@ -161,3 +161,106 @@ Second review
        workload stepping A needs 0.747 folds per cycle for cache-mem and has room for 0.211 io beats per
        cycle, at most 958 beats per 1000 cycles; stepping B's second engine removes the limit.
      - bench ``test=workload`` in both steppings
+
+Clock gating review
+-------------------
+
+The clock gating plan of release 1.1 (Clock gating in the specification) was reviewed by a reviewer who
+had no part in it, with only the requirements and the plan, working concrete cases: enable timing at the
+gate, scan shift, resets of one domain, gated groups at port registers and the five-cycle bound. The
+cases that held are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - At 956 beats per 1000 cycles each lane takes about 0.24 blocks a cycle, so its round unit stages
+       should be open 72% to 96% of cycles; the plan's 37% to 49% fits half that rate, so the lanes'
+       saving is overstated for the sustained link rate.
+     - moderate
+     - The plan states that the shares and the power are over the whole ``workload`` run (ramp and idle
+       ends included), as the sign-off power counts it and as release 1.0 did, that the lane figure is
+       ``u_lane0``'s, and gives the sustained-window estimate. The power targets stay on that run.
+     - runs/clock_gating_activity.rst (whole run); sign-off power of each level in the whole run; listed
+       as a weakness in the release notes
+   * - G2
+     - The gates deepen the partitions' trees (the MAC partition's insertion grew from about 200 to 250
+       ps), and a top balanced to the later registers moves its output ports that much later.
+     - moderate
+     - The slice's tree balances each partition's clock pin earlier by its view's insertion, as before;
+       the slice is rebuilt on the gated views, and port budgets count from the top's mean arrival.
+     - sign-off clocks and slack of the slice; flat timing of both steppings
+   * - G3
+     - More enables start at ports than the plan listed (``cm_in_valid``, ``io_in_valid``,
+       ``ct_out_ready``, the fold valids, ``apb_psel``), and two statements of the top and MAC sections
+       became untrue.
+     - minor
+     - The plan lists every port-driven enable with its budget; the two statements are corrected.
+     - clock-gating setup and hold of the sign-off timing at every level, SS and FF
+   * - G4
+     - An APB reset alone, or a core reset alone, could leave a gated register uncleared if its gate
+       named only its load (the crossing's command and answer, the counters).
+     - moderate
+     - Every clear of a gated register is in its gate's enable; the counters' gates open on the core
+       reset; the crossing's held words have no clear and its flags are not gated.
+     - ``make -C tests/regs check``: reset sweep of 848 trials and the counters after each reset; bench
+       ``test=resets``
+   * - G5
+     - A wider enable that misses one load condition would lose that load silently (the current
+       context at a swap).
+     - moderate
+     - The plan states why each wider enable holds every load; assertions stand where it is not
+       structural (``engine_busy`` over every issue, ``stage_pop`` with ``stage_valid``, stream state
+       changes with its gate open, the egress output register for every beat).
+     - the bench and the unit benches with the assertions; sign-off mutants
+   * - G6
+     - The gated ``ct_out_`` output register without a reset leaves ``ct_out_kind`` and
+       ``ct_out_hdr_valid`` unknown after reset.
+     - moderate
+     - Those 11 bits have a synchronous clear, and the reset is in the egress output gate's enable.
+     - four-state check (``make xcheck``), which also checks every gate's enable and output
+   * - G7
+     - Port registers now hang on gated and ungated branches, and the skew between them may differ
+       at FF.
+     - moderate
+     - No change in the plan; the tree is bounded at 30 ps and the gates stand at their registers.
+     - sign-off clocks (skew at port registers) at every level
+   * - G8
+     - The lanes' S-box paths and the fold engine's loop now cross two gates' subtrees, so OCV takes a
+       few picoseconds more.
+     - minor
+     - No change; slack is compared with release 1.0.
+     - sign-off slack of lane and MAC partition against release 1.0
+   * - G9
+     - The shift runs predate the gates, and gated and ungated flops alternate on a chain.
+     - minor
+     - The scan shift runs again on the gated netlists of every level of both steppings; the flow
+       repairs hold with ``scan_en`` free, so shift paths are repaired.
+     - ``make LEVEL-scan``; a lane netlist with one gate's test enable tied to 0 fails it (two chains,
+       1,112 and 1,061 wrong bits); sign-off shift hold at FF
+   * - G10
+     - In shift the memory gates open, so memories are written from scan bits; a gate on the access
+       alone might clock a macro at a reset's first edge.
+     - question
+     - The memory gates keep ``scan_en`` as test enable, as the memories were clocked in shift in
+       release 1.0; a gate opens only with the memory's enable pin high, so it adds no access.
+     - MAC unit bench; bench ``test=resets``
+   * - G11
+     - The mesh bus has a qualifier (``mesh_in_valid``), so the plan's reason for leaving the mesh
+       stages ungated was wrong.
+     - minor
+     - Stage 1's data is gated by ``mesh_in_valid`` from the port; stage 2 stays free-running, since
+       its enable would cross the slice's width ahead of the gate's early clock.
+     - ``make -C tests/regs check`` (mesh bus on every edge, data with its valid); bench
+       ``test=mesh``
+
+Cases that held: enable setup from flops (about 700 ps less the gate's lead), the lane's entry gate
+from ``entry_valid``, capture with ``scan_en`` low, a core reset alone and a mesh reset alone, the
+five-cycle bound (no enable is a registered copy, so no gate adds a cycle; bench ``test=latency``), the
+register crossing's held data, and the chain ends.
