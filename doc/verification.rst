@@ -488,6 +488,35 @@ decides.
 * Whether ``io_in_ready`` must be high whenever there is room. The specification lists when it is low;
   the bench takes two free words and room for two TLPs as the point below which it must be high.
 
+Clock gates
+-----------
+
+The clock gates of release 1.1 change no function, so the bench and its twelve runs are those of
+release 1.0, and every run gives the figures of release 1.0 on the gated RTL (956 beats per 1000
+cycles, latency 5, 18,771 cycles in stepping A; 995 and 19,014 cycles in stepping B). The project's own
+checks cover what the bench cannot see:
+
+* The four-state check binds a checker to every ``ide_clock_gate`` (tests/xcheck) and fails when a gate's
+  enable or output is unknown once the resets have acted, or when no gate was checked. It checks 203
+  gates at 7a4949f. It failed on the tree without gates (no gate checked), and on a scratch design whose
+  gate enable was never driven it reported the unknown output at every edge.
+* The scan shift simulation runs on the gated netlists of every level in both steppings. A copy of the
+  lane's final netlist with one gate's test enable tied to 0 fails it: both chains shift with 1,112 and
+  1,061 wrong bits.
+* ``make power-logic`` and ``make power-logic-b`` sum the standard-cell power of four lanes, the MAC
+  partition and the top from each level's sign-off run, against the specification's bound. They fail on
+  release 1.0's runs (187.66 and 196.80 mW against 159.5 and 167.3 mW) and on a missing report.
+* The register bench (``make -C tests/regs check``) compares ``mesh_out_data`` with the input of two
+  cycles before only while ``mesh_out_valid`` is high, since the interface leaves the data free while its
+  valid is low and stage 1 now holds its data then. Before the gate it compared the data in every cycle.
+* The lane's own bench failed with 843 errors when one stage gate's enable was narrowed to a single
+  slot's valid, so it sees a gate that misses a load.
+
+Assertions at the gates state where an enable is wider than the load condition: ``engine_busy`` holds
+every issue of the fold engine, the MAC's stream state changes only with its gate open, the io fold
+register pops only with ``stage_valid``, the egress output register loads for every beat that becomes
+valid, and the lane's ring reads its entry register only after a block was accepted into it.
+
 Known misses
 ------------
 
