@@ -205,7 +205,7 @@ diff -ruN a/rtl/mac/ide_mac_fold.sv b/rtl/mac/ide_mac_fold.sv
  module ide_mac_fold (
    input  logic         clk,
    input  logic         rst_n,
-@@ -469,9 +469,12 @@
+@@ -483,9 +483,12 @@
    logic [127:0] io_operand;
    logic         io_add_result;
    logic [127:0] io_multiplicand;
@@ -219,7 +219,7 @@ diff -ruN a/rtl/mac/ide_mac_fold.sv b/rtl/mac/ide_mac_fold.sv
  
    ide_mac_stream #(
      .STREAM (1'b0),
-@@ -530,37 +533,33 @@
+@@ -544,37 +547,33 @@
      .request_operand      (io_operand),
      .request_add_result   (io_add_result),
      .request_multiplicand (io_multiplicand),
@@ -273,7 +273,7 @@ diff -ruN a/rtl/mac/ide_mac_fold.sv b/rtl/mac/ide_mac_fold.sv
        engine_tag = {1'b0, KIND_DERIVE, 1'b0};
        engine_operand = derive_h;
        engine_add_result = 1'b0;
-@@ -585,16 +584,26 @@
+@@ -599,16 +598,26 @@
      .result         (engine_result)
    );
  
@@ -311,7 +311,7 @@ diff -ruN a/rtl/mac/ide_mac_fold.sv b/rtl/mac/ide_mac_fold.sv
 diff -ruN a/rtl/top/ide_apb_bridge.sv b/rtl/top/ide_apb_bridge.sv
 --- a/rtl/top/ide_apb_bridge.sv
 +++ b/rtl/top/ide_apb_bridge.sv
-@@ -25,7 +25,7 @@
+@@ -26,7 +26,7 @@
  );
  
    // Stepping B changes this value and nothing else

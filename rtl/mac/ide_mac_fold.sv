@@ -153,11 +153,16 @@ module ide_mac_fold (
       .gated_clk   (gated_clk)
     );
 
+    // one register a gate, so that the array has no write port on two clocks
+    logic [127:0] stored;
+
     always_ff @(posedge gated_clk) begin
-      cm_data[e] <= cm_pin_data;
+      stored <= cm_pin_data;
       cm_end[e] <= cm_push_end;
       cm_has_data[e] <= cm_pin_valid;
     end
+
+    assign cm_data[e] = stored;
   end
 
   // EPOCH CONTEXTS
@@ -319,13 +324,22 @@ module ide_mac_fold (
       .gated_clk   (gated_clk)
     );
 
+    // one register a gate for each array, as for the cache-mem entries
+    logic [127:0] stored_data;
+    logic [5:0]   stored_ctx;
+    logic [4:0]   stored_length;
+
     always_ff @(posedge gated_clk) begin
-      io_data[e] <= io_pin_data;
+      stored_data <= io_pin_data;
       io_first[e] <= io_pin_first;
       io_last[e] <= io_pin_last;
-      io_ctx[e] <= io_pin_ctx;
-      io_length[e] <= io_pin_len;
+      stored_ctx <= io_pin_ctx;
+      stored_length <= io_pin_len;
     end
+
+    assign io_data[e] = stored_data;
+    assign io_ctx[e] = stored_ctx;
+    assign io_length[e] = stored_length;
   end
 
   assign io_head_first = io_read_pointer[1] ? io_first[IO_DEPTH-1] : io_first[io_read_pointer[0]];

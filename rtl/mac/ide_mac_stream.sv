@@ -163,9 +163,14 @@ module ide_mac_stream #(
       .gated_clk   (gated_clk)
     );
 
+    // one register a gate, so that the array has no write port on two clocks
+    logic [127:0] stored;
+
     always_ff @(posedge gated_clk) begin
-      accumulator[k] <= result;
+      stored <= result;
     end
+
+    assign accumulator[k] = stored;
   end
 
   // FINISHED RESULTS
