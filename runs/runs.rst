@@ -497,6 +497,78 @@ included.
      - 84
      - 0
      - 69483
+   * - lane 9
+     - ``make lane-final``, 017d2af's lane RTL in a scratch clone, gates where the placer left them
+     - final
+     - +28.0
+     - 0
+     - +8.9
+     - not recorded
+     - 0
+     - 4539
+   * - lane 10
+     - ``make lane-final``, 017d2af with 40ce36b, each gate moved to its registers
+     - final
+     - +58.6
+     - 0
+     - +8.7
+     - not recorded
+     - 0
+     - not recorded
+   * - lane 11
+     - ``make lane-final``, 97a46be, outline held at its frozen width
+     - final
+     - +38.9
+     - 0
+     - +8.7
+     - 2
+     - 0
+     - 4570
+   * - mac 10
+     - ``make mac-final``, 9e7def7, gated MAC partition
+     - final
+     - +25.4
+     - 0
+     - +9.1
+     - 31
+     - 0
+     - 11678
+   * - mac_b 4
+     - ``make mac_b-final``, fc4ff18, gated stepping B patch
+     - final
+     - +17.3
+     - 0
+     - +9.9
+     - 178
+     - 0
+     - 14985
+   * - slice 22
+     - ``make slice-final``, fc4ff18 around lane 10 and mac 10
+     - detailed route, 664 violations
+     - +25.1 at global route
+     - 0
+     - not reached
+     - 134
+     - 664
+     - not reached
+   * - slice 23
+     - ``make slice-final``, 8093500 with 97a46be around lane 11 and mac 10
+     - final
+     - +25.8
+     - 0
+     - +9.1
+     - 132
+     - 0
+     - 69456
+   * - slice_b 5
+     - ``make slice_b-final``, 7a4949f around lane 11 and mac_b 4
+     - final
+     - +12.1
+     - 0
+     - +8.2
+     - 161
+     - 0
+     - 69729
 
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
 (lane 5, mac 6 tree, lane 5 skew, mac 6 skew), ``mac_place.rst`` (mac 1 to 6), ``route.rst`` (lane
@@ -525,3 +597,6 @@ against the slice's global-route overflow. ``mac_io_queue.rst`` records the MAC 
 fix. ``signoff_whole.rst`` records lane 8, mac 9, mac_b 3, slice 21 and slice_b 4, the whole sign-off
 run of every level at d86cb45, whose pictures in pictures/ (``LEVEL_final.png``) the picture targets
 wrote from each final DEF.
+
+``clock_gating.rst`` records lane 9 to 11, mac 10, mac_b 4 and slice 22 and 23, the builds of the
+gated RTL with their trial sign-off runs.
