@@ -48,7 +48,13 @@ a bad input.
        the slice's, and compared at ``scan_out``
    * - four-state reset
      - ``make xcheck``
-     - no control output unknown after reset in a short four-state simulation of the slice
+     - no control output, and no clock gate's enable or output, unknown after reset in a short
+       four-state simulation of the slice, and at least one gate checked
+   * - standard-cell power
+     - ``make power-logic``, ``make power-logic-b``
+     - the power of four lanes, the MAC partition and the top less their memories and partitions, from
+       each level's sign-off run, at most the specification's 159.5 mW (stepping A) and 167.3 mW
+       (stepping B); memory power is printed apart
    * - hand-off views
      - ``make handoff-check``
      - the slice's LEF and Liberty against its DEF and one port arc against the flat timing, and each
@@ -61,5 +67,6 @@ Whole run
 
 ``make signoff`` (mk/signoff.mk) builds both steppings to their final layouts from a clean checkout,
 then runs the command at each level with ``--record``, one run at a time, and each level's own checks
-beside the next level's run. It lists every step with its status and time in
+beside the next level's run. Stepping B's scan shift and threshold checks run right after its build,
+since its targets copy the patched tree again. It lists every step with its status and time in
 build/signoff/summary.txt. runs/signoff_whole.rst records the last whole run and its figures.
