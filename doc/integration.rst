@@ -189,6 +189,11 @@ run at d86cb45, runs/signoff_whole.rst):
      - 320.1 to 383.3
      - 206.1 to 243.7
 
+Inside the slice, release 1.1 gates the clocks of register groups that load in a minority of cycles,
+with integrated clock gates whose test enable is ``scan_en`` (the specification's Clock gating). No port
+carries a gated clock, and the bridge needs no clock gating of its own. In shift ``scan_en`` opens every
+gate, so the chains shift as in release 1.0; in functional operation it must be held low, as before.
+
 Resets
 ------
 
@@ -288,7 +293,7 @@ The top's figures are those of ``make slice-ir`` and ``make slice_b-ir``, which 
 its pins. The sign-off command hangs a partition's current on one node at its centre and reads 3.50% and
 3.66% there in both steppings; that item is open against the command (runs/slice_ir.rst).
 
-Power on the link-rate workload (the bench's ``linkrate`` run, typical corner):
+Power at the bench's ``workload`` run (typical corner), which the sign-off power measures:
 
 .. list-table::
    :header-rows: 1
