@@ -520,6 +520,16 @@ valid, and the lane's ring reads its entry register only after a block was accep
 Known misses
 ------------
 
+* On the gated RTL the slice's draw of 30 mutants over all modules has five survivors, so the bench
+  catches 25, one short of the bar of 26 (whole run of release 1.1; the control draw catches 19 of 20).
+  The survivors are: the pending context written as well when an arm activates its stream at once,
+  seen only while no arm is pending; one bit of the issue deadline, which only picks another free lane
+  (a survivor in release 1.0 too); the APB bridge starting outside IDLE, which the APB protocol never
+  asks for; bit 8 of the io hold buffer's occupancy, set only with 256 beats held, which only 16 TLPs
+  of 16 beats reach; and the clock inverted at one io descriptor entry's gate, which loads that entry
+  half a cycle early and shows only if the entry is read in the cycle of its write. The bench is locked,
+  so no run was added, and the miss stands in signoff/pending.
+
 * ``cm_in_ready`` is checked to be low in the named states and, at the link rate alone, to fall at most
   once per tag. The cycle at which it rises after an enable or a forced rekey is checked only against the
   48 cycles that a window needs after the first arm.

@@ -266,6 +266,13 @@ arrivals after each step. On the sign-off database (run slice 15, extracted para
      -
      -
 
+With the clock gates of release 1.1 the partitions' trees are deeper (193 ps for a lane and 231 ps for
+the MAC partition in their sign-off runs), and the tree builder drives their pins earlier to match: in the
+flat timing of the whole run at aeb7712 the lanes' pins are reached at 150.6 to 158.9 ps and the MAC
+partition's at 112.2 ps, and every ``core_clk`` register of the slice at 297.6 to 373.9 ps at SS, against
+269.2 to 331.5 ps in release 1.0. Skew at the port registers stays at 5.9 ps (``core_clk``) and 4.3 ps
+(``mesh_clk``).
+
 The views written from the partitions' clock tree databases gave 40 to 60 ps more insertion (198 ps
 for a lane, 250 ps for the MAC partition). A top balanced on those clocks the routed partitions'
 registers that much early, so the slice is rebuilt whenever a partition's views change.
