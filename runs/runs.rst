@@ -570,6 +570,52 @@ included.
      - 0
      - 69729
 
+   * - lane 12
+     - ``make signoff``, aeb7712 from a clean checkout
+     - final
+     - +38.9
+     - 0
+     - +8.7
+     - 2
+     - 0
+     - 4570
+   * - mac 11
+     - the same, gated MAC partition
+     - final
+     - +15.8
+     - 0
+     - +8.6
+     - 31
+     - 0
+     - 11678
+   * - mac_b 5
+     - the same, stepping B's gated MAC partition
+     - final
+     - +25.4
+     - 0
+     - +9.3
+     - 179
+     - 0
+     - 14919
+   * - slice 24
+     - the same, around lane 12 and mac 11
+     - final
+     - +6.8
+     - 0
+     - +8.3
+     - 69
+     - 0
+     - 69562
+   * - slice_b 6
+     - the same, around lane 12 and mac_b 5
+     - final
+     - +13.4
+     - 0
+     - +10.1
+     - 123
+     - 0
+     - 69763
+
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
 (lane 5, mac 6 tree, lane 5 skew, mac 6 skew), ``mac_place.rst`` (mac 1 to 6), ``route.rst`` (lane
 route 1, lane 6 and 7, mac 7 and 8, with their sign-off runs). ``lane_route.png`` and
@@ -599,4 +645,6 @@ run of every level at d86cb45, whose pictures in pictures/ (``LEVEL_final.png``)
 wrote from each final DEF.
 
 ``clock_gating.rst`` records lane 9 to 11, mac 10, mac_b 4 and slice 22 and 23, the builds of the
-gated RTL with their trial sign-off runs.
+gated RTL with their trial sign-off runs. ``signoff_whole_1_1.rst`` records lane 12, mac 11, mac_b 5,
+slice 24 and slice_b 6, the whole sign-off run of release 1.1 at aeb7712, whose pictures replace those
+in pictures/.
