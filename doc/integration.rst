@@ -148,7 +148,8 @@ The slice needs three free-running clocks, asynchronous to each other: ``core_cl
 ``scan_en`` high. The ``mesh_clk`` pin is on the south edge at the middle of the mesh corridor, so that
 both mesh stages see about the same insertion delay. The trees inside the slice give these insertion
 delays from each clock pin to its registers and macros, partitions included (flat timing of the whole
-run at d86cb45, runs/signoff_whole.rst):
+run of release 1.1 at aeb7712, runs/signoff_whole_1_1.rst). The clock gates made the partitions' trees
+deeper, so every range is 15 to 100 ps later than in release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -161,33 +162,33 @@ run at d86cb45, runs/signoff_whole.rst):
    * - ``core_clk``
      - A
      - 33,825
-     - 269.2 to 331.5
-     - 162.0 to 210.0
+     - 297.6 to 373.9
+     - 177.0 to 229.0
    * - ``core_clk``
      - B
      - 35,044
-     - 285.9 to 360.0
-     - 171.5 to 220.0
+     - 307.8 to 393.9
+     - 187.2 to 242.3
    * - ``mesh_clk``
      - A
      - 1,156
-     - 215.2 to 252.9
-     - 133.4 to 158.6
+     - 229.0 to 279.6
+     - 145.5 to 175.8
    * - ``mesh_clk``
      - B
      - 1,156
-     - 216.5 to 256.8
-     - 134.0 to 160.2
+     - 224.7 to 265.1
+     - 137.2 to 162.4
    * - ``apb_clk``
      - A
      - 88
-     - 252.0 to 305.1
-     - 159.9 to 201.5
+     - 313.2 to 405.1
+     - 197.2 to 258.1
    * - ``apb_clk``
      - B
      - 88
-     - 320.1 to 383.3
-     - 206.1 to 243.7
+     - 386.1 to 472.3
+     - 239.2 to 285.9
 
 Inside the slice, release 1.1 gates the clocks of register groups that load in a minority of cycles,
 with integrated clock gates whose test enable is ``scan_en`` (the specification's Clock gating). No port
@@ -258,7 +259,8 @@ Power
 The bridge feeds the slice's M7 straps at the points listed in flow/slice/sources.tcl, one on each strap
 every 21.6 um, which stand for the bridge's grid above. The specification allows 3% of static drop a rail,
 of which the top takes 2.0% and each partition 1.0%. The bridge's own drop above M7 adds to these.
-The figures below are from the whole run at d86cb45; the SRAM power behind them is an estimate.
+The figures below are from the whole run of release 1.1 at aeb7712; the SRAM power behind them is an
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -269,29 +271,30 @@ The figures below are from the whole run at d86cb45; the SRAM power behind them 
      - total against 3%
      - margin at the top's 2.0%
    * - VDD, stepping A
-     - 1.34%
-     - 0.55% (MAC partition)
-     - 1.89%
-     - 0.66 points
+     - 1.03%
+     - 0.29% (lane)
+     - 1.32%
+     - 0.97 points
    * - VSS, stepping A
-     - 1.37%
-     - 0.52% (MAC partition)
-     - 1.89%
-     - 0.63 points
+     - 1.14%
+     - 0.31% (lane)
+     - 1.45%
+     - 0.86 points
    * - VDD, stepping B
-     - 1.25%
-     - 0.55% (MAC partition)
-     - 1.80%
-     - 0.75 points
+     - 0.83%
+     - 0.29% (lane)
+     - 1.12%
+     - 1.17 points
    * - VSS, stepping B
-     - 1.22%
-     - 0.52% (MAC partition)
-     - 1.74%
-     - 0.78 points
+     - 0.78%
+     - 0.31% (lane)
+     - 1.09%
+     - 1.22 points
 
 The top's figures are those of ``make slice-ir`` and ``make slice_b-ir``, which spread each partition's current over columns of
-its pins. The sign-off command hangs a partition's current on one node at its centre and reads 3.50% and
-3.66% there in both steppings; that item is open against the command (runs/slice_ir.rst).
+its pins. The sign-off command hangs a partition's current on one node at its centre and reads 2.37% and
+2.48% there in stepping A and 2.37% and 2.48% in stepping B; that item is open against the command
+(runs/slice_ir.rst).
 
 Power at the bench's ``workload`` run (typical corner), which the sign-off power measures:
 
@@ -302,14 +305,14 @@ Power at the bench's ``workload`` run (typical corner), which the sign-off power
      - stepping A
      - stepping B
    * - lane, each of four
-     - 38.0 mW
-     - 38.0 mW
+     - 25.7 mW (38.0 in release 1.0)
+     - 25.7 mW (38.0)
    * - MAC partition
-     - 74.7 mW
-     - 82.6 mW
+     - 33.6 mW (74.7)
+     - 32.5 mW (82.6)
    * - slice with its partitions
-     - 328.4 mW
-     - 337.6 mW
+     - 182.2 mW (328.4)
+     - 184.2 mW (337.6)
 
 SRAM models
 -----------
