@@ -87,8 +87,8 @@ At commit 82abf63 a copy of stepping A's slice func SDC with the ``mesh_clk`` pe
 666.6 to 680 ps failed that check in the ``mesh_clk`` group alone (setup 95.0 ps with the flow's
 SDC, 108.4 ps with the copy), since the slice's worst setup path is on ``core_clk``.
 
-The views of the whole run at d86cb45 stand as follows. A level's views are signed off only where
-its run gave SIGNOFF PASS.
+The views of the whole run of release 1.1 at aeb7712 stand as follows (``make handoff`` at c0c1d07 on
+the same layouts). A level's views are signed off only where its run gave SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -111,12 +111,12 @@ its run gave SIGNOFF PASS.
      - signed off
    * - slice
      - A
-     - SIGNOFF OPEN (IR in the command's model)
-     - not signed off; the view check misses one arc by 0.96 ps beyond its tolerance
+     - SIGNOFF OPEN (IR in the command's model, mutant score)
+     - not signed off; the view check passes (port arc 6.15 ps inside the flat timing)
    * - slice
      - B
-     - SIGNOFF OPEN (IR in the command's model)
-     - not signed off
+     - SIGNOFF FAIL (mutant score, a crossing entry corrected after the run)
+     - not signed off; the view check passes (port arc 5.91 ps inside the flat timing)
 
 Placement
 ---------

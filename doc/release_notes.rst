@@ -1,6 +1,189 @@
 Release notes
 =============
 
+Version 1.1
+-----------
+
+Version 1.1 of Khatanga-IDE is the design at commit aeb7712, in both steppings. It adds clock gates to
+the lanes, the MAC partition and the top, and changes no function, cycle count, pin or outline of
+release 1.0. Every level of both steppings was rebuilt from a clean checkout of aeb7712 and judged in one
+``make signoff`` run with ``--record`` (runs/signoff_whole_1_1.rst). Before the slice's sign-off run the
+checkout was brought to 3f3d1fd, which adds the slice's mutant score to signoff/pending and changes
+documents and run records only, so no stage of the flow reran. Release 1.0 still builds from d86cb45.
+
+**Release 1.1 is not signed off.** The lane and both MAC partitions give SIGNOFF PASS. Stepping A's slice gives SIGNOFF OPEN on the top's IR drop in the command's model, listed against the command, and on the bench's mutant score over the gated RTL, a listed miss. Stepping B's slice gave SIGNOFF FAIL on the same mutant score, whose row was added after its run had started, and on one crossing entry that the gates had made stale; that entry was corrected at c0c1d07 and the crossings check passed on the same layout. Every project check passes in both steppings, and both power goals are met with a wide margin.
+
+What changed
+~~~~~~~~~~~~
+
+* Integrated clock gates behind one wrapper (``ide_clock_gate``), 203 in stepping A and 205 in stepping
+  B, with ``scan_en`` as every gate's test enable. The plan, with each group, its enable and its share
+  of cycles, is in the specification (Clock gating); the flop activity of release 1.0 behind it is in
+  runs/clock_gating_activity.rst.
+* The lanes' round unit stages load only with a valid slot, and the entry register only for an accepted
+  block. The MAC partition's fold engine, queues, contexts, key load and its five memories are gated,
+  and in stepping B its second fold engine too. The top gates its ingress, MAC insertion and egress
+  staging, its queues and descriptors, the register file, the mesh bus's stage 1 data and its four
+  register files.
+* ``ide_mac_control`` reads its nine stream entries only inside the array (93e2c27 and three later
+  commits), so equivalence no longer leaves an unknown value there.
+* The lane's outline is held at its frozen width, which the smaller gated netlist had narrowed.
+* The flow moves each gate to the centre of its registers before the clock tree is built.
+
+Verdicts and figures against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stepping
+     - verdict of release 1.1
+     - setup, SS (ps), 1.0 and 1.1
+     - hold, FF (ps), 1.0 and 1.1
+   * - ``lane``
+     - both
+     - SIGNOFF PASS, 28 checks
+     - +58.7, +46.3
+     - +8.6, +7.7
+   * - ``mac``
+     - A
+     - SIGNOFF PASS, 28 checks
+     - +36.5, +22.4
+     - +8.6, +8.7
+   * - ``mac_b``
+     - B
+     - SIGNOFF PASS, 29 checks
+     - +36.7, +29.3
+     - +7.6, +8.5
+   * - ``slice``
+     - A
+     - SIGNOFF OPEN, 27 checks pass, ``ir`` and ``mutants`` open
+     - +20.8, +12.8
+     - +10.1, +8.3
+   * - ``slice_b``
+     - B
+     - SIGNOFF FAIL: 27 checks pass, ``ir`` open; ``mutants`` (listed after the run) and ``crossings`` (entry corrected at c0c1d07) failed
+     - +42.8, +30.0 ps
+     - +8.4, +9.5 ps
+   * - flat timing
+     - A
+     - pass
+     - +28.6, +13.3
+     - +8.6, +7.7
+   * - flat timing
+     - B
+     - pass
+     - +16.7, +10.9 ps
+     - +7.6, +7.7 ps
+
+The slice's ``mesh_clk`` paths keep +23.6 ps (+85.1 ps in release 1.0): stage 1's data now hangs behind
+its gate, and its clock arrives 45 ps after stage 2's (275.8 against 230.8 ps at SS), which the path
+across the slice's width pays for.
+
+
+Power at the ``workload`` run (mW), release 1.0 against 1.1. Logic is a level's power less its memories
+and partitions; the memories' figures rest on the kit's estimated memory models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power, 1.0
+     - power, 1.1
+     - clock network, 1.0 and 1.1
+     - sequential, 1.0 and 1.1
+     - logic, 1.0 and 1.1
+     - memories, 1.0 and 1.1
+   * - lane
+     - 38.01
+     - 25.70
+     - 3.06, 1.69
+     - 11.78, 5.31
+     - 24.45, 12.15
+     - 13.56, 13.56
+   * - MAC partition (A)
+     - 74.67
+     - 33.63
+     - 5.40, 1.59
+     - 12.43, 4.48
+     - 29.83, 17.21
+     - 44.84, 16.42
+   * - MAC partition (B)
+     - 82.56
+     - 32.51
+     - 6.18, 1.55
+     - 14.92, 4.02
+     - 37.68, 15.92
+     - 44.88, 16.58
+   * - slice (A), top's own
+     - 328.37
+     - 182.24
+     - 9.46, 4.32
+     - 21.34, 7.73
+     - 60.01, 30.05
+     - 41.63, 15.74
+   * - slice (B), top's own
+     - 337.55
+     - 184.24
+     - 9.87, 5.08
+     - 21.44, 7.84
+     - 61.30, 32.84
+     - 41.64, 16.07
+
+
+Standard-cell logic over the whole slice (four lanes, the MAC partition and the top) falls from 187.66
+to 95.86 mW in stepping A (49% less, against the 15% asked) and from 196.80 to 97.35 mW in stepping B.
+The slice's power falls from 328.37 to 182.24 mW in stepping A (45% less, against the 10% asked) and from
+337.55 to 184.2 mW in stepping B. No level draws more than in release 1.0.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - the top's IR drop in the sign-off command (``slice:ir``, ``slice_b:ir``)
+     - 2.37% VDD, 2.48% VSS against 2.0% at stepping A's lane 3 centre, 2.37% and 2.48% at stepping B's
+     - the command hangs each partition's whole current on one node at its centre column. With the
+       current spread over the partition's pins, our own check reads 1.03% and 1.14% in stepping A and
+       0.83% and 0.78% in stepping B (runs/slice_ir.rst)
+   * - the slice's mutant score (``slice:mutants:all``, ``slice_b:mutants:all``)
+     - 25 of 30 caught, one short of the bar, in both steppings
+     - the draw over the gated RTL brought survivors that the locked bench cannot reach; each is
+       described in signoff/pending and doc/verification.rst
+   * - global-route overflow (``slice-overflow``, ``slice_b-overflow``)
+     - 69 tracks at stepping A, 123 at stepping B, and 31, 179 and 2 at the MAC partitions and the lane;
+       no router violation after detailed routing
+     - as in release 1.0 at the slices (runs/slice_overflow.rst); the gated partitions' overflow was not
+       analysed
+   * - key reuse (``key-reuse``)
+     - not detected
+     - the slice refuses only the same key in the same context. The driver must keep every key unique
+       across contexts and core resets (doc/integration.rst)
+
+``make handoff`` ran after the whole run in the same checkout, at c0c1d07 with the run's recorded
+figures in runs/signoff.csv as the only change, and wrote every view of both steppings. Its check now
+passes: the slowest port arc of each slice's slow view lies within 10 ps of the flat timing (stepping A
+``apb_clk`` to ``apb_prdata[3]``, 6.15 ps short; stepping B to ``apb_prdata[29]``, 5.91 ps short), so
+release 1.0's open item on that arc is closed.
+
+Known weaknesses that no check fails on:
+
+* The power shares and figures are over the whole ``workload`` run, as the sign-off power counts it, and
+  a lane's figure is ``u_lane0``'s. Over the run's sustained window the lanes are busier, so they save
+  less at the sustained link rate than these figures show (design review G1).
+* Most of the memory saving comes from gating the memories' clocks, which rests on the kit's estimated
+  memory power; it counts in the slice's total, not in the logic figure.
+* The gates add hold buffers: the lane's flow inserted 2,245 against 666 in release 1.0, since most
+  stage-to-stage paths now cross two gates' branches.
+* The MAC partition's equivalence reference still holds one unknown constant, from a case without a
+  default that was there in release 1.0.
+* The partition views are timed on the flow's extraction; flat timing covers the difference.
+
 Version 1.0
 -----------
 
@@ -15,7 +198,7 @@ sign-off command's model, which we list as a fault of the command. The command's
 (``signoff run ... --release``) let nothing stay open, so they cannot pass while that row stands.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +246,7 @@ slice loses no io cycle to folding (0 against stepping A's 4), which its configu
 goal, and keeps stepping A's throughput and latency goals (995 beats per 1000 cycles, 5 cycles).
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +289,7 @@ Known weaknesses that no check fails on:
   memory views and estimated power.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff``, run after ``make signoff`` in the same checkout, writes for each stepping and each
 level (lane, MAC partition, slice) the GDS, DEF and database, the final netlist, the LEF abstract,
