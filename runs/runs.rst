@@ -648,3 +648,6 @@ wrote from each final DEF.
 gated RTL with their trial sign-off runs. ``signoff_whole_1_1.rst`` records lane 12, mac 11, mac_b 5,
 slice 24 and slice_b 6, the whole sign-off run of release 1.1 at aeb7712, whose pictures replace those
 in pictures/.
+
+``partition_overflow.rst`` reads the global-route overflow of lane 12, mac 11 and mac_b 5, grouped by
+``flow/route/overflow_groups.py``.
