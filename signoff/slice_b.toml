@@ -94,6 +94,14 @@ sources.VSS = [["M7", 501.660, 13.329], ["M7", 501.660, 34.929], ["M7", 501.660,
 figure = "bench_io_fold_wait_cycles"
 max = 0
 
+# EXTRA BENCH
+# Runs that the locked bench lacks: the io hold buffer at its limit and the bridge's held request
+# under a master that changes the access phase
+[[extra_bench]]
+top = "ide_slice_extra_tb"
+files = ["build/b/tree/tb/ide_reference_pkg.sv", "build/b/tree/tb/ide_scoreboard_pkg.sv", "tests/slice_extra/ide_slice_extra_tb.sv"]
+plusargs = ["+test=holdfull", "+test=apbhold"]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "ide_mac_control"
