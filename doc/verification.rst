@@ -468,6 +468,86 @@ agrees with the arguments but proves none of them.
        it can only hold back a fetch of that same context, or allow a swap to it, neither of which is
        needed while it is current. This is not proved, and no run has been added for it
 
+Extra bench
+~~~~~~~~~~~
+
+The main bench is locked, so we added a second bench of the same top, ``ide_slice_extra_tb`` in
+``tests/slice_extra``, as the extra bench of both slice configurations. The sign-off command counts it
+for coverage and mutants, not at a release. It has two runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - run
+     - what it does
+     - statement it tests
+   * - ``test=holdfull``
+     - 17 rounds of io TLPs on four sub-streams with the output stalled until ``io_in_ready`` has stayed
+       low, then a random release, so that reads and writes of the hold buffer meet at its limit; the
+       first TLP's length moves the fill point
+     - the io hold buffer's limit of 256 words: ``io_in_ready`` stays low only within two words of it
+       or with 15 TLPs held, every TLP leaves with its MAC, and ``IO_TLPS`` counts them
+   * - ``test=apbhold``
+     - writes and reads of ``KEY0`` to ``KEY7`` and ``IV0`` to ``IV2`` in which the master, half a cycle
+       after the setup phase is sampled, drives another address (another staging word, ``ID`` or an
+       unlisted one), other data and for some the other direction; four rounds, each with two
+       back-to-back pairs, and legal accesses before and after; legal reads check every word
+     - the clocking specification's register crossing: at ``E0`` the APB end holds address, data and
+       direction, and the held data stays until ``ack`` has been seen. The access takes effect at its
+       setup-phase address with its data and direction, and the access-phase address is untouched
+
+Such a master breaks the APB rule that these signals stay stable through the access phase; the run
+uses it only because the crossing relies on the bridge's own held copy. A change in the same time step
+as the sampling edge races the request's gated clock in the simulator, so the master changes them at
+the falling edge.
+
+With the command's Verilator flags and models, both runs pass on the RTL of both steppings at f2af790
+(wall time: apbhold 0.4 s in stepping A and 0.5 s in stepping B, holdfull 1.3 s and 0.8 s). With the
+extra bench in both configurations, ``signoff run signoff/slice.toml --only design,bench`` and the same
+for ``slice_b`` pass at f2af790; those checks do not run the extra bench.
+
+We built the extra bench against the mutated netlists of the whole sign-off run of release 1.1 at
+aeb7712 (stepping A and stepping B) with the command's models and flags, and ran it with
+``+signoff_mutant=N``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - mutant (A / B)
+     - run
+     - result
+   * - none
+     - both
+     - BENCH PASS at both steppings
+   * - 19 / 20, ``ide_apb_bridge``: ``state == IDLE`` stuck at 1 in ``start``
+     - ``test=apbhold``
+     - caught at both steppings: "unstable write to 024 ended with pslverr", then wrong staging words
+   * - 97, ``req`` never rises; 31, the core end's APB reset synchronizer (A only)
+     - ``test=apbhold``
+     - caught: "APB access to 020 not answered" (sanity, already caught by the registers run)
+   * - 10, 99
+     - ``test=apbhold``
+     - pass (caught by the main bench's runs)
+   * - 0, 5, 20, 24 / 0, 5, 21, 25
+     - both
+     - pass
+
+With the bridge's mutant caught, we expect 26 of 30, but the command's mutant check has not been run
+again with the extra bench, so the score on record stays 25. The other four survivors stay:
+
+* 20 (21 in stepping B), bit 8 of the held-word count: equivalent under legal inputs, since at 256
+  held words the descriptor queue already holds ``io_in_ready`` low (the table above). The holdfull
+  run reaches the limit and passes with and without it.
+* 5, one bit of a lane's deadline: it only picks another free lane. We tried a full-rate cache-mem
+  run against it on the netlist above and did not keep it: ``cm_in_ready`` was low in the same 30 of
+  2,600 and 189 of 1,700 cycles with and without the mutant, the second window counted 94 tags against
+  95 at its edge, and the run's own rule of one ready-low cycle per tag failed on the plain design too.
+* 0, the pending context written when an arm activates its stream at once, and 24 (25 in stepping
+  B), the clock inverted at one io descriptor entry's gate: no input of either bench shows them (see
+  Known misses).
+
 Points the specification leaves open
 ------------------------------------
 
@@ -527,8 +607,9 @@ Known misses
   (a survivor in release 1.0 too); the APB bridge starting outside IDLE, which the APB protocol never
   asks for; bit 8 of the io hold buffer's occupancy, set only with 256 beats held, which only 16 TLPs
   of 16 beats reach; and the clock inverted at one io descriptor entry's gate, which loads that entry
-  half a cycle early and shows only if the entry is read in the cycle of its write. The bench is locked,
-  so no run was added, and the miss stands in signoff/pending.
+  half a cycle early and shows only if the entry is read in the cycle of its write. The main bench is
+  locked. The extra bench's apbhold run (above) catches the APB bridge's survivor on the netlists of
+  that run; until the command's mutant check runs again with it, the miss stands as recorded.
 
 * ``cm_in_ready`` is checked to be low in the named states and, at the link rate alone, to fall at most
   once per tag. The cycle at which it rises after an enable or a forced rekey is checked only against the
