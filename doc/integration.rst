@@ -195,6 +195,12 @@ with integrated clock gates whose test enable is ``scan_en`` (the specification'
 carries a gated clock, and the bridge needs no clock gating of its own. In shift ``scan_en`` opens every
 gate, so the chains shift as in release 1.0; in functional operation it must be held low, as before.
 
+In RTL simulation a register behind a clock gate sees its clock a step after the free-running clock. A
+bench that changes a slice input in the same time step as the clock edge, with a blocking assignment
+after the edge, races those registers: the extra bench's first apbhold run caught the bridge's held
+request taking the new address that way on the plain RTL. Drive the inputs with nonblocking assignments
+or away from the edge; the extra bench now changes them at the falling edge.
+
 Resets
 ------
 
