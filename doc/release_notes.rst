@@ -6,12 +6,20 @@ Version 1.1
 
 Version 1.1 of Khatanga-IDE is the design at commit aeb7712, in both steppings. It adds clock gates to
 the lanes, the MAC partition and the top, and changes no function, cycle count, pin or outline of
-release 1.0. Every level of both steppings was rebuilt from a clean checkout of aeb7712 and judged in one
-``make signoff`` run with ``--record`` (runs/signoff_whole_1_1.rst). Before the slice's sign-off run the
-checkout was brought to 3f3d1fd, which adds the slice's mutant score to signoff/pending and changes
-documents and run records only, so no stage of the flow reran. Release 1.0 still builds from d86cb45.
+release 1.0. Release 1.0 still builds from d86cb45.
 
-**Release 1.1 is not signed off.** The lane and both MAC partitions give SIGNOFF PASS. Stepping A's slice gives SIGNOFF OPEN on the top's IR drop in the command's model, listed against the command, and on the bench's mutant score over the gated RTL, a listed miss. Stepping B's slice gave SIGNOFF FAIL on the same mutant score, whose row was added after its run had started, and on one crossing entry that the gates had made stale; that entry was corrected at c0c1d07 and the crossings check passed on the same layout. Every project check passes in both steppings, and both power goals are met with a wide margin.
+Two whole ``make signoff`` runs with ``--record`` judged it, each from a clean checkout with an empty
+build folder: the first at aeb7712 (runs/signoff_whole_1_1.rst), the second at b321abb
+(runs/signoff_whole_1_1_second.rst), which adds an extra bench for the slices and the corrected crossing
+entry of stepping B. Both built the same layouts byte for byte and gave the same figures.
+
+**Release 1.1 is not signed off.** The lane and both MAC partitions give SIGNOFF PASS in both runs. In the
+second run stepping A's slice passed its mutant check at 26 of 30 with the extra bench, but failed on the
+pending row that still listed the old miss, which the command fails once nothing fails under it; its
+only other open item is the top's IR drop in the command's model, listed against the command. We stopped
+stepping B's slice, removed both rows (7398be9), and judged at that commit stepping B's slice alone, which gave SIGNOFF OPEN on the IR item alone (29 checks pass), and stepping A's mutant check alone, which passed at 26 of 30. A single make
+run at one commit with both slices open on the IR item alone is still to be run. Every project check
+passes in both steppings, and both power goals are met with a wide margin.
 
 What changed
 ~~~~~~~~~~~~
@@ -58,12 +66,14 @@ Verdicts and figures against release 1.0
      - +7.6, +8.5
    * - ``slice``
      - A
-     - SIGNOFF OPEN, 27 checks pass, ``ir`` and ``mutants`` open
+     - second run: SIGNOFF FAIL on the stale mutant row alone (mutants 26 of 30), ``ir`` open; first run:
+       SIGNOFF OPEN, ``ir`` and ``mutants`` (25 of 30) open
      - +20.8, +12.8
      - +10.1, +8.3
    * - ``slice_b``
      - B
-     - SIGNOFF FAIL: 27 checks pass, ``ir`` open; ``mutants`` (listed after the run) and ``crossings`` (entry corrected at c0c1d07) failed
+     - alone at 7398be9: SIGNOFF OPEN, 29 checks pass, ``ir`` open; first run: SIGNOFF FAIL on ``mutants`` and a stale crossing
+       entry (corrected at c0c1d07)
      - +42.8, +30.0 ps
      - +8.4, +9.5 ps
    * - flat timing
@@ -151,15 +161,19 @@ Open items
      - the command hangs each partition's whole current on one node at its centre column. With the
        current spread over the partition's pins, our own check reads 1.03% and 1.14% in stepping A and
        0.83% and 0.78% in stepping B (runs/slice_ir.rst)
-   * - the slice's mutant score (``slice:mutants:all``, ``slice_b:mutants:all``)
-     - 25 of 30 caught, one short of the bar, in both steppings
-     - the draw over the gated RTL brought survivors that the locked bench cannot reach; each is
-       described in signoff/pending and doc/verification.rst
+   * - one whole run with both slices open on ``ir`` alone
+     - not yet run
+     - the second whole run failed stepping A's slice on a stale pending row; stepping B's slice was
+       judged alone, after the rows were removed
+   * - the slice's mutant score at a release
+     - 25 of 30 by the locked main bench alone, 26 with the extra bench
+     - the command counts only the design's own bench at a release (``--release``); the four survivors
+       are described in doc/verification.rst
    * - global-route overflow (``slice-overflow``, ``slice_b-overflow``)
      - 69 tracks at stepping A, 123 at stepping B, and 31, 179 and 2 at the MAC partitions and the lane;
        no router violation after detailed routing
-     - as in release 1.0 at the slices (runs/slice_overflow.rst); the gated partitions' overflow was not
-       analysed
+     - as in release 1.0 at the slices (runs/slice_overflow.rst); at the MAC partitions it lies within 60 um
+       of the pin edge, where stepping B's fold engine buses double the demand (runs/partition_overflow.rst)
    * - key reuse (``key-reuse``)
      - not detected
      - the slice refuses only the same key in the same context. The driver must keep every key unique

@@ -534,8 +534,9 @@ aeb7712 (stepping A and stepping B) with the command's models and flags, and ran
      - both
      - pass
 
-With the bridge's mutant caught, we expect 26 of 30, but the command's mutant check has not been run
-again with the extra bench, so the score on record stays 25. The other four survivors stay:
+In the second whole sign-off run of release 1.1 (b321abb, runs/signoff_whole_1_1_second.rst) the
+slice's mutant check caught 26 of 30 with the extra bench, mutant 19 by apbhold, and 19 of 20 in control
+logic. Stepping B's slice, judged alone at 7398be9, caught 26 of 30 as well (the bridge's mutant is number 20 there) and 19 of 20. The other four survivors stay:
 
 * 20 (21 in stepping B), bit 8 of the held-word count: equivalent under legal inputs, since at 256
   held words the descriptor queue already holds ``io_in_ready`` low (the table above). The holdfull
@@ -600,16 +601,16 @@ valid, and the lane's ring reads its entry register only after a block was accep
 Known misses
 ------------
 
-* On the gated RTL the slice's draw of 30 mutants over all modules has five survivors, so the bench
-  catches 25, one short of the bar of 26 (whole run of release 1.1; the control draw catches 19 of 20).
-  The survivors are: the pending context written as well when an arm activates its stream at once,
+* On the gated RTL the slice's draw of 30 mutants over all modules has five survivors under the locked
+  main bench alone, which catches 25, one short of the bar of 26; with the extra bench the check passes
+  at 26 (second whole run of release 1.1). The command counts only the design's own bench at a release
+  (``--release``), where the score stays 25 of 30, so the release bars fail on it. The survivors are: the pending context written as well when an arm activates its stream at once,
   seen only while no arm is pending; one bit of the issue deadline, which only picks another free lane
   (a survivor in release 1.0 too); the APB bridge starting outside IDLE, which the APB protocol never
   asks for; bit 8 of the io hold buffer's occupancy, set only with 256 beats held, which only 16 TLPs
   of 16 beats reach; and the clock inverted at one io descriptor entry's gate, which loads that entry
   half a cycle early and shows only if the entry is read in the cycle of its write. The main bench is
-  locked. The extra bench's apbhold run (above) catches the APB bridge's survivor on the netlists of
-  that run; until the command's mutant check runs again with it, the miss stands as recorded.
+  locked. The extra bench's apbhold run (above) catches the APB bridge's survivor.
 
 * ``cm_in_ready`` is checked to be low in the named states and, at the link rate alone, to fall at most
   once per tag. The cycle at which it rises after an enable or a forced rekey is checked only against the
