@@ -660,6 +660,51 @@ included.
      - 123
      - 0
      - 69763
+   * - lane 14
+     - ``make signoff``, 31650d9 from a clean checkout
+     - final
+     - +38.9
+     - 0
+     - +8.7
+     - 2
+     - 0
+     - 4570
+   * - mac 13
+     - the same, gated MAC partition
+     - final
+     - +15.8
+     - 0
+     - +8.6
+     - 31
+     - 0
+     - 11678
+   * - mac_b 7
+     - the same, stepping B's gated MAC partition
+     - final
+     - +25.4
+     - 0
+     - +9.3
+     - 179
+     - 0
+     - 14919
+   * - slice 26
+     - the same, around lane 14 and mac 13
+     - final
+     - +6.8
+     - 0
+     - +8.3
+     - 69
+     - 0
+     - 69562
+   * - slice_b 8
+     - the same, around lane 14 and mac_b 7
+     - final
+     - +13.4
+     - 0
+     - +10.1
+     - 123
+     - 0
+     - 69763
 
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
 (lane 5, mac 6 tree, lane 5 skew, mac 6 skew), ``mac_place.rst`` (mac 1 to 6), ``route.rst`` (lane
@@ -700,3 +745,7 @@ in pictures/.
 ``signoff_whole_1_1_second.rst`` records lane 13, mac 12, mac_b 6, slice 25 and slice_b 7, the second
 whole sign-off run of release 1.1 at b321abb, whose final DEFs and netlists equal those of lane 12, mac
 11, mac_b 5, slice 24 and slice_b 6 byte for byte.
+
+``signoff_whole_1_1_third.rst`` records lane 14, mac 13, mac_b 7, slice 26 and slice_b 8, the third
+whole sign-off run of release 1.1 at 31650d9, whose final DEFs and netlists equal those of the first two
+runs byte for byte.
