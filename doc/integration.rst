@@ -87,8 +87,9 @@ At commit 82abf63 a copy of stepping A's slice func SDC with the ``mesh_clk`` pe
 666.6 to 680 ps failed that check in the ``mesh_clk`` group alone (setup 95.0 ps with the flow's
 SDC, 108.4 ps with the copy), since the slice's worst setup path is on ``core_clk``.
 
-The views of the whole run of release 1.1 at aeb7712 stand as follows (``make handoff`` at c0c1d07 on
-the same layouts). A level's views are signed off only where its run gave SIGNOFF PASS.
+The views of release 1.1 stand as follows, from the third whole run at 31650d9 and ``make handoff`` in
+the same checkout after it (runs/signoff_whole_1_1_third.rst); the layouts are those of the first whole
+run at aeb7712, byte for byte. A level's views are signed off only where its run gave SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -111,11 +112,11 @@ the same layouts). A level's views are signed off only where its run gave SIGNOF
      - signed off
    * - slice
      - A
-     - SIGNOFF OPEN (IR in the command's model, mutant score)
+     - SIGNOFF OPEN (IR in the command's model)
      - not signed off; the view check passes (port arc 6.15 ps inside the flat timing)
    * - slice
      - B
-     - SIGNOFF FAIL (mutant score, a crossing entry corrected after the run)
+     - SIGNOFF OPEN (IR in the command's model)
      - not signed off; the view check passes (port arc 5.91 ps inside the flat timing)
 
 Placement

@@ -8,18 +8,20 @@ Version 1.1 of Khatanga-IDE is the design at commit aeb7712, in both steppings. 
 the lanes, the MAC partition and the top, and changes no function, cycle count, pin or outline of
 release 1.0. Release 1.0 still builds from d86cb45.
 
-Two whole ``make signoff`` runs with ``--record`` judged it, each from a clean checkout with an empty
+Three whole ``make signoff`` runs with ``--record`` judged it, each from a clean checkout with an empty
 build folder: the first at aeb7712 (runs/signoff_whole_1_1.rst), the second at b321abb
 (runs/signoff_whole_1_1_second.rst), which adds an extra bench for the slices and the corrected crossing
-entry of stepping B. Both built the same layouts byte for byte and gave the same figures.
+entry of stepping B, and the third at 31650d9 (runs/signoff_whole_1_1_third.rst), whose pending list
+(that of 7398be9) no longer lists the slices' old mutant miss. All three built the same layouts byte for
+byte and gave the same figures.
 
-**Release 1.1 is not signed off.** The lane and both MAC partitions give SIGNOFF PASS in both runs. In the
-second run stepping A's slice passed its mutant check at 26 of 30 with the extra bench, but failed on the
-pending row that still listed the old miss, which the command fails once nothing fails under it; its
-only other open item is the top's IR drop in the command's model, listed against the command. We stopped
-stepping B's slice, removed both rows (7398be9), and judged at that commit stepping B's slice alone, which gave SIGNOFF OPEN on the IR item alone (29 checks pass), and stepping A's mutant check alone, which passed at 26 of 30. A single make
-run at one commit with both slices open on the IR item alone is still to be run. Every project check
-passes in both steppings, and both power goals are met with a wide margin.
+**Release 1.1 is not signed off.** In the third run the lane and both MAC partitions give SIGNOFF PASS,
+and both slices SIGNOFF OPEN (28 checks pass in stepping A, 29 in stepping B) with one open item each:
+the top's IR drop in the command's model of a partition's current, listed against the command. The
+slices' mutant check passes at 26 of 30 in both steppings with the extra bench. Every project check
+passes in both steppings, and both power goals are met with a wide margin. In the second run stepping
+A's slice had failed on the pending row that still listed the old miss, which the command fails once
+nothing fails under it, and stepping B's slice was stopped; the rows were removed at 7398be9.
 
 What changed
 ~~~~~~~~~~~~
@@ -66,14 +68,14 @@ Verdicts and figures against release 1.0
      - +7.6, +8.5
    * - ``slice``
      - A
-     - second run: SIGNOFF FAIL on the stale mutant row alone (mutants 26 of 30), ``ir`` open; first run:
-       SIGNOFF OPEN, ``ir`` and ``mutants`` (25 of 30) open
+     - third run: SIGNOFF OPEN, 28 checks pass, ``ir`` open (mutants 26 of 30); second run: SIGNOFF
+       FAIL on the stale mutant row alone; first run: SIGNOFF OPEN, ``ir`` and ``mutants`` (25 of 30) open
      - +20.8, +12.8
      - +10.1, +8.3
    * - ``slice_b``
      - B
-     - alone at 7398be9: SIGNOFF OPEN, 29 checks pass, ``ir`` open; first run: SIGNOFF FAIL on ``mutants`` and a stale crossing
-       entry (corrected at c0c1d07)
+     - third run: SIGNOFF OPEN, 29 checks pass, ``ir`` open (mutants 26 of 30); first run: SIGNOFF FAIL
+       on ``mutants`` and a stale crossing entry (corrected at c0c1d07)
      - +42.8, +30.0 ps
      - +8.4, +9.5 ps
    * - flat timing
@@ -161,10 +163,6 @@ Open items
      - the command hangs each partition's whole current on one node at its centre column. With the
        current spread over the partition's pins, our own check reads 1.03% and 1.14% in stepping A and
        0.83% and 0.78% in stepping B (runs/slice_ir.rst)
-   * - one whole run with both slices open on ``ir`` alone
-     - not yet run
-     - the second whole run failed stepping A's slice on a stale pending row; stepping B's slice was
-       judged alone, after the rows were removed
    * - the slice's mutant score at a release
      - 25 of 30 by the locked main bench alone, 26 with the extra bench
      - the command counts only the design's own bench at a release (``--release``); the four survivors

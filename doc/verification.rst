@@ -536,7 +536,9 @@ aeb7712 (stepping A and stepping B) with the command's models and flags, and ran
 
 In the second whole sign-off run of release 1.1 (b321abb, runs/signoff_whole_1_1_second.rst) the
 slice's mutant check caught 26 of 30 with the extra bench, mutant 19 by apbhold, and 19 of 20 in control
-logic. Stepping B's slice, judged alone at 7398be9, caught 26 of 30 as well (the bridge's mutant is number 20 there) and 19 of 20. The other four survivors stay:
+logic. Stepping B's slice, judged alone at 7398be9, caught 26 of 30 as well (the bridge's mutant is
+number 20 there) and 19 of 20. The third whole run (31650d9, runs/signoff_whole_1_1_third.rst) gave the
+same scores and survivors at both slices. The other four survivors stay:
 
 * 20 (21 in stepping B), bit 8 of the held-word count: equivalent under legal inputs, since at 256
   held words the descriptor queue already holds ``io_in_ready`` low (the table above). The holdfull
