@@ -212,3 +212,15 @@ include mk/handoff.mk
 include mk/flat.mk
 include mk/signoff.mk
 include mk/gating.mk
+
+# UTILIZATION
+# Every level's final DEF as it stands, measured alike; nothing is rebuilt.
+.PHONY: utilization
+utilization:
+	python3 flow/utilization.py --name lane --def $(B)/lane/final.def --macro-lef $(call macro_lefs,$(LANE_MACROS))
+	python3 flow/utilization.py --name mac --def $(B)/mac/final.def --macro-lef $(call macro_lefs,$(MAC_MACROS))
+	python3 flow/utilization.py --name mac_b --def $(B_MAC)/final.def --macro-lef $(call macro_lefs,$(MAC_MACROS))
+	python3 flow/utilization.py --name slice --def $(B)/slice/final.def \
+		--macro-lef $(call macro_lefs,$(SLICE_MACROS)) $(addsuffix .lef,$(SLICE_BOXES))
+	python3 flow/utilization.py --name slice_b --def $(B_SLICE)/final.def \
+		--macro-lef $(call macro_lefs,$(SLICE_MACROS)) $(B_SLICE)/abstract/ide_lane.lef $(B_SLICE)/abstract/ide_mac.lef
