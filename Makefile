@@ -212,6 +212,7 @@ include mk/handoff.mk
 include mk/flat.mk
 include mk/signoff.mk
 include mk/gating.mk
+include mk/clock.mk
 
 # UTILIZATION
 # Every level's final DEF as it stands, measured alike; nothing is rebuilt.
