@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_split.tcl]
+
 # SCAN CHAINS
 # The scan flops are cut into SCAN_CHAINS bands by height, equal in count. Each chain leaves its
 # scan_in pin, runs away from the pin edge through the upper half of its band in vertical stripes,
@@ -58,9 +60,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set last [expr {($chain + 1) * $total / $chains - 1}]
     set band [lrange $flops $first $last]
     set half [expr {[llength $band] / 2}]
-    set order [concat \
+    set order [clock_group_order [concat \
         [scan_order [lrange $band 0 [expr {$half - 1}]] $stripe $pin_edge_x 1] \
-        [scan_order [lrange $band $half end] $stripe $pin_edge_x 0]]
+        [scan_order [lrange $band $half end] $stripe $pin_edge_x 0]]]
 
     set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach inst $order {

@@ -68,7 +68,7 @@ slice-synth: slice-abstract-lane slice-abstract-mac
 # FLOORPLAN AND PLACEMENT
 # Each stage is keyed on the scripts that it runs, so that a later stage's script reruns that stage alone.
 SLICE_FLOORPLAN_FILES := $(addprefix flow/slice/,config.mk floorplan.tcl geometry.tcl macros.tcl pdn.tcl pins.tcl)
-SLICE_PLACE_FILES := $(addprefix flow/slice/,config.mk geometry.tcl mesh.tcl scan_stitch.tcl report_slice.tcl)
+SLICE_PLACE_FILES := $(addprefix flow/slice/,config.mk geometry.tcl mesh.tcl scan_stitch.tcl report_slice.tcl) flow/clock_split.tcl
 slice-floorplan: slice-synth
 	$(STAGE) --stamp $(B)/slice/floorplan.stamp \
 		--input $(B)/slice/synth/ide_slice.v flow/sdc/slice_func.sdc $(SLICE_FLOORPLAN_FILES) flow/tapcell.tcl \

@@ -320,9 +320,9 @@ The gates follow these rules:
   in a cycle in which the memory's enable pin is high, so it adds no access, also around a reset. The
   memory models charge their clock pin's energy in every cycle, so that saving rests on an estimated
   model and is reported apart.
-* The flow moves each gate to the centre of its registers before the tree is built (flow/clock_gates.tcl),
-  and the timer checks each enable against the gate's clock pin (clock-gating setup and hold) in both modes
-  at both corners.
+* The flow splits each gate by the places of its registers and builds the tree down to the gates (see
+  Clock trees through the gates), and the timer checks each enable against each gate's clock pin
+  (clock-gating setup and hold) in both modes at both corners.
 
 Enables that start at a port of their level:
 
@@ -521,6 +521,61 @@ Trial runs of each level with the gates gave this power at the ``workload`` run 
      - about 26 mW less, estimated model
 
 The release notes give the figures of the whole run.
+
+Clock trees through the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 each gate stood at the centre of its registers and the tree builder hung it on the
+register tree near the root, then built a tree of its own behind it. A path between two gated groups,
+or between a gated and a free-running register, then parted at the gate, and nearly the whole
+insertion delay was non-common path under the 5% early and late derates. Most such paths were scan
+shift hops, since the chains were stitched by place alone (runs/clock_tree_hold.rst). From release
+1.2 the gates are leaves of the register tree:
+
+* After global placement, each gate's sinks (register and memory clock pins) are cut in two along
+  the longer side of their bounding box, again and again, until each part holds at most 32 sinks
+  within 30 um. A part over the count is cut in proportion to its count, one that only spans too far
+  at its widest gap, and a part of fewer than 8 sinks joins the nearest part of its gate, because its
+  gate's clock pin would cost more than the part saves while closed. The first part keeps the RTL's
+  gate, and each further part gets a copy named ``<gate>_c<N>``, with the same clock, enable and test
+  enable (``scan_en``) and a clock net of its own (flow/clock_split.tcl).
+* Each gate and copy is sized by its part: ``ICGx3`` up to 12 sinks, ``ICGx4`` up to 20 and ``ICGx5``
+  above, so that a larger part never has the slower gate. It drives its part directly.
+* The scan chains are stitched right after the split, and the registers of one part follow each
+  other in their chain. A shift hop then leaves a part only once, and the other hops share the
+  whole clock path.
+* Before the tree is built every gate moves to the centre of its part, and the tree is built on each
+  clock's own net only (``-clk_nets``, flow/clock_gates.tcl). The gates and the free-running
+  registers are the sinks of one tree per clock, and the builder counts each gate's own delay at its
+  load into its sinks' insertion delay. The skew bound is 15 ps, half of release 1.1's, because the
+  bound no longer has to cover a gate's own branch.
+* A memory's clock pin loads a gate as much as fifty registers, so each memory clock pin gets a
+  ``BUFx12f`` of its own at the pin, between its gate and the pin, and the builder counts the buffer
+  into the gate's insertion delay.
+
+A register-to-register path then parts at the last trunk buffer above the two gates, as it did at a
+leaf buffer in release 1.0, and its non-common path is the gate and its net. The stage-one and
+stage-two registers of a lane's round unit, which pass data to each other, lie side by side and hang
+on copies under the same trunk buffers. The mesh bus's stage 1 copies stand at the west edge and the
+free-running stage 2 registers at the east edge, on one ``mesh_clk`` tree. Their clocks part at the
+``mesh_clk`` root, so the path across the width keeps the whole insertion as non-common path, and the
+tree's bound holds stage 1's and stage 2's arrivals together. The port registers keep the bound of the
+clocks check (5% of the period).
+
+Each copy's enable is the gate's enable net, which now has one load for each copy, so the repairs
+buffer it like any other net. A copy's clock arrives one gate delay before its registers', later than
+a gate near the root did, which gives the enable more time; the port-driven enables above are timed
+at their farthest copy. The hold cells ``HB1xp67`` to ``HB4xp67`` are free for hold repair, where one
+delay cell pads a path that took two or three buffers. The flow's constraints leave ``scan_en`` free,
+so hold repair sees the shift hops too. The equivalence run and the sign-off command's checks prove
+each netlist equal to the RTL with the copies in place.
+
+Copies cost power: each copy's clock pin and latch run in every cycle, and the tree now runs to every
+copy. Parts of 8 to 32 sinks keep that below what release 1.1's branches behind the gates took.
+
+The expected figures come from trial layouts of the lane and the MAC partition (runs/clock_tree_build.rst):
+hold buffers about 800 in the lane and 1,400 to 1,800 in the MAC partition, against 872 and 2,289 in
+release 1.0 and 2,945 and 5,211 in release 1.1.
 
 Scan
 ~~~~

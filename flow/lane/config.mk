@@ -15,6 +15,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 export CORNER = WC
 export CORNERS = slow fast
+# The platform bars every xp cell; the hold cells HB1xp67 to HB4xp67 are freed for hold repair,
+# which pads a port path with one delay cell where it took two or three buffers.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* INVxp* MAJIxp* NAND*xp* NOR*xp* O*xp*_ASAP7* \
+	X*xp* FILLERxp* HAxp* SDF* ICG*
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
@@ -40,9 +44,19 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 # CLOCK TREE
 # Without a skew limit the tree builder hangs the macro clock pins on a short branch of their
 # own and keeps it early, which clocked the SRAMs over 100 ps before the registers. The limit
-# makes it balance the macros with the registers. The port budgets are read again once the
-# tree exists (flow/cts.tcl), and timing is repaired there, not in the stock step.
-export CTS_ARGS = -max_skew 30
+# makes it balance the macros with the registers; at 15 ps, half of release 1.1's, it also holds
+# the gated registers with the free-running ones. The port budgets are read again once the tree
+# exists (flow/cts.tcl), and timing is repaired there, not in the stock step.
+export CTS_ARGS = -max_skew 15
+# Clock gates are split by the places of their registers after global placement, 8 to 32 sinks
+# within 30 um a gate (flow/clock_split.tcl), and become leaves of the register tree
+# (flow/clock_gates.tcl). Each drives its registers itself, sized by their count, and a memory's
+# clock pin gets a buffer of its own behind its gate.
+export CLOCK_GATE_CLUSTER = 32
+export CLOCK_GATE_MINIMUM = 8
+export CLOCK_GATE_SPAN = 30
+export CLOCK_GATE_SIZES = 12 ICGx3_ASAP7_75t_L 20 ICGx4_ASAP7_75t_L 32 ICGx5_ASAP7_75t_L
+export CLOCK_GATE_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_gates.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl

@@ -1,3 +1,5 @@
+source [file join [file dirname [file dirname [info script]]] clock_split.tcl]
+
 # SCAN CHAINS
 # The top's chains stay within one clock domain: scan_in[12:10] take the core_clk flops in three
 # bands from west to east, scan_in[13] the apb_clk flops, scan_in[14] the mesh stage 1 and
@@ -78,6 +80,7 @@ proc end_chain {block chain last} {
 }
 
 proc stitch {block chain flops} {
+    set flops [clock_group_order $flops]
     set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach inst $flops {
         [$inst findITerm SI] connect $source
