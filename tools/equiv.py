@@ -69,6 +69,66 @@ for port in args.remove_port:
     names = [name.strip() for name in found.group(2).split(",")]
     names = [name for name in names if name != port]
     text = text[:found.start(2)] + ",\n    ".join(names) + text[found.end(2):]
+
+# CLOCK GATE COPIES
+# The flow splits each clock gate into copies (<gate>_c<N>), which eqcheck cannot pair with the
+# reference's single gate. A copy whose clock, enable and test enable trace back, through buffers
+# and pairs of inverters, to the same nets as its gate's is the same gate: its registers go back
+# onto the gate's output and the copy is dropped. A copy that traces elsewhere stops the run.
+instance = re.compile(r"^\s*(\w+)\s+(\\\S+|[^\s(]+)\s*\((.*?)\);", re.M | re.S)
+pin = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()]*?)\s*\)")
+cells = {}
+driver = {}
+for match in instance.finditer(text):
+    cell, name = match.group(1), match.group(2).strip()
+    if cell in ("module", "input", "output", "wire", "assign"):
+        continue
+    pins = {key: value.strip() for key, value in pin.findall(match.group(3))}
+    cells[name] = (cell, pins, match.start(), match.end())
+    for key in ("Y", "GCLK", "QN", "Q"):
+        if key in pins:
+            driver[pins[key]] = name
+
+
+def trace(net):
+    inverted = False
+    for _ in range(200):
+        source = driver.get(net)
+        if source is None:
+            return net, inverted
+        cell, pins, _, _ = cells[source]
+        if re.match(r"(BUF|HB)", cell):
+            net = pins["A"]
+        elif cell.startswith("INV"):
+            net = pins["A"]
+            inverted = not inverted
+        else:
+            return net, inverted
+    sys.exit("equivalence: no end to the buffers before net " + net)
+
+
+copies = sorted(name for name, (cell, _, _, _) in cells.items()
+                if cell.startswith("ICG") and re.search(r"_c\d+$", name))
+merges = {}
+drop = []
+for name in copies:
+    original = re.sub(r"_c\d+$", "", name)
+    if original not in cells or not cells[original][0].startswith("ICG"):
+        sys.exit("equivalence: clock gate copy %s has no gate %s" % (name, original))
+    for key in ("CLK", "ENA", "SE"):
+        mine = trace(cells[name][1][key])
+        theirs = trace(cells[original][1][key])
+        if mine != theirs:
+            sys.exit("equivalence: clock gate copy %s takes %s from %s, its gate %s from %s"
+                     % (name, key, mine, original, theirs))
+    merges[cells[name][1]["GCLK"]] = cells[original][1]["GCLK"]
+    drop.append(cells[name][2:])
+for start, end in sorted(drop, reverse=True):
+    text = text[:start] + text[end:]
+if merges:
+    net = re.compile(r"\((\s*)(%s)(\s*)\)" % "|".join(re.escape(key) for key in merges))
+    text = net.sub(lambda found: "(" + found.group(1) + merges[found.group(2)] + found.group(3) + ")", text)
+print("equivalence: %d clock gate copies merged into their gates" % len(copies))
 shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
 open(os.path.join(inputs, "net.v"), "w").write(text)
 
