@@ -51,8 +51,9 @@ proc clock_gate_parts {sinks cluster span} {
 }
 
 # A part under CLOCK_GATE_MINIMUM sinks would cost more in its gate's clock pin than its
-# registers save while it is closed: it joins the nearest part of the same gate.
-proc clock_gate_merge {parts minimum} {
+# registers save while it is closed: it joins the nearest part of the same gate that stays within
+# the count.
+proc clock_gate_merge {parts minimum cluster} {
     set centres {}
     foreach part $parts {
         set x 0
@@ -63,34 +64,48 @@ proc clock_gate_merge {parts minimum} {
         }
         lappend centres [list [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]]
     }
+    set kept {}
     while 1 {
         set small -1
-        for {set i 0} {$i < [llength $parts]} {incr i} {
-            if {[llength [lindex $parts $i]] < $minimum && [llength $parts] > 1} {
-                set small $i
-                break
-            }
-        }
-        if {$small < 0} {
-            return $parts
-        }
-        lassign [lindex $centres $small] x y
         set nearest -1
-        set best 0
-        for {set i 0} {$i < [llength $parts]} {incr i} {
-            if {$i == $small} {
+        for {set i 0} {$i < [llength $parts] && $nearest < 0} {incr i} {
+            set count [llength [lindex $parts $i]]
+            if {$count >= $minimum || [lsearch -exact $kept $i] >= 0} {
                 continue
             }
-            lassign [lindex $centres $i] px py
-            set distance [expr {abs($px - $x) + abs($py - $y)}]
-            if {$nearest < 0 || $distance < $best} {
-                set nearest $i
-                set best $distance
+            set small $i
+            lassign [lindex $centres $small] x y
+            set best 0
+            for {set j 0} {$j < [llength $parts]} {incr j} {
+                if {$j == $small || $count + [llength [lindex $parts $j]] > $cluster} {
+                    continue
+                }
+                lassign [lindex $centres $j] px py
+                set distance [expr {abs($px - $x) + abs($py - $y)}]
+                if {$nearest < 0 || $distance < $best} {
+                    set nearest $j
+                    set best $distance
+                }
+            }
+            if {$nearest < 0} {
+                lappend kept $small
             }
         }
-        lset parts $nearest [concat [lindex $parts $nearest] [lindex $parts $small]]
+        if {$nearest < 0} {
+            return $parts
+        }
+        set merged [concat [lindex $parts $nearest] [lindex $parts $small]]
+        set x 0
+        set y 0
+        foreach sink $merged {
+            incr x [lindex $sink 0]
+            incr y [lindex $sink 1]
+        }
+        lset parts $nearest $merged
+        lset centres $nearest [list [expr {$x / [llength $merged]}] [expr {$y / [llength $merged]}]]
         set parts [lreplace $parts $small $small]
         set centres [lreplace $centres $small $small]
+        set kept [lmap index $kept {expr {$index > $small ? $index - 1 : $index}}]
     }
 }
 
@@ -135,7 +150,7 @@ foreach inst $gates {
     if {$whole} {
         set parts [list $sinks]
     } else {
-        set parts [clock_gate_merge [clock_gate_parts $sinks $cluster_limit $span_dbu] $minimum]
+        set parts [clock_gate_merge [clock_gate_parts $sinks $cluster_limit $span_dbu] $minimum $cluster_limit]
     }
     set index 0
     foreach part $parts {

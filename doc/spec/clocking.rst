@@ -534,13 +534,16 @@ shift hops, since the chains were stitched by place alone (runs/clock_tree_hold.
 
 * After global placement, each gate's sinks (register and memory clock pins) are cut in two along
   the longer side of their bounding box, again and again, until each part holds at most 32 sinks
-  within 30 um. A part over the count is cut in proportion to its count, one that only spans too far
-  at its widest gap, and a part of fewer than 8 sinks joins the nearest part of its gate, because its
-  gate's clock pin would cost more than the part saves while closed. The first part keeps the RTL's
+  within 30 um in a lane, and at most 24 within 20 um in the MAC partition and at the top, whose
+  gated registers lie further apart. A part over the count is cut in proportion to its count, one
+  that only spans too far at its widest gap, and a part of fewer than 8 sinks joins the nearest part
+  of its gate that stays within the count, because its gate's clock pin would cost more than the
+  part saves while closed. The first part keeps the RTL's
   gate, and each further part gets a copy named ``<gate>_c<N>``, with the same clock, enable and test
   enable (``scan_en``) and a clock net of its own (flow/clock_split.tcl).
-* Each gate and copy is sized by its part: ``ICGx3`` up to 12 sinks, ``ICGx4`` up to 20 and ``ICGx5``
-  above, so that a larger part never has the slower gate. It drives its part directly.
+* Each gate and copy is sized by its part: ``ICGx3`` up to 12 sinks, then ``ICGx4`` (up to 20 in a
+  lane, 18 elsewhere) and ``ICGx5`` above, so that a larger part never has the slower gate. It drives
+  its part directly, within the clock slew limit of 60 ps at TT.
 * The scan chains are stitched right after the split, and the registers of one part follow each
   other in their chain. A shift hop then leaves a part only once, and the other hops share the
   whole clock path.
@@ -571,7 +574,8 @@ so hold repair sees the shift hops too. The equivalence run and the sign-off com
 each netlist equal to the RTL with the copies in place.
 
 Copies cost power: each copy's clock pin and latch run in every cycle, and the tree now runs to every
-copy. Parts of 8 to 32 sinks keep that below what release 1.1's branches behind the gates took.
+copy, where release 1.1's branches behind the gates ran only while their gate was open. Larger parts
+cost less, and the clock slew limit bounds them.
 
 The expected figures come from trial layouts of the lane and the MAC partition (runs/clock_tree_build.rst):
 hold buffers about 800 in the lane and 1,400 to 1,800 in the MAC partition, against 872 and 2,289 in
