@@ -264,3 +264,115 @@ Cases that held: enable setup from flops (about 700 ps less the gate's lead), th
 from ``entry_valid``, capture with ``scan_en`` low, a core reset alone and a mesh reset alone, the
 five-cycle bound (no enable is a registered copy, so no gate adds a cycle; bench ``test=latency``), the
 register crossing's held data, and the chain ends.
+
+Clock tree review
+-----------------
+
+The plan for release 1.2's clock trees (Clock trees through the gates in the specification) was reviewed
+by a reviewer who had no part in it, with only the requirements, the gating rules and the plan as first
+written (parts of at most 16 sinks within 24 um, chains stitched by place alone, no minimum part). The
+reviewer worked each case with the kit's Liberty tables at SS and FF and assumed wire loads; no layout or
+run was read. Each finding below led to the change or the check that its row names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 28 27
+
+   * - id
+     - case
+     - result
+     - fix
+     - covered by
+   * - R1
+     - A round unit's stage-one register feeds a stage-two register behind another gate's copy, both
+       copies under one trunk buffer. The derate on the non-common path costs 4.7 ps of setup at SS and
+       2.6 to 4.0 ps of hold at FF, against about 20 and 11 ps with release 1.1's gates near the root.
+     - holds
+     - None. The gain needs both copies under one trunk buffer, which the split by place gives but no
+       step enforces.
+     - the hold endpoints of each level's unrepaired tree (``make LEVEL-tree-hold``), with their branch
+       points; sign-off slack at SS and FF
+   * - R2
+     - Sized by count, a 4-sink ``ICGx1`` (49 to 52 ps at SS) is slower than a 16-sink ``ICGx5``, and a
+       2-sink against a 16-sink copy differs by 16 to 20 ps, which with the 15 ps bound reaches the port
+       skew limit (37.0 ps for ``core_clk``, 33.3 ps for ``mesh_clk``).
+     - fails as written
+     - Parts of at least 8 sinks, sizes from ``ICGx3`` (up to 12 sinks) through ``ICGx4`` (20) to
+       ``ICGx5``, so a larger part never has a slower gate; the builder takes each gate's delay at its
+       own load.
+     - sign-off clocks (port skew at every corner) of each level
+   * - R3
+     - Enables from registers after cloning: about 386 ps of clock-gating setup slack at SS and 63 ps
+       of hold at FF. The gates' enable checks apply with ``scan_en`` low, so they are timed in
+       ``func`` only.
+     - holds
+     - None.
+     - sign-off slack (clock-gating setup and hold) of each level
+   * - R4
+     - A port-driven enable (148 to 370 ps outside) now reaches up to 30 copies; at 370 ps outside the
+       port-to-copy path may take 225 ps at SS.
+     - holds within the budget
+     - The plan times the port-driven enables at their farthest copy; the list of port-driven enables
+       stays in the gating rules.
+     - sign-off slack (clock-gating setup at SS) of each level
+   * - R5
+     - A shift hop from a register under one copy to one under another copy: 9.3 ps of hold at FF with
+       equal copies, -3.5 ps from a 2-sink ``ICGx1`` copy to a 16-sink ``ICGx5`` copy, before repair.
+     - fails before repair
+     - The chains are stitched after the split with each part's registers together, so a hop leaves a
+       part once; the flow's constraints leave ``scan_en`` free, so hold repair sees the hops; no part
+       under 8 sinks and no ``ICGx1``.
+     - sign-off slack in ``shift`` at FF; hold cells on scan inputs (``make clock-hold-buffers``)
+   * - R6
+     - Mesh stage 1 (copies at the west edge) to stage 2 (east edge): the clocks part at the
+       ``mesh_clk`` root, not at a trunk buffer, so about 180 ps of insertion is non-common path;
+       523 ps stay for the wire at SS and hold holds at FF. ``mesh_in_valid`` reaches at least 18
+       copies.
+     - holds; the plan's reasoning corrected
+     - The plan states that the mesh path parts at the root and that the bound holds the two stages'
+       arrivals together.
+     - sign-off slack of the slices (``mesh_clk``); stage 1 and stage 2 arrivals from the clock report
+       of the slice
+   * - R7
+     - If only the gate's delay is counted, a memory clock pin behind its gate and ``BUFx12f`` comes
+       about 31 ps late at SS and 18 ps at FF, twice the bound.
+     - fails if the buffer is not counted
+     - The buffer is placed before the tree is built, so the builder counts it into the gate's
+       insertion delay like any cell between the gate and a sink.
+     - sign-off clocks (macros against the registers' mean) and slack on memory paths of the lane and
+       the MAC partition
+   * - R8
+     - Every copy's clock pin and latch run in every cycle (at least 1.3 fJ a cycle against 0.87 fJ for a
+       register's clock), so a 2-sink part breaks even at 37% open, and 250 to 500 copies a partition
+       draw 0.44 to 0.88 mW before the longer tree is counted.
+     - fails for small parts
+     - Parts of 8 to 32 sinks (a smaller part joins the nearest part of its gate). Trials with parts of
+       at most 16 sinks read 0.2 to 1.1 mW over release 1.1 at the lane and the MAC partition, and
+       parts of up to 32 sinks bring the lane under it.
+     - sign-off power of each level against its release 1.1 figure; parts by size in the split's log
+   * - R9
+     - The plan gives no method for proving the copies: a run that matches gates by name could leave a
+       copy unmatched and pass. A copy on a neighbouring gate's enable, or with its test enable tied
+       low, must fail.
+     - plan silent
+     - Equivalence first takes each copy back into its gate, but only where the copy's clock, enable
+       and test enable trace through buffers and inverter pairs to its gate's nets, and stops on any
+       other copy; the proof then runs as in release 1.1. The lane's trial netlist with 252 copies is
+       proved equal to the RTL, and the same netlist with one copy's enable moved to another gate's
+       enable stops the run. A test enable tied low is a ``func`` no-op and is caught by the scan shift
+       check.
+     - the equivalence run and the sign-off command's equiv and rtl checks of each level; the scan
+       shift check's bad-netlist test
+   * - R10
+     - The four-state run is on the RTL, which has one gate per group; a copy left with its enable
+       unconnected would not show there.
+     - holds
+     - Copies take their gate's enable net, which the split connects from the gate itself.
+     - equivalence of each level (an unconnected enable is not equivalent); gate-level bench runs of
+       the sign-off command from random and all-ones starts
+   * - R11
+     - A 16-sink ``ICGx5`` gives 52 ps of slew at SS; the copies' nets are not built by the tree, so no
+       step repairs them if a sink moves.
+     - holds
+     - None; parts of up to 32 sinks are held to the sign-off clock slew limit (60 ps at TT).
+     - sign-off clocks (clock slew) of each level

@@ -1,0 +1,255 @@
+Clock trees through the gates: trials
+=====================================
+
+Release 1.1's hold repair came from scan hops and register paths whose clocks part above the gates
+(runs/clock_tree_hold.rst). We tried the ways of building the trees through the gates that the
+clocking section of the specification weighs, first at the tree step and then to the final layout
+of the lane and the MAC partition, and judged each on the sign-off command's power, slack and clocks
+checks alone (``signoff run signoff/LEVEL.toml --only power,slack,clocks``). Every trial started
+from the same synthesized netlists of release 1.1's RTL and ran on four threads.
+
+Trials
+------
+
+The structures tried:
+
+* builder: the tree builder builds a branch behind each gate, as in release 1.1, with gates copied to
+  parts of the given size;
+* leaves: each gate and copy drives its part directly, and the tree is built on the clocks' own nets
+  (``-clk_nets``);
+* grouped: the split runs after global placement and the scan chains keep each part's registers
+  together (flow/clock_split.tcl); before this the split ran before the tree, after the chains were
+  stitched by place alone.
+
+Hold buffers count the ``hold<N>`` instances of the final DEF (after the tree, after global routing).
+Slack is the sign-off command's setup at SS and hold at FF, power its ``power_mw`` at the workload, cell
+area ``flow/utilization.py``'s count less the taps, and overflow the router's final global-route
+congestion report.
+
+.. list-table:: Lane (release 1.1: 10 gates; release 1.0 in the first row)
+   :header-rows: 1
+
+   * - trial
+     - gates
+     - hold buffers
+     - setup / hold (ps)
+     - power (mW)
+     - cell area (um2)
+     - overflow
+   * - release 1.0
+     - 0
+     - 666 / 872
+     - +58.7 / +8.6
+     - 38.01
+     - 3,686.1
+     - 6
+   * - release 1.1
+     - 10
+     - 2,278 / 2,945
+     - +46.3 / +7.7
+     - 25.70
+     - 3,818.1
+     - 2
+   * - leaves, 16 sinks within 16 um
+     - 380
+     - 1,006 / 1,501
+     - +49.3 / +8.6
+     - 27.19
+     - 3,794.8
+     - 12
+   * - leaves, 16 within 24 um
+     - 270
+     - 939 / 1,386
+     - +62.1 / +9.2
+     - 26.09
+     - 3,743.5
+     - 16
+   * - leaves, 24 within 24 um
+     - 201
+     - 937 / 1,446
+     - +48.2 / +9.8
+     - 26.09
+     - 3,726.5
+     - 9
+   * - leaves, 32 within 30 um
+     - 143
+     - 1,101 / 1,632
+     - +60.3 / +7.5
+     - 25.65
+     - 3,721.2
+     - 15
+   * - builder, 48 within 40 um
+     - 95
+     - 2,393 final
+     -
+     -
+     -
+     -
+   * - grouped leaves, 8 to 16 within 24 um
+     - 262
+     - 505 / 751
+     - +61.4 / +10.3
+     - 25.87
+     - 3,694.7
+     - 6
+   * - grouped builder, 64 within 48 um
+     - 70
+     - 573 / 1,046
+     -
+     - 25.83
+     - 3,704.4
+     - 10
+   * - grouped builder, 128 within 64 um
+     - 38
+     - 709 / 1,191
+     -
+     - 26.01
+     - 3,712.1
+     - 7
+   * - grouped leaves, 8 to 32 within 30 um
+     - 141
+     - 494 / 795
+     - +51.1 / +10.5
+     - 25.51
+     - 3,669.8
+     - 3
+
+.. list-table:: MAC partition
+   :header-rows: 1
+
+   * - trial
+     - gates
+     - hold buffers
+     - setup / hold (ps)
+     - power (mW)
+     - cell area (um2)
+     - overflow
+   * - release 1.0
+     - 0
+     - 1,684 / 2,289
+     - +36.5 / +8.6
+     - 74.67
+     - 8,000.7
+     - 11
+   * - release 1.1
+     - 32
+     - 4,407 / 5,211
+     - +22.4 / +8.7
+     - 33.63
+     - 7,770.0
+     - 31
+   * - leaves, 16 within 16 um
+     - 489
+     - 1,850 / 2,489
+     - +40.0 / +7.8
+     - 35.15
+     - 7,621.2
+     - 12
+   * - builder, 10 within 24 um, ``ICGx5``
+     - 647
+     - 2,642 final
+     -
+     - 35.91
+     -
+     -
+   * - the same, gates under 5% open kept whole
+     -
+     -
+     -
+     - 35.29
+     -
+     -
+   * - grouped leaves, 8 to 16 within 24 um
+     - 404
+     - 914 / 1,357
+     - +30.2 / +9.4
+     - 34.70
+     - 7,594.1
+     - 11
+   * - grouped builder, 64 within 48 um
+     - 117
+     - 1,079 / 1,797
+     -
+     - 34.03
+     - 7,569.3
+     - 24
+   * - grouped builder, 64 within 48 um, gates under 5% open kept whole
+     - 85
+     - 1,147 / 1,738
+     -
+     - 34.28
+     - 7,595.3
+     - 25
+   * - grouped builder, 128 within 64 um
+     - 71
+     - 1,029 / 1,830
+     -
+     - 33.81
+     - 7,538.3
+     - 10
+   * - grouped leaves, 8 to 32 within 30 um
+     - 215
+     - 985 / 1,340
+     - +39.2 / +9.7
+     - 34.28
+     - 7,519.5
+     - 16
+   * - grouped leaves, 8 to 48 within 36 um
+     - 147
+     - 960 / 1,275
+     - +44.5 / +9.0
+     - 33.91
+     - 7,502.8
+     - 22
+   * - grouped leaves, 8 to 24 within 24 um
+     - 277
+     - 952 / 1,461
+     -
+     - 34.66
+     - 7,540.6
+     - 20
+   * - grouped leaves, 8 to 32 within 20 um
+     - 250
+     - 872 / 993
+     -
+     - 34.53
+     - 7,513.3
+     - 24
+
+A dash is a figure that the trial did not measure. The leaves trials of 16 sinks used the first split,
+which cut a part that spanned too far in half by count, and ``ICGx1`` for parts of 4 sinks or fewer.
+
+What the trials show
+--------------------
+
+* The scan hops decide the count. Grouping each part's registers in its chain cut the lane's hold
+  buffers from 1,386 to 751 and the MAC partition's from 2,489 to 1,357 at the same parts, below
+  release 1.0's 872 and 2,289.
+* Leaves need fewer buffers than branches behind the gates at every size we tried, and keep more
+  setup slack; the builder's branches give back some power at large parts.
+* Power falls with fewer, larger parts, because every copy's clock pin and latch and the tree that
+  reaches it run in every cycle. The lane goes under release 1.1's 25.70 mW at parts of up to 32
+  sinks; the MAC partition stays 0.2 to 2.3 mW over its 33.63 mW in every trial. Its gated registers load in under 5% of the cycles in most groups, where release 1.1's
+  branches behind the gates were nearly free. Keeping those gates whole saved 0.6 mW and gave back
+  part of the hold repair.
+* The clock slew limit bounds the parts. The MAC partition's parts of 24 to 48 sinks failed the
+  sign-off clocks check at 72.5 to 85.6 ps (limit 60 ps at TT), all at parts that had grown past the
+  count when a small part joined them, such as 30 sinks on one ``ICGx5`` at
+  ``u_fold.current_ctx``. A small part now joins only a part that stays within the count. The lane's
+  parts of up to 32 sinks passed at 53.8 ps.
+
+Settings taken
+--------------
+
+Grouped leaves, 8 to 32 sinks within 30 um in the lane, and 8 to 24 within 20 um in the MAC partition
+and at the top, whose registers lie further apart, with the merge held to the count. The whole runs of
+release 1.2 measure them.
+
+Not run
+-------
+
+* No trial of the top or of stepping B beyond the tree step.
+* The power of the builder trials with parts of 10 and with gates kept whole used the split before
+  the chains were grouped.
+* Each trial is one placement. Two trials that differ only in the part size moved every cell, so a
+  difference of 0.2 mW or a few hold buffers lies within what a new placement gives.
