@@ -42,6 +42,11 @@ a bad input.
    * - threshold share
      - ``make LEVEL-vt``
      - SLVT cells at most 32% of each level's cells
+   * - equivalence
+     - ``make LEVEL-equiv``
+     - the final netlist against the RTL, with each clock gate copy taken back into its gate once its
+       clock, enable and test enable trace through buffers to its gate's nets; a copy that traces
+       elsewhere stops the run
    * - scan shift
      - ``make LEVEL-scan``
      - random bits shifted through every chain of the final netlist, the partitions' netlists inside

@@ -12,6 +12,10 @@ set cluster_limit [expr {[info exists ::env(CLOCK_GATE_CLUSTER)] ? $::env(CLOCK_
 set span_limit [expr {[info exists ::env(CLOCK_GATE_SPAN)] ? $::env(CLOCK_GATE_SPAN) : 0}]
 # CLOCK_GATE_MACRO_BUFFER: the buffer between a gate and the memory clock pins that it drives.
 set macro_buffer [expr {[info exists ::env(CLOCK_GATE_MACRO_BUFFER)] ? $::env(CLOCK_GATE_MACRO_BUFFER) : ""}]
+# CLOCK_GATE_WIRE: um of a part's half perimeter that load its gate as much as one more sink, so
+# that a part's load is its count and its wire; 0 counts the sinks alone. The load bounds each part
+# to CLOCK_GATE_CLUSTER and picks its gate's size.
+set wire_per_sink [expr {[info exists ::env(CLOCK_GATE_WIRE)] ? $::env(CLOCK_GATE_WIRE) : 0}]
 # CLOCK_GATE_SIZES: pairs of a sink count and a gate cell, smallest first; a part with more sinks
 # than the last count keeps the last cell. Empty: each gate keeps its cell.
 set gate_sizes [expr {[info exists ::env(CLOCK_GATE_SIZES)] ? $::env(CLOCK_GATE_SIZES) : ""}]
@@ -26,7 +30,12 @@ proc clock_gate_parts {sinks cluster span} {
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set count [llength $sinks]
-    set parts [expr {$cluster > 0 ? ($count + $cluster - 1) / $cluster : 1}]
+    set wire $::clock_gate_wire_dbu
+    set load [expr {$wire > 0 ? $count + ($width + $height) / $wire : $count}]
+    set parts [expr {$cluster > 0 ? int(ceil(double($load) / $cluster)) : 1}]
+    if {$parts > $count} {
+        set parts $count
+    }
     set wide [expr {$span > 0 && ($width > $span || $height > $span) && $count > 1}]
     if {$parts < 2 && !$wide} {
         return [list $sinks]
@@ -52,8 +61,18 @@ proc clock_gate_parts {sinks cluster span} {
 
 # A part under CLOCK_GATE_MINIMUM sinks would cost more in its gate's clock pin than its
 # registers save while it is closed: it joins the nearest part of the same gate that stays within
-# the count.
-proc clock_gate_merge {parts minimum cluster} {
+# the load and the span.
+proc clock_gate_load {sinks} {
+    set xs [lmap s $sinks {lindex $s 0}]
+    set ys [lmap s $sinks {lindex $s 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set wire $::clock_gate_wire_dbu
+    return [list [expr {$wire > 0 ? [llength $sinks] + ($width + $height) / $wire : [llength $sinks]}] \
+        [expr {max($width, $height)}]]
+}
+
+proc clock_gate_merge {parts minimum cluster span} {
     set centres {}
     foreach part $parts {
         set x 0
@@ -77,7 +96,11 @@ proc clock_gate_merge {parts minimum cluster} {
             lassign [lindex $centres $small] x y
             set best 0
             for {set j 0} {$j < [llength $parts]} {incr j} {
-                if {$j == $small || $count + [llength [lindex $parts $j]] > $cluster} {
+                if {$j == $small} {
+                    continue
+                }
+                lassign [clock_gate_load [concat [lindex $parts $j] [lindex $parts $small]]] load reach
+                if {$load > $cluster || ($span > 0 && $reach > $span)} {
                     continue
                 }
                 lassign [lindex $centres $j] px py
@@ -113,6 +136,7 @@ set minimum [expr {[info exists ::env(CLOCK_GATE_MINIMUM)] ? $::env(CLOCK_GATE_M
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set span_dbu [expr {int($span_limit * $dbu)}]
+set ::clock_gate_wire_dbu [expr {$wire_per_sink * $dbu}]
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -150,7 +174,7 @@ foreach inst $gates {
     if {$whole} {
         set parts [list $sinks]
     } else {
-        set parts [clock_gate_merge [clock_gate_parts $sinks $cluster_limit $span_dbu] $minimum $cluster_limit]
+        set parts [clock_gate_merge [clock_gate_parts $sinks $cluster_limit $span_dbu] $minimum $cluster_limit $span_dbu]
     }
     set index 0
     foreach part $parts {
@@ -181,6 +205,14 @@ foreach inst $gates {
             incr y [lindex $sink 1]
         }
         set count [llength $part]
+        set load $count
+        if {$wire_per_sink > 0} {
+            set xs [lmap sink $part {lindex $sink 0}]
+            set ys [lmap sink $part {lindex $sink 1}]
+            set perimeter [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+            set load [expr {$count + $perimeter / $wire_per_sink}]
+        }
         set cell ""
         set macro 0
         foreach sink $part {
@@ -190,7 +222,7 @@ foreach inst $gates {
         }
         foreach {limit name} [expr {$whole ? "" : $gate_sizes}] {
             set cell $name
-            if {$count <= $limit && !$macro} {
+            if {$load <= $limit && !$macro} {
                 break
             }
         }

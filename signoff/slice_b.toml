@@ -148,11 +148,11 @@ to = ["u_regs.u_apb_bridge.prdata", "u_regs.u_apb_bridge.pslverr"]
 reason = "held answer, written at the edge that raises ack and loaded by the APB end when the synchronized ack is seen"
 
 # Stepping B's MAC partition ties fold_conflict to 0, so its timing view gives the pin no clock. With the
-# counters gated, the pin reaches only the conflict counter's clock gate enable.
+# counters gated, the pin reaches only the conflict counter's clock gate enable and its copies.
 [[crossing]]
 scheme = "static"
 from = ["u_mac.fold_conflict"]
-to = ["u_regs.u_core_regs.g_count_gate[3].u_gate_count.u_icg.ENA"]
+to = ["u_regs.u_core_regs.g_count_gate[3].u_gate_count.u_icg*.ENA"]
 reason = "stepping B's second fold engine takes every io fold, so the MAC partition holds fold_conflict at 0, and the conflict counter's clock gate behind it never opens"
 
 # UNREAD INPUTS

@@ -47,13 +47,15 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/slice/scan_stitch.tcl
 # 80 ps before the top's. The bound also holds for the repairs after it, and at 15 ps, half of
 # release 1.1's, it holds the gated registers with the free-running ones.
 export CTS_ARGS = -max_skew 15
-# Clock gates are split by the places of their registers after global placement, 8 to 24 sinks
-# within 20 um a gate (flow/clock_split.tcl), and become leaves of the register tree
-# (flow/clock_gates.tcl). Each drives its registers itself, sized by their count, and a memory's
-# clock pin gets a buffer of its own behind its gate.
+# Clock gates are split by the places of their registers after global placement
+# (flow/clock_split.tcl) and become leaves of the register tree (flow/clock_gates.tcl). Each part
+# holds a load of at most 24, a register counting one and 2.5 um of the part's half perimeter one
+# more, within 20 um, and at least 8 registers; its gate drives it directly, sized by that load.
+# A memory's clock pin gets a buffer of its own behind its gate.
 export CLOCK_GATE_CLUSTER = 24
 export CLOCK_GATE_MINIMUM = 8
 export CLOCK_GATE_SPAN = 20
+export CLOCK_GATE_WIRE = 2.5
 export CLOCK_GATE_SIZES = 12 ICGx3_ASAP7_75t_L 18 ICGx4_ASAP7_75t_L 24 ICGx5_ASAP7_75t_L
 export CLOCK_GATE_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
