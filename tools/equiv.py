@@ -99,7 +99,7 @@ def trace(net):
         cell, pins, _, _ = cells[source]
         if re.match(r"(BUF|HB)", cell):
             net = pins["A"]
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINV")):
             net = pins["A"]
             inverted = not inverted
         else:
