@@ -272,6 +272,20 @@ puts "clock gates: [llength $gates] gates, $copies copies (at most $cluster_limi
 # has no clock path of its own past the gate. A group comes in at the place of its first register
 # in the given order; registers on no gate keep their places.
 proc clock_group_order {flops} {
+    # CLOCK_GATE_GROUP_WINDOW: registers are grouped within windows of this many in the given
+    # order, so that a chain's long course stays as drawn; 0 groups over the whole chain.
+    set window [expr {[info exists ::env(CLOCK_GATE_GROUP_WINDOW)] ? $::env(CLOCK_GATE_GROUP_WINDOW) : 0}]
+    if {$window > 0 && [llength $flops] > $window} {
+        set ordered {}
+        for {set first 0} {$first < [llength $flops]} {incr first $window} {
+            lappend ordered {*}[clock_group_window [lrange $flops $first [expr {$first + $window - 1}]]]
+        }
+        return $ordered
+    }
+    return [clock_group_window $flops]
+}
+
+proc clock_group_window {flops} {
     set key {}
     set groups [dict create]
     foreach inst $flops {

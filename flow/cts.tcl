@@ -5,6 +5,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# HOLD CELLS
+# CTS_HOLD_CELLS frees the hold cells for this repair alone, where the flow bars them elsewhere:
+# with them free, the tree builder chose weaker buffers at the top and added 100 ps of insertion.
+if {[info exists ::env(CTS_HOLD_CELLS)] && $::env(CTS_HOLD_CELLS) ne ""} {
+    unset_dont_use [get_lib_cells $::env(CTS_HOLD_CELLS)]
+}
 repair_timing_helper
 
 # PORT BUFFERS

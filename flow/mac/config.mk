@@ -53,16 +53,19 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 # the gated registers with the free-running ones. The port budgets are read again once the tree
 # exists (flow/cts.tcl), and timing is repaired there, not in the stock step.
 export CTS_ARGS = -max_skew 15
-# Clock gates are split by the places of their registers after global placement
-# (flow/clock_split.tcl) and become leaves of the register tree (flow/clock_gates.tcl). Each part
-# holds a load of at most 24, a register counting one and 2.5 um of the part's half perimeter one
-# more, within 20 um, and at least 8 registers; its gate drives it directly, sized by that load.
-# A memory's clock pin gets a buffer of its own behind its gate.
+# Most of the partition's gated groups load in a few percent of the cycles, so each gate stays
+# whole with a branch of the tree behind it, which runs only while it is open: copies of the gates
+# as leaves of the register tree cost 1.0 to 2.3 mW more in every trial (runs/clock_tree_build.rst).
+# The scan chains keep each gate's registers together within every 48 registers of their course
+# (flow/clock_split.tcl), and a memory's clock pin gets a buffer of its own behind its gate.
 export CLOCK_GATE_CLUSTER = 24
 export CLOCK_GATE_MINIMUM = 8
 export CLOCK_GATE_SPAN = 20
 export CLOCK_GATE_WIRE = 2.5
 export CLOCK_GATE_SIZES = 12 ICGx3_ASAP7_75t_L 18 ICGx4_ASAP7_75t_L 24 ICGx5_ASAP7_75t_L
+export CLOCK_GATE_WHOLE = *
+export CLOCK_GATE_LEAVES = 0
+export CLOCK_GATE_GROUP_WINDOW = 48
 export CLOCK_GATE_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_gates.tcl

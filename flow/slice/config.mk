@@ -17,10 +17,6 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(ABSTRACTS)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export CORNER = WC
 export CORNERS = slow fast
-# The platform bars every xp cell; the hold cells HB1xp67 to HB4xp67 are freed for hold repair,
-# which pads a port path with one delay cell where it took two or three buffers.
-override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* INVxp* MAJIxp* NAND*xp* NOR*xp* O*xp*_ASAP7* \
-	X*xp* FILLERxp* HAxp* SDF* ICG*
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ABSTRACTS)/ide_lane_slow.lib $(ABSTRACTS)/ide_mac_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ABSTRACTS)/ide_lane_fast.lib $(ABSTRACTS)/ide_mac_fast.lib
 
@@ -47,22 +43,30 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/slice/scan_stitch.tcl
 # 80 ps before the top's. The bound also holds for the repairs after it, and at 15 ps, half of
 # release 1.1's, it holds the gated registers with the free-running ones.
 export CTS_ARGS = -max_skew 15
-# Clock gates are split by the places of their registers after global placement
-# (flow/clock_split.tcl) and become leaves of the register tree (flow/clock_gates.tcl). Each part
-# holds a load of at most 24, a register counting one and 2.5 um of the part's half perimeter one
-# more, within 20 um, and at least 8 registers; its gate drives it directly, sized by that load.
-# A memory's clock pin gets a buffer of its own behind its gate.
+# The top's gates clock small groups that load in a few percent of the cycles, so each stays whole
+# with a branch of the tree behind it, which runs only while it is open; the scan chains keep each
+# gate's registers together within every 48 registers of their course (flow/clock_split.tcl), so
+# that they cross the spine about as often as before. Mesh stage 1's gate is split into parts of a
+# load of at most 24 (a register counting one and 2.5 um of half perimeter one more) within 20 um,
+# whose copies hang on the mesh_clk tree beside stage 2's registers. A memory's clock pin gets a
+# buffer of its own behind its gate.
 export CLOCK_GATE_CLUSTER = 24
 export CLOCK_GATE_MINIMUM = 8
 export CLOCK_GATE_SPAN = 20
 export CLOCK_GATE_WIRE = 2.5
 export CLOCK_GATE_SIZES = 12 ICGx3_ASAP7_75t_L 18 ICGx4_ASAP7_75t_L 24 ICGx5_ASAP7_75t_L
+export CLOCK_GATE_WHOLE = u_core.* u_regs.*
+export CLOCK_GATE_LEAVES = 0
+export CLOCK_GATE_GROUP_WINDOW = 48
 export CLOCK_GATE_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_gates.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
 export SDC_FLOW = $(PROJECT_ROOT)/flow/sdc/slice_func.sdc
 export HOLD_SLACK_MARGIN = 10
+# The platform bars every xp cell. The hold cells are freed for the hold repair after the tree
+# alone (flow/cts.tcl), where one delay cell pads a path that took two or three buffers.
+export CTS_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # ROUTED ECO
 # The ECO on the routed database (flow/eco.tcl) keeps 5 ps of hold, as the partitions' do, and
