@@ -346,9 +346,10 @@ run was read. Each finding below led to the change or the check that its row nam
        register's clock), so a 2-sink part breaks even at 37% open, and 250 to 500 copies a partition
        draw 0.44 to 0.88 mW before the longer tree is counted.
      - fails for small parts
-     - Parts of 8 to 32 sinks (a smaller part joins the nearest part of its gate). Trials with parts of
-       at most 16 sinks read 0.2 to 1.1 mW over release 1.1 at the lane and the MAC partition, and
-       parts of up to 32 sinks bring the lane under it.
+     - Parts of at least 8 sinks (a smaller part joins the nearest part of its gate). The trials bore
+       it out: copies cost the MAC partition 1.0 to 2.3 mW, so the MAC partition and the top keep their
+       low-activity gates whole and group their chains by gate instead; the lane's copies, with parts
+       of up to 32 sinks, stay under release 1.1's power.
      - sign-off power of each level against its release 1.1 figure; parts by size in the split's log
    * - R9
      - The plan gives no method for proving the copies: a run that matches gates by name could leave a

@@ -1,6 +1,38 @@
 Release notes
 =============
 
+Version 1.2 (in progress)
+-------------------------
+
+Version 1.2 rebuilds the clock trees through release 1.1's clock gates and changes no function, cycle
+count, pin or outline. It is not released: no whole ``make signoff`` has judged it yet. The
+measurements behind it are in runs/clock_tree_hold.rst, the trials in runs/clock_tree_build.rst and
+the plan in the specification (Clock trees through the gates), reviewed as in doc/design_review.rst
+(Clock tree review).
+
+* Each level's scan chains keep the registers of one gate, or of one gate copy, together, so that a
+  shift hop between them shares the gate's clock path. Those hops made most of release 1.1's hold
+  buffers.
+* The lane's gates are split after global placement into copies that drive 8 to 32 nearby registers
+  directly, as leaves of the register tree, with ``scan_en`` as every copy's test enable.
+* The MAC partition's and the top's gates stay whole, with a branch of the tree behind each, because
+  their groups load in a few percent of the cycles and copies cost the MAC partition 1.0 to 2.3 mW in
+  every trial. Mesh stage 1's gate is split, so that its copies hang on the ``mesh_clk`` tree beside
+  stage 2's registers.
+* Each memory clock pin gets a buffer of its own behind its gate. The skew bound is 15 ps.
+* The hold cells ``HB1xp67`` to ``HB4xp67`` are freed for hold repair (at the slice for the tree step's
+  repair alone).
+* Equivalence takes each gate copy back into its gate once its clock, enable and test enable trace to
+  the gate's, and stops on any other copy.
+* Utilization is measured alike at every level (``make utilization``, runs/utilization.rst). The
+  README's release 1.1 row had compared ``flow/check_layout.py``'s figure with the sign-off report's,
+  which counts the memories as used; measured alike the MAC partition went from 40.9% to 39.7%.
+
+Figures so far, from layouts built at 2f07e1b (the lane's at 950e92e, whose flow gives the same
+figures) and judged by the sign-off command's power, slack and clocks checks alone, are in the README.
+Still to come: the whole run with ``--record``, stepping B's sign-off figures, ``make handoff`` and the
+side-by-side table of releases 1.1 and 1.2.
+
 Version 1.1
 -----------
 

@@ -215,6 +215,20 @@ congestion report.
      - 34.53
      - 7,513.3
      - 24
+   * - grouped leaves, load of 24 (2.5 um a register) within 20 um
+     - 534
+     - 977 / 1,345
+     - +46.2 / +8.7
+     - 35.58
+     - 7,607.6
+     - 22
+   * - whole gates, chains grouped by gate within 48 registers
+     - 32
+     - 1,275 / 2,239
+     - +27.4 / +10.1
+     - 33.47
+     - 7,538.1
+     - 16
 
 A dash is a figure that the trial did not measure. The leaves trials of 16 sinks used the first split,
 which cut a part that spanned too far in half by count, and ``ICGx1`` for parts of 4 sinks or fewer.
@@ -232,23 +246,74 @@ What the trials show
   sinks; the MAC partition stays 0.2 to 2.3 mW over its 33.63 mW in every trial. Its gated registers load in under 5% of the cycles in most groups, where release 1.1's
   branches behind the gates were nearly free. Keeping those gates whole saved 0.6 mW and gave back
   part of the hold repair.
+* Grouping the chains pays without any copies. With the MAC partition's gates whole and each
+  gate's registers together within every 48 of the chain, hold buffers fall to 2,239 (release 1.1:
+  5,211) and power stays at 33.47 mW, under release 1.1's figure, with every other figure within its
+  target.
 * The clock slew limit bounds the parts. The MAC partition's parts of 24 to 48 sinks failed the
   sign-off clocks check at 72.5 to 85.6 ps (limit 60 ps at TT), all at parts that had grown past the
   count when a small part joined them, such as 30 sinks on one ``ICGx5`` at
   ``u_fold.current_ctx``. A small part now joins only a part that stays within the count. The lane's
   parts of up to 32 sinks passed at 53.8 ps.
 
+The slice
+---------
+
+The top was tried from placement to global route (``grt`` rows, the flow's figures) and to the final
+layout (``final`` rows) at commits 950e92e to 2f07e1b, with the partitions of those commits. Release
+1.1's top had 8,724 hold buffers after the tree and 13,656 in its final layout, its registers at 348.6
+to 373.6 ps at SS, and 69 tracks of overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - hold buffers (tree / final)
+     - registers at SS (ps)
+     - flow setup (ps)
+     - overflow
+   * - gates split, load of 24 within 20 um, hold cells free
+     - 1,868 / 3,162 (final)
+     - 409.0 to 454.4
+     - +6.5
+     - 58
+   * - gates whole, chains grouped within 48, hold cells free
+     - 3,813 / 6,898 (final)
+     - 456.6 to 508.1
+     - +3.7
+     - 124
+   * - gates split, hold cells free after the tree alone
+     - 1,777 / 2,402 (final)
+     - 404.2 to 424.6
+     - +6.3
+     - 56
+   * - gates whole but mesh stage 1's, hold cells free after the tree alone
+     - 3,082 / 5,427 (grt)
+     - 127.6 to 362.5 at the tree
+     - +31.0 (grt)
+     - 38
+
+With the hold cells free the tree builder built the top's trunk from weaker buffers (BUFx5 to BUFx8
+where release 1.1 had BUFx10 to BUFx16f) and its registers came 50 to 130 ps later; with the platform's
+list at the tree step the whole-gate top's tree came back to 142.8 to 389.7 ps. The top's gates, as the
+MAC partition's, load in a few percent of the cycles.
+
 Settings taken
 --------------
 
-Grouped leaves, 8 to 32 sinks within 30 um in the lane, and 8 to 24 within 20 um in the MAC partition
-and at the top, whose registers lie further apart, with the merge held to the count. The whole runs of
-release 1.2 measure them.
+* Lane: grouped leaves, 8 to 32 sinks within 30 um, hold cells free in every repair.
+* MAC partition: whole gates, chains grouped by gate within every 48 registers, hold cells free in
+  every repair.
+* Top: whole gates but mesh stage 1's (split into parts of a load of 24 within 20 um, on the
+  ``mesh_clk`` tree beside stage 2), chains grouped within 48, hold cells free for the hold repair
+  after the tree alone.
+
+The whole runs of release 1.2 measure them.
 
 Not run
 -------
 
-* No trial of the top or of stepping B beyond the tree step.
+* No trial of stepping B beyond the builds of the settings taken.
 * The power of the builder trials with parts of 10 and with gates kept whole used the split before
   the chains were grouped.
 * Each trial is one placement. Two trials that differ only in the part size moved every cell, so a

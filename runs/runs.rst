@@ -705,6 +705,42 @@ included.
      - 123
      - 0
      - 69763
+   * - lane 15
+     - ``make lane-final``, 950e92e: gates split into leaves of 8 to 32 registers, chains grouped
+     - final
+     - +40.4
+     - 0
+     - +11.5
+     - 3
+     - 0
+     - 4421
+   * - mac 14
+     - ``make mac-final``, 2f07e1b: gates whole, chains grouped by gate within 48
+     - final
+     - +23.5
+     - 0
+     - +10.3
+     - 16
+     - 0
+     - 11446
+   * - mac_b 8
+     - ``make mac_b-final``, 2f07e1b
+     - final
+     - +13.5
+     - 0
+     - +9.3
+     - 205
+     - 0
+     - 14710
+   * - slice 27
+     - ``make slice-final``, 2f07e1b, around lane 15 and mac 14
+     - final
+     - +6.1
+     - 0
+     - +8.5
+     - 124
+     - 0
+     - 69346
 
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
 (lane 5, mac 6 tree, lane 5 skew, mac 6 skew), ``mac_place.rst`` (mac 1 to 6), ``route.rst`` (lane
@@ -749,3 +785,8 @@ whole sign-off run of release 1.1 at b321abb, whose final DEFs and netlists equa
 ``signoff_whole_1_1_third.rst`` records lane 14, mac 13, mac_b 7, slice 26 and slice_b 8, the third
 whole sign-off run of release 1.1 at 31650d9, whose final DEFs and netlists equal those of the first two
 runs byte for byte.
+
+``clock_tree_hold.rst`` measures the hold repair of lane 14, mac 13, mac_b 7, slice 26 and slice_b 8
+against release 1.0's rebuilt layouts. ``clock_tree_build.rst`` records the tree trials that led to
+lane 15, mac 14, mac_b 8 and slice 27, and ``utilization.rst`` the utilization of both releases
+measured alike.

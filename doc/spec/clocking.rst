@@ -529,57 +529,72 @@ In release 1.1 each gate stood at the centre of its registers and the tree build
 register tree near the root, then built a tree of its own behind it. A path between two gated groups,
 or between a gated and a free-running register, then parted at the gate, and nearly the whole
 insertion delay was non-common path under the 5% early and late derates. Most such paths were scan
-shift hops, since the chains were stitched by place alone (runs/clock_tree_hold.rst). From release
-1.2 the gates are leaves of the register tree:
+shift hops, since the chains were stitched by place alone (runs/clock_tree_hold.rst). Release 1.2
+builds the trees as follows (flow/clock_split.tcl after global placement, flow/clock_gates.tcl before
+the tree):
 
-* After global placement, each gate's sinks (register and memory clock pins) are cut in two along
-  the longer side of their bounding box, again and again, until each part holds at most 32 sinks
-  within 30 um in a lane, and at most 24 within 20 um in the MAC partition and at the top, whose
-  gated registers lie further apart. A part over the count is cut in proportion to its count, one
-  that only spans too far at its widest gap, and a part of fewer than 8 sinks joins the nearest part
-  of its gate that stays within the count, because its gate's clock pin would cost more than the
-  part saves while closed. The first part keeps the RTL's
-  gate, and each further part gets a copy named ``<gate>_c<N>``, with the same clock, enable and test
-  enable (``scan_en``) and a clock net of its own (flow/clock_split.tcl).
-* Each gate and copy is sized by its part: ``ICGx3`` up to 12 sinks, then ``ICGx4`` (up to 20 in a
-  lane, 18 elsewhere) and ``ICGx5`` above, so that a larger part never has the slower gate. It drives
-  its part directly, within the clock slew limit of 60 ps at TT.
-* The scan chains are stitched right after the split, and the registers of one part follow each
-  other in their chain. A shift hop then leaves a part only once, and the other hops share the
-  whole clock path.
-* Before the tree is built every gate moves to the centre of its part, and the tree is built on each
-  clock's own net only (``-clk_nets``, flow/clock_gates.tcl). The gates and the free-running
-  registers are the sinks of one tree per clock, and the builder counts each gate's own delay at its
-  load into its sinks' insertion delay. The skew bound is 15 ps, half of release 1.1's, because the
-  bound no longer has to cover a gate's own branch.
-* A memory's clock pin loads a gate as much as fifty registers, so each memory clock pin gets a
-  ``BUFx12f`` of its own at the pin, between its gate and the pin, and the builder counts the buffer
-  into the gate's insertion delay.
+.. list-table::
+   :header-rows: 1
 
-A register-to-register path then parts at the last trunk buffer above the two gates, as it did at a
-leaf buffer in release 1.0, and its non-common path is the gate and its net. The stage-one and
+   * - level
+     - gates
+     - scan chains
+     - hold cells
+   * - lane
+     - split into parts of 8 to 32 registers within 30 um, each a leaf of the register tree
+     - each part's registers together
+     - free in every repair
+   * - MAC partition
+     - whole, with a branch of the tree behind each
+     - each gate's registers together within every 48 of the chain
+     - free in every repair
+   * - top
+     - whole, but mesh stage 1's gate split into parts of a load of 24 within 20 um
+     - as the MAC partition
+     - free in the hold repair after the tree
+
+A split gate's sinks (register and memory clock pins) are cut in two along the longer side of their
+bounding box, again and again, until each part holds its count and span. A part over the count is
+cut in proportion to it, one that only spans too far at its widest gap, and a part of fewer than 8
+sinks joins the nearest part of its gate that stays within both, because its gate's clock pin would
+cost more than the part saves while closed. At the top a part's load counts 2.5 um of its half
+perimeter as one more register, since its registers lie further apart. The first part keeps the RTL's
+gate, and each further part gets a copy named ``<gate>_c<N>``, with the same clock, enable and test
+enable (``scan_en``) and a clock net of its own. Each gate and copy is sized by its part (``ICGx3`` up
+to 12, ``ICGx4`` up to 20 in a lane and 18 elsewhere, ``ICGx5`` above), so that a larger part never has
+the slower gate, and drives it directly within the clock slew limit of 60 ps at TT. Before the tree
+is built every gate moves to the centre of its sinks. Where the gates are leaves the tree is built on
+each clock's own net only (``-clk_nets``); elsewhere the builder builds a branch behind each whole
+gate and balances it against the rest, and leaves a copy that drives its part directly as it is. The
+skew bound is 15 ps, half of release 1.1's. A memory's clock pin gets a ``BUFx12f`` of its own at the
+pin, between its gate and the pin, which the builder counts into the gate's insertion delay.
+
+Gates are split only where the copies pay for themselves. Every copy's clock pin and latch, and the
+tree that reaches it, run in every cycle, where a branch behind a whole gate runs only while the gate
+is open. The lane's groups are open 12% to 49% of the cycles, and its copies cost nothing against
+release 1.1. Most of the MAC partition's and the top's groups are open under 5% of the cycles, and
+copies there cost the MAC partition 1.0 to 2.3 mW in every trial (runs/clock_tree_build.rst). Their
+scan hops, which made most of release 1.1's hold buffers, stay within a gate's branch once the chain
+keeps the gate's registers together. The window of 48 keeps the chain's course through the spine as
+drawn.
+
+A register-to-register path between two copies parts at the last trunk buffer above them, as it did
+at a leaf buffer in release 1.0, and its non-common path is the gate and its net. The stage-one and
 stage-two registers of a lane's round unit, which pass data to each other, lie side by side and hang
 on copies under the same trunk buffers. The mesh bus's stage 1 copies stand at the west edge and the
 free-running stage 2 registers at the east edge, on one ``mesh_clk`` tree. Their clocks part at the
 ``mesh_clk`` root, so the path across the width keeps the whole insertion as non-common path, and the
-tree's bound holds stage 1's and stage 2's arrivals together. The port registers keep the bound of the
-clocks check (5% of the period).
+tree's bound holds stage 1's and stage 2's arrivals together.
 
 Each copy's enable is the gate's enable net, which now has one load for each copy, so the repairs
 buffer it like any other net. A copy's clock arrives one gate delay before its registers', later than
 a gate near the root did, which gives the enable more time; the port-driven enables above are timed
-at their farthest copy. The hold cells ``HB1xp67`` to ``HB4xp67`` are free for hold repair, where one
-delay cell pads a path that took two or three buffers. The flow's constraints leave ``scan_en`` free,
-so hold repair sees the shift hops too. The equivalence run and the sign-off command's checks prove
-each netlist equal to the RTL with the copies in place.
-
-Copies cost power: each copy's clock pin and latch run in every cycle, and the tree now runs to every
-copy, where release 1.1's branches behind the gates ran only while their gate was open. Larger parts
-cost less, and the clock slew limit bounds them.
-
-The expected figures come from trial layouts of the lane and the MAC partition (runs/clock_tree_build.rst):
-hold buffers about 800 in the lane and 1,400 to 1,800 in the MAC partition, against 872 and 2,289 in
-release 1.0 and 2,945 and 5,211 in release 1.1.
+at their farthest copy. The hold cells ``HB1xp67`` to ``HB4xp67`` pad a path with one delay cell
+where it took two or three buffers. At the slice they stay barred for the tree itself, because with
+them free the builder chose weaker buffers for the top's trunk and added about 100 ps of insertion.
+The flow's constraints leave ``scan_en`` free, so hold repair sees the shift hops. The equivalence
+run takes each copy back into its gate before the proof, once the copy's pins trace to the gate's,
+and the sign-off command's checks prove each netlist with the copies in place.
 
 Scan
 ~~~~
