@@ -596,6 +596,42 @@ The flow's constraints leave ``scan_en`` free, so hold repair sees the shift hop
 run takes each copy back into its gate before the proof, once the copy's pins trace to the gate's,
 and the sign-off command's checks prove each netlist with the copies in place.
 
+The builds at 2f07e1b give the hold buffers to expect in a whole run, against release 1.0 and 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.0
+     - release 1.1
+     - release 1.2 build
+     - at most (1.25 times release 1.0)
+   * - lane
+     - 872
+     - 2,945
+     - 795
+     - 1,090
+   * - MAC partition
+     - 2,289
+     - 5,211
+     - 2,239
+     - 2,861
+   * - stepping B's MAC partition
+     - 2,792
+     - 5,953
+     - 2,810
+     - 3,490
+   * - slice top
+     - 5,586
+     - 13,656
+     - 6,618
+     - 6,982
+   * - stepping B's slice top
+     - 4,848
+     - 15,939
+     - 4,945
+     - 6,060
+
 Scan
 ~~~~
 

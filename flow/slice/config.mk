@@ -70,10 +70,10 @@ export CTS_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75
 
 # ROUTED ECO
 # The ECO on the routed database (flow/eco.tcl) keeps 5 ps of hold, as the partitions' do, and
-# 5 ps of setup: without it the slice's worst path (a MAC partition scan output to its port) came
-# out of the ECO at 0.0 ps.
+# 15 ps of setup: at 5 ps the slice's worst path (a MAC partition output into the top's fetch
+# order) left the ECO at +6.1 ps and read +9.0 ps at sign-off, under release 1.1's +12.8 ps.
 export ECO_HOLD_MARGIN = 5
-export ECO_SETUP_MARGIN = 5
+export ECO_SETUP_MARGIN = 15
 
 # FINISH
 # The partitions' own GDS are merged in. The kit's register files have no layout, so the merge
