@@ -292,6 +292,23 @@ to 373.6 ps at SS, and 69 tracks of overflow.
      - 127.6 to 362.5 at the tree
      - +31.0 (grt)
      - 38
+   * - the same, around the whole-gate MAC partition (slice 27)
+     - 3,027 / 6,618 (final)
+     - 373.1 to 418.4
+     - +6.1
+     - 124
+   * - gates split, hold cells free after the tree alone, around the whole-gate MAC partition
+     - 1,855 / 2,756 (final)
+     -
+     - +4.6
+     - 77
+
+Slice 27's sign-off checks (power, clocks, slack, electrical, equiv, rtl, structure and crossings)
+passed, at +9.0 ps setup and +8.5 ps hold; its top drew 30.06 mW of its own, as release 1.1's did.
+Its worst setup path runs from the MAC partition's ``cm_iss_valid`` (563 ps from its clock pin in the
+partition's view) through the top's fetch order. Keeping 15 ps of setup in the routed ECO in place of
+5 ps (e955c1c) lifted the flow's figure from +6.1 to +6.9 ps and sign-off's to +9.9 ps; release
+1.1 read +12.8 ps.
 
 With the hold cells free the tree builder built the top's trunk from weaker buffers (BUFx5 to BUFx8
 where release 1.1 had BUFx10 to BUFx16f) and its registers came 50 to 130 ps later; with the platform's
@@ -306,7 +323,7 @@ Settings taken
   every repair.
 * Top: whole gates but mesh stage 1's (split into parts of a load of 24 within 20 um, on the
   ``mesh_clk`` tree beside stage 2), chains grouped within 48, hold cells free for the hold repair
-  after the tree alone.
+  after the tree alone, 15 ps of setup kept in the routed ECO.
 
 The whole runs of release 1.2 measure them.
 
