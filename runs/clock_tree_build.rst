@@ -315,6 +315,37 @@ where release 1.1 had BUFx10 to BUFx16f) and its registers came 50 to 130 ps lat
 list at the tree step the whole-gate top's tree came back to 142.8 to 389.7 ps. The top's gates, as the
 MAC partition's, load in a few percent of the cycles.
 
+Stepping B
+----------
+
+Stepping B's MAC partition and slice were built with the settings taken, at 2f07e1b (mac_b 8; its
+slice around lane 15 and mac_b 8), and judged by the sign-off command's checks named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - hold buffers (release 1.0 / 1.1 / 1.2)
+     - setup / hold (ps), 1.1 / 1.2
+     - power (mW), 1.1 / 1.2
+     - overflow, 1.1 / 1.2
+     - checks
+   * - MAC partition
+     - 2,792 / 5,953 / 2,810
+     - +29.3 / +8.5, +19.1 / +9.2
+     - 32.51 / 32.61
+     - 179 / 205
+     - power, slack, clocks
+   * - slice top
+     - 4,848 / 15,939 / 4,945
+     - +30.0 / +9.5, +9.0 / +7.7
+     - 32.84 / 30.46 (the top's own)
+     - 123 / 86
+     - slack, power
+
+The slice's worst setup path runs from ``u_lane1`` into ``u_core.u_cm_fetch.data_avail``; it was
+judged with the routed ECO's 5 ps setup margin of 2f07e1b.
+
 Settings taken
 --------------
 
