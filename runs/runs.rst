@@ -741,6 +741,24 @@ included.
      - 124
      - 0
      - 69346
+   * - slice 28
+     - the same at e955c1c, 15 ps of setup kept in the routed ECO
+     - final
+     - +6.9
+     - 0
+     - +8.5
+     - 124
+     - 0
+     - 69347
+   * - slice_b 9
+     - ``make slice_b-final``, 2f07e1b, around lane 15 and mac_b 8
+     - final
+     - +8.9
+     - 0
+     - +8.2
+     - 86
+     - 0
+     - 68915
 
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
 (lane 5, mac 6 tree, lane 5 skew, mac 6 skew), ``mac_place.rst`` (mac 1 to 6), ``route.rst`` (lane
@@ -788,5 +806,5 @@ runs byte for byte.
 
 ``clock_tree_hold.rst`` measures the hold repair of lane 14, mac 13, mac_b 7, slice 26 and slice_b 8
 against release 1.0's rebuilt layouts. ``clock_tree_build.rst`` records the tree trials that led to
-lane 15, mac 14, mac_b 8 and slice 27, and ``utilization.rst`` the utilization of both releases
+lane 15, mac 14, mac_b 8, slice 27 and 28 and slice_b 9, and ``utilization.rst`` the utilization of both releases
 measured alike.
