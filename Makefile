@@ -92,7 +92,7 @@ $(1)-floorplan: $(1)-synth
 
 $(1)-place: $(1)-floorplan
 	$(STAGE) --stamp $(B)/$(1)/place.stamp \
-		--input $(call results,$(1))/2_floorplan.odb flow/$(1)/config.mk flow/scan_stitch.tcl flow/clock_split.tcl \
+		--input $(call results,$(1))/2_floorplan.odb flow/$(1)/config.mk flow/scan_stitch.tcl flow/clock_split.tcl flow/port_buffers.tcl \
 			flow/report.tcl tools/write_def.tcl \
 		--output $(B)/$(1)/place.def $(B)/$(1)/place.v $(B)/$(1)/place_timing.rpt -- \
 		"$(call orfs,$(1)) do-place && \

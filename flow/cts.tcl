@@ -37,7 +37,8 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set first [[lindex $loads 0] getInst]
-    if {[llength $loads] == 1 && [[$first getMaster] getType] eq "CORE" && [string match BUF* [[$first getMaster] getName]]} {
+    if {[llength $loads] == 1 && [[$first getMaster] getType] eq "CORE"
+        && [regexp {^(BUF|HB[1-4]xp67)} [[$first getMaster] getName]]} {
         set_dont_touch [get_cells [$first getName]]
         continue
     }

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] clock_split.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 # SCAN CHAINS
 # The scan flops are cut into SCAN_CHAINS bands by height, equal in count. Each chain leaves its

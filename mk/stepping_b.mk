@@ -55,7 +55,7 @@ mac_b-floorplan: mac_b-synth $(STEPPING_A_STAGE)
 mac_b-place: mac_b-floorplan
 	$(STAGE) --stamp $(B_MAC)/place.stamp \
 		--input $(mac_b_results)/2_floorplan.odb $(B_TREE)/flow/mac_b/config.mk $(B_TREE)/flow/mac/config.mk \
-			$(B_TREE)/flow/scan_stitch.tcl $(B_TREE)/flow/clock_split.tcl $(B_TREE)/flow/report.tcl $(B_TREE)/tools/write_def.tcl \
+			$(B_TREE)/flow/scan_stitch.tcl $(B_TREE)/flow/clock_split.tcl $(B_TREE)/flow/port_buffers.tcl $(B_TREE)/flow/report.tcl $(B_TREE)/tools/write_def.tcl \
 		--output $(B_MAC)/place.def $(B_MAC)/place.v $(B_MAC)/place_timing.rpt -- \
 		"$(orfs_b) do-place && \
 		ODB_IN=$(mac_b_results)/3_place.odb DEF_OUT=$(B_MAC)/place.def VERILOG_OUT=$(B_MAC)/place.v \
