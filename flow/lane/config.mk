@@ -19,9 +19,9 @@ export CORNERS = slow fast
 # which pads a port path with one delay cell where it took two or three buffers.
 override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* INVxp* MAJIxp* NAND*xp* NOR*xp* O*xp*_ASAP7* \
 	X*xp* FILLERxp* HAxp* SDF* ICG*
-# Port buffering takes the smallest buffer, which with the hold cells free is HB1xp67: it
-# doubled the outputs' slew in the partitions' views, and every input then got a second buffer.
-# Timing-driven placement sizes them down the same way, which flow/port_buffers.tcl undoes.
+# Port buffering takes the smallest buffer, which with the hold cells free is HB1xp67, and
+# timing-driven placement and repair size buffers with slack down to it. At the outputs that
+# doubled the slew in the partitions' views, so flow/port_buffers.tcl keeps them at BUFx2.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
