@@ -346,12 +346,97 @@ slice around lane 15 and mac_b 8), and judged by the sign-off command's checks n
 The slice's worst setup path runs from ``u_lane1`` into ``u_core.u_cm_fetch.data_avail``; it was
 judged with the routed ECO's 5 ps setup margin of 2f07e1b.
 
+Port buffers
+------------
+
+The slice's worst paths at 2f07e1b and e955c1c started at partition outputs (``cm_iss_valid`` and
+``io_fold_ready`` of the MAC partition, a lane's output in stepping B). Their arcs in the MAC
+partition's slow view had grown against release 1.1's, 377.7 to 430.9 ps for ``io_fold_ready`` and 460.3
+to 475.5 ps for ``cm_iss_valid`` at the smallest load, with twice the output slew (43.6 to 88.2 ps).
+The partitions' netlists showed why: nearly every port buffer had become ``HB1xp67`` (1,237 of the MAC
+partition's 1,328 output buffers, 130 of the lane's 272). With the hold cells free, port buffering
+takes the smallest buffer, and timing-driven placement and the repair after the tree size every
+buffer with slack down to it. Each input whose buffer was a hold cell then got a second buffer after
+the tree (400 in the lane, 776 in the MAC partition).
+
+Since 6ca3a5f the ports are buffered with ``BUFx2`` and ``flow/port_buffers.tcl`` (after global
+placement) sets every output buffer back to ``BUFx2`` and keeps it from later repairs. An input buffer
+may stay a hold cell: it pads the input's hold inside the partition, where the view accounts for it,
+and it now counts as the port's buffer. A first try that kept the input buffers at ``BUFx2`` as well
+raised the lane's hold buffers from 795 to 1,136, over the target of 1,090, and was dropped.
+
+The builds (lane 16, mac 15, mac_b 9, slice 29, slice_b 10) ran from the working tree that became
+6ca3a5f, on four to eight threads, with a trial hook in the tree step that inserted nothing (see the
+mesh below). Figures are those of the sign-off command's ``power``, ``slack`` and ``clocks`` checks, hold
+buffers and overflow as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - hold buffers, before / after
+     - setup / hold (ps), before / after
+     - power (mW), before / after
+     - cell area (um2), before / after
+     - overflow, before / after
+   * - lane
+     - 795 / 920
+     - +51.1 / +10.5, +49.2 / +10.3
+     - 25.51 / 25.57
+     - 3,669.8 / 3,651.9
+     - 3 / 3
+   * - MAC partition
+     - 2,239 / 2,754
+     - +27.4 / +10.1, +34.0 / +9.8
+     - 33.47 / 33.26
+     - 7,538.1 / 7,501.6
+     - 16 / 29
+   * - slice top
+     - 6,618 / 6,027
+     - +9.9 / +8.5, +26.2 / +9.6
+     -
+     -
+     - 124 / 78
+   * - stepping B's MAC partition
+     - 2,810 / 3,353
+     - +19.1 / +9.2, +15.2 / +9.5
+     -
+     -
+     - 205 / 135
+   * - stepping B's slice top
+     - 4,945 / 6,037
+     - +9.0 / +7.7, +23.6 / +8.5
+     -
+     -
+     - 86 / 112
+
+The MAC partition's ``io_fold_ready`` arc came back to 400.5 ps and ``cm_iss_valid`` to 418.7 ps, and
+the slice's flow setup rose from +6.9 to +27.2 ps. The top's own cells drew 28.94 mW at the slice's
+power check (release 1.1: 30.05 mW), memories left out. Stepping B's MAC partition is now limited
+inside: its worst path runs from the key store's ``rd_out[185]`` (a 47 fF wire to three loads) into
+``u_control.load_state``, and the memory's clock, behind its gate and ``BUFx12f``, comes 17 ps after the
+capturing register's at the same derate.
+
+Mesh stages
+-----------
+
+To bring mesh stage 2's clock to stage 1's, a trial hook after the tree compared every stage 2
+register with its stage 1 partner (the same bit) and would have put a copy of a leaf's driver in
+front of any leaf whose registers came more than 5 ps early on average. On slice 29's tree at the slow
+corner no leaf did, and stage 2 came 0.2 ps after stage 1 on average, so the hook inserted nothing
+and was taken out again. The 38.5 ps between the launch (288.9 ps) and capture (250.4 ps) clocks of
+the tree step's worst mesh path is the timing derate: stage 1 stands at the slice's west edge and
+stage 2 at its east edge, so nearly all of each stage's 290 ps of insertion is off the common path,
+and 5% late on one side and 5% early on the other part them by about 29 ps. The path itself takes 570 ps from
+stage 1's clock pin to stage 2's data pin, most of it buffered wire across the slice.
+
 Settings taken
 --------------
 
 * Lane: grouped leaves, 8 to 32 sinks within 30 um, hold cells free in every repair.
 * MAC partition: whole gates, chains grouped by gate within every 48 registers, hold cells free in
   every repair.
+* Lane and MAC partition: output port buffers kept at ``BUFx2`` (since 6ca3a5f).
 * Top: whole gates but mesh stage 1's (split into parts of a load of 24 within 20 um, on the
   ``mesh_clk`` tree beside stage 2), chains grouped within 48, hold cells free for the hold repair
   after the tree alone, 15 ps of setup kept in the routed ECO.

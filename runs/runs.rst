@@ -759,6 +759,51 @@ included.
      - 86
      - 0
      - 68915
+   * - lane 16
+     - ``make lane-final``, 6ca3a5f: output port buffers kept at BUFx2
+     - final
+     - +38.0
+     - 0
+     - +10.0
+     - 3
+     - 0
+     - 4403
+   * - mac 15
+     - ``make mac-final``, 6ca3a5f
+     - final
+     - +28.7
+     - 0
+     - +10.1
+     - 29
+     - 0
+     - 11410
+   * - mac_b 9
+     - ``make mac_b-final``, 6ca3a5f
+     - final
+     - +9.8
+     - 0
+     - +9.8
+     - 135
+     - 0
+     - 14631
+   * - slice 29
+     - ``make slice-final``, 6ca3a5f, around lane 16 and mac 15
+     - final
+     - +27.2
+     - 0
+     - +9.9
+     - 78
+     - 0
+     - 68831
+   * - slice_b 10
+     - ``make slice_b-final``, 6ca3a5f, around lane 16 and mac_b 9
+     - final
+     - +18.8
+     - 0
+     - +8.3
+     - 112
+     - 0
+     - 68862
 
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
 (lane 5, mac 6 tree, lane 5 skew, mac 6 skew), ``mac_place.rst`` (mac 1 to 6), ``route.rst`` (lane
@@ -806,5 +851,6 @@ runs byte for byte.
 
 ``clock_tree_hold.rst`` measures the hold repair of lane 14, mac 13, mac_b 7, slice 26 and slice_b 8
 against release 1.0's rebuilt layouts. ``clock_tree_build.rst`` records the tree trials that led to
-lane 15, mac 14, mac_b 8, slice 27 and 28 and slice_b 9, and ``utilization.rst`` the utilization of both releases
-measured alike.
+lane 15, mac 14, mac_b 8, slice 27 and 28 and slice_b 9, and the port buffer fix of lane 16, mac 15,
+mac_b 9, slice 29 and slice_b 10. ``utilization.rst`` records the utilization of both releases measured
+alike.
