@@ -430,6 +430,17 @@ stage 2 at its east edge, so nearly all of each stage's 290 ps of insertion is o
 and 5% late on one side and 5% early on the other part them by about 29 ps. The path itself takes 570 ps from
 stage 1's clock pin to stage 2's data pin, most of it buffered wire across the slice.
 
+With the output port buffers fixed, slice 29's sign-off read ``mesh_clk`` setup at +56.3 ps, and its
+worst mesh path was no longer the bus: it ran from the port ``mesh_in_valid`` into the enable of one of
+stage 1's gate copies, whose clock pin comes before the registers it drives, through a tree of
+buffers that fans the enable out to every copy. Parts of a load of up to 48 within 40 um (slice 30,
+in place of 24 within 20 um) gave 23 copies and a smaller enable tree. Sign-off's slack check then read
+``mesh_clk`` setup at +82.4 ps (still on the enable path), ``core_clk`` setup at +30.5 ps and hold at
++9.9 ps, with 5,992 hold buffers and 95 tracks of overflow (slice 29: 78). Its clocks check passed, with
+the slowest clock pin at 35.8 ps at TT and ``mesh_clk``'s port registers within 2.2 ps of their mean at
+SS. Stepping B's slice was not built with it. The setting came after
+the whole run of release 1.2 had started from 6ca3a5f's settings, so that run does not carry it.
+
 Settings taken
 --------------
 

@@ -804,6 +804,15 @@ included.
      - 112
      - 0
      - 68862
+   * - slice 30
+     - slice 29 with mesh stage 1's gate split into parts of a load of 48 within 40 um
+     - final
+     - +27.4
+     - 0
+     - +10.1
+     - 95
+     - 0
+     - 68783
 
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
 (lane 5, mac 6 tree, lane 5 skew, mac 6 skew), ``mac_place.rst`` (mac 1 to 6), ``route.rst`` (lane
@@ -852,5 +861,5 @@ runs byte for byte.
 ``clock_tree_hold.rst`` measures the hold repair of lane 14, mac 13, mac_b 7, slice 26 and slice_b 8
 against release 1.0's rebuilt layouts. ``clock_tree_build.rst`` records the tree trials that led to
 lane 15, mac 14, mac_b 8, slice 27 and 28 and slice_b 9, and the port buffer fix of lane 16, mac 15,
-mac_b 9, slice 29 and slice_b 10. ``utilization.rst`` records the utilization of both releases measured
+mac_b 9, slice 29 and slice_b 10, and the mesh trial slice 30. ``utilization.rst`` records the utilization of both releases measured
 alike.
