@@ -592,6 +592,9 @@ a gate near the root did, which gives the enable more time; the port-driven enab
 at their farthest copy. The hold cells ``HB1xp67`` to ``HB4xp67`` pad a path with one delay cell
 where it took two or three buffers. At the slice they stay barred for the tree itself, because with
 them free the builder chose weaker buffers for the top's trunk and added about 100 ps of insertion.
+In the partitions, where they are free, the output port buffers stay ``BUFx2`` and are kept from the
+repairs: sized down to ``HB1xp67``, they doubled the outputs' slew and delayed the top's worst paths by
+50 to 90 ps. An input port buffer may become a hold cell.
 The flow's constraints leave ``scan_en`` free, so hold repair sees the shift hops. The equivalence
 run takes each copy back into its gate before the proof, once the copy's pins trace to the gate's,
 and the sign-off command's checks prove each netlist with the copies in place.
