@@ -1,14 +1,25 @@
 Release notes
 =============
 
-Version 1.2 (in progress)
--------------------------
+Version 1.2
+-----------
 
-Version 1.2 rebuilds the clock trees through release 1.1's clock gates and changes no function, cycle
-count, pin or outline. It is not released: no whole ``make signoff`` has judged it yet. The
-measurements behind it are in runs/clock_tree_hold.rst, the trials in runs/clock_tree_build.rst and
-the plan in the specification (Clock trees through the gates), reviewed as in doc/design_review.rst
-(Clock tree review).
+Version 1.2 of Khatanga-IDE is the design at commit 72a7174, in both steppings. It rebuilds the clock
+trees through release 1.1's clock gates and changes no function, cycle count, pin or outline. Release
+1.1 still builds from aeb7712 and release 1.0 from d86cb45. The measurements behind it are in
+runs/clock_tree_hold.rst, the trials in runs/clock_tree_build.rst and the plan in the specification
+(Clock trees through the gates), reviewed as in doc/design_review.rst (Clock tree review).
+
+One whole ``make signoff`` with ``--record`` judged it, from a clean checkout of 72a7174 with an empty
+build folder (runs/signoff_whole_1_2.rst). The lane and both MAC partitions give SIGNOFF PASS (28
+checks, and 29 at stepping B's), and both slices SIGNOFF OPEN (28 checks pass in stepping A, 29 in stepping B) with one open item each: the
+top's IR drop in the command's model of a partition's current, listed against the command as in
+release 1.1. **Release 1.2 is not signed off.** The slices' mutant check passes at 26 of 30 in both
+steppings with the extra bench, every project check passes in both steppings, and ``make handoff``
+and its check ran on the run's folders.
+
+What changed
+~~~~~~~~~~~~
 
 * Each level's scan chains keep the registers of one gate, or of one gate copy, together, so that a
   shift hop between them shares the gate's clock path. Those hops made most of release 1.1's hold
@@ -21,17 +32,147 @@ the plan in the specification (Clock trees through the gates), reviewed as in do
   stage 2's registers.
 * Each memory clock pin gets a buffer of its own behind its gate. The skew bound is 15 ps.
 * The hold cells ``HB1xp67`` to ``HB4xp67`` are freed for hold repair (at the slice for the tree step's
-  repair alone).
+  repair alone). The partitions' output port buffers stay ``BUFx2`` and are kept from the repairs,
+  which had sized them down to ``HB1xp67`` (6ca3a5f).
 * Equivalence takes each gate copy back into its gate once its clock, enable and test enable trace to
   the gate's, and stops on any other copy.
 * Utilization is measured alike at every level (``make utilization``, runs/utilization.rst). The
   README's release 1.1 row had compared ``flow/check_layout.py``'s figure with the sign-off report's,
   which counts the memories as used; measured alike the MAC partition went from 40.9% to 39.7%.
 
-Figures so far, from layouts built at 2f07e1b (the lane's at 950e92e, whose flow gives the same
-figures) and judged by the sign-off command's power, slack and clocks checks alone, are in the README.
-Still to come: the whole run with ``--record``, stepping B's sign-off figures, ``make handoff`` and the
-side-by-side table of releases 1.1 and 1.2.
+Releases 1.1 and 1.2 side by side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's figures are those of its third whole run at 31650d9, release 1.2's those of the whole run
+at 72a7174. Hold buffers are the ``hold<N>`` cells of the final DEF, with release 1.0's count from its
+rebuild at d86cb45 (runs/clock_tree_hold.rst). Cell area is the sign-off command's ``cell_area_um2``, utilization that of
+``make utilization``, and overflow the flow's final global-route congestion report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - hold buffers, 1.0 / 1.1 / 1.2
+     - setup, SS (ps), 1.1 / 1.2
+     - hold, FF (ps), 1.1 / 1.2
+     - power (mW), 1.1 / 1.2
+     - cell area (um2), 1.1 / 1.2
+     - utilization, 1.1 / 1.2
+     - overflow, 1.1 / 1.2
+   * - ``lane``
+     - 872 / 2,945 / 920
+     - +46.3 / +49.2
+     - +7.7 / +10.3
+     - 25.70 / 25.57
+     - 3,818.1 / 3,651.8
+     - 62.7% / 60.0%
+     - 2 / 3
+   * - ``mac``
+     - 2,289 / 5,211 / 2,754
+     - +22.4 / +34.0
+     - +8.7 / +9.8
+     - 33.63 / 33.26
+     - 7,770.0 / 7,501.6
+     - 39.7% / 38.4%
+     - 31 / 29
+   * - ``mac_b``
+     - 2,792 / 5,953 / 3,353
+     - +29.3 / +15.2
+     - +8.5 / +9.5
+     - 32.51 / 32.33
+     - 11,010.5 / 10,722.7
+     - 56.1% / 54.6%
+     - 179 / 135
+   * - ``slice``
+     - 5,586 / 13,656 / 6,027
+     - +12.8 / +26.2
+     - +8.3 / +9.6
+     - 182.24 / 180.23
+     - 10,731.9 / 10,000.5
+     - 18.1% / 16.9%
+     - 69 / 78
+   * - ``slice_b``
+     - 4,848 / 15,939 / 6,037
+     - +30.0 / +23.7
+     - +9.5 / +8.5
+     - 184.24 / 181.37
+     - 10,932.4 / 10,031.4
+     - 18.4% / 16.9%
+     - 123 / 112
+   * - flat timing, A
+     -
+     - +13.3 / +25.6
+     - +7.7 / +8.6
+     -
+     -
+     -
+     -
+   * - flat timing, B
+     -
+     - +10.9 / +14.8
+     - +7.7 / +8.5
+     -
+     -
+     -
+     -
+
+The slices' power is the whole slice's at the bench's workload; their cell area and utilization are
+the top's own. Stepping B's MAC partition is measured inside its own outline.
+
+Targets
+~~~~~~~
+
+Each target of the release, on the final layouts of the run, in both steppings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - what limits it, and the attempts
+   * - hold buffers at most 1.25 times release 1.0's at each level
+     - met at every level: lane 920 (at most 1,090), MAC 2,754 (2,861), stepping B's 3,353 (3,490),
+       slice 6,027 (6,982), stepping B's 6,037 (6,060)
+     -
+   * - the lane's cell area at most release 1.0's 3,686.1 um2, and no level's above its 1.1 figure
+     - met: lane 3,651.8 um2; every level below its 1.1 figure
+     -
+   * - ``mesh_clk`` setup at least +70 ps at SS, with stage 1's and stage 2's arrivals within 10 ps
+     - arrivals met (every mesh register within 4.4 ps of the mean in stepping A, 2.9 ps in
+       B); setup missed: +56.3 ps in stepping A, +66.9 ps in stepping B
+     - The enable of mesh stage 1's gate copies, fanned out from the port ``mesh_in_valid`` to every
+       copy, whose clock comes before its registers'. Attempts: copies as leaves of the ``mesh_clk``
+       tree beside stage 2 (slice 27 and 28, +20.2 ps, then limited by the bus); output port buffers
+       fixed (slice 29, +56.3 ps); stage 2's leaves delayed to their stage 1 partners (no leaf needed it
+       at the tree, taken out); parts of a load of 48 in place of 24 (slice 30, +82.4 ps at sign-off,
+       after the run had started, so not in this release).
+   * - no level's setup or hold slack below its 1.1 figure
+     - met at the lane, the MAC partition and the slice; missed at stepping B's MAC
+       partition (setup +15.2 against +29.3 ps), and at stepping B's slice (setup +23.7 against +30.0 ps, hold +8.5 against +9.5 ps)
+     - Stepping B's MAC partition: the key store's read (``rd_out`` on a 47 fF wire to three loads)
+       into ``u_control.load_state``, with the memory's clock behind its gate and ``BUFx12f`` 11 ps
+       later than in 1.1. Attempts: the settings of 2f07e1b (+19.1 ps) and the port buffer fix
+       (+15.2 ps), which did not aim at this path; no attempt at the memory's clock was made.
+       Stepping B's slice: its setup on the MAC partition's ``cm_iss_valid`` (500.7 ps from the
+       partition's clock pin in its view) into ``u_core.u_issue``; its hold on a scan hop in the egress
+       (``ct_out_len[0]`` into ``ct_out_hdr[91]``), where the routed ECO keeps 5 ps and the top has 23
+       hold buffers left under its target. Attempt: the port buffer fix (+9.0 to +23.7 ps setup,
+       +7.7 to +8.5 ps hold).
+   * - skew at the port registers within 5% of each period, the clock slew limit, clock-gating setup
+       and hold at SS and FF in both modes
+     - met at every level
+     -
+   * - no level's power above its 1.1 figure
+     - met: every level below its 1.1 figure
+     -
+   * - no level's global-route overflow above its 1.1 figure
+     - met at the MAC partitions and stepping B's slice; missed at the lane (3 against 2) and the slice
+       (78 against 69)
+     - The lane's three tracks lie in one spot at (75.2, 58.1) um, on M2 and M4, at 30% of the
+       layer's resources; its builds of release 1.2 read 1 to 16 tracks as the placement moved, and
+       none was aimed at it. The slice's causes are those of release 1.1 (the slice-overflow row of
+       signoff/pending); slice 30 read 95. Detailed routing leaves no violation at any level.
+
 
 Version 1.1
 -----------

@@ -813,6 +813,51 @@ included.
      - 95
      - 0
      - 68783
+   * - lane 17
+     - ``make signoff``, 72a7174, the whole run of release 1.2
+     - final
+     - +38.0
+     - 0
+     - +10.0
+     - 3
+     - 0
+     - 4403
+   * - mac 16
+     - the same
+     - final
+     - +28.7
+     - 0
+     - +10.1
+     - 29
+     - 0
+     - 11410
+   * - mac_b 10
+     - the same
+     - final
+     - +9.8
+     - 0
+     - +9.8
+     - 135
+     - 0
+     - 14631
+   * - slice 31
+     - the same, around lane 17 and mac 16
+     - final
+     - +27.2
+     - 0
+     - +9.9
+     - 78
+     - 0
+     - 68831
+   * - slice_b 11
+     - the same, around lane 17 and mac_b 10
+     - final
+     - +18.8
+     - 0
+     - +8.3
+     - 112
+     - 0
+     - 68862
 
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
 (lane 5, mac 6 tree, lane 5 skew, mac 6 skew), ``mac_place.rst`` (mac 1 to 6), ``route.rst`` (lane
@@ -861,5 +906,8 @@ runs byte for byte.
 ``clock_tree_hold.rst`` measures the hold repair of lane 14, mac 13, mac_b 7, slice 26 and slice_b 8
 against release 1.0's rebuilt layouts. ``clock_tree_build.rst`` records the tree trials that led to
 lane 15, mac 14, mac_b 8, slice 27 and 28 and slice_b 9, and the port buffer fix of lane 16, mac 15,
-mac_b 9, slice 29 and slice_b 10, and the mesh trial slice 30. ``utilization.rst`` records the utilization of both releases measured
+mac_b 9, slice 29 and slice_b 10, and the mesh trial slice 30. ``utilization.rst`` records the utilization of all three releases measured
 alike.
+
+``signoff_whole_1_2.rst`` records lane 17, mac 16, mac_b 10, slice 31 and slice_b 11, the whole sign-off
+run of release 1.2 at 72a7174, whose pictures replace those in pictures/.

@@ -35,7 +35,9 @@ Runs
 * Release 1.0: d86cb45 rebuilt from a clean checkout (``make lane-final mac-final slice-final
   mac_b-final slice_b-final``), stepping B in its b/mac and b/slice.
 * Release 1.1: the build folder of the third whole run at 31650d9 (design aeb7712), stepping B in
-  its b/mac and b/slice. Its final DEFs equal those of the first whole run of release
+  its b/mac and b/slice.
+* Release 1.2: the build folder of the whole run at 72a7174 (runs/signoff_whole_1_2.rst), measured
+  with ``make utilization`` on CPU 14 while the slices were signed off. Its final DEFs equal those of the first whole run of release
   1.1 byte for byte (Third whole sign-off of release 1.1).
 
 Each level was measured with ``flow/utilization.py`` from this record, on CPUs 4 and 5::
@@ -131,8 +133,43 @@ in that run's report.json of each level.
      - 18.4%
      - none
      - 10,932.4
+   * - lane
+     - 1.2
+     - 3,681.1
+     - 6,133.6
+     - 60.0%
+     - none
+     - 3,651.8
+   * - MAC
+     - 1.2
+     - 7,595.4
+     - 19,795.4
+     - 38.4%
+     - none
+     - 7,501.6
+   * - MAC, stepping B
+     - 1.2
+     - 10,816.6
+     - 19,795.4
+     - 54.6%
+     - none
+     - 10,722.7
+   * - slice top
+     - 1.2
+     - 10,342.7
+     - 61,237.6
+     - 16.9%
+     - none
+     - 10,000.5
+   * - slice top, stepping B
+     - 1.2
+     - 10,373.6
+     - 61,237.6
+     - 16.9%
+     - none
+     - 10,031.4
 
-Both releases have the same core, macro area and rows at every level (the MAC partition's core is
+All three releases have the same core, macro area and rows at every level (the MAC partition's core is
 165.402 x 146.610 um in 749 rows), so only the cells move the figures.
 
 The README's figures
