@@ -452,7 +452,7 @@ Settings taken
   ``mesh_clk`` tree beside stage 2), chains grouped within 48, hold cells free for the hold repair
   after the tree alone, 15 ps of setup kept in the routed ECO.
 
-The whole runs of release 1.2 measure them.
+The whole run of release 1.2 at 72a7174 measured them (runs/signoff_whole_1_2.rst).
 
 Not run
 -------

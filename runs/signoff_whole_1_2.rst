@@ -110,10 +110,23 @@ Its mutant items: ``all`` 26 of 30 and ``control`` 19 of 20, with survivors 0, 5
 303.8 mW) passes at 181.37 mW, and stepping A's (at most 295.5 mW) at 180.23 mW. The bench gives 995
 output beats per 1000 cycles, no io cycle lost to folding and no fold conflict.
 
-The worst setup paths: stepping A's slice from the MAC partition's ``cm_iss_valid`` into
-``u_core.u_issue`` (release 1.1's worst path too, then at +12.8 ps); stepping B's slice the same path
-at +23.7 ps; stepping B's MAC partition from the key store's ``rd_out[185]`` into
-``u_control.load_state[2]`` at +15.2 ps. The worst hold paths are scan hops at every level.
+The worst setup paths: stepping A's slice from lane 0's ``read_ready`` into
+``u_core.u_io_fetch.data_avail[5]`` at +26.2 ps (release 1.1's ran from the MAC partition's
+``cm_iss_valid`` into ``u_core.u_issue``, at +12.8 ps); stepping B's slice from stepping B's MAC
+partition's ``cm_iss_valid`` into ``u_core.u_issue.lane_entry_addr[0]`` at +23.7 ps; stepping B's MAC
+partition from the key store's ``rd_out[185]`` into ``u_control.load_state[2]`` at +15.2 ps. The worst
+hold paths are scan hops at every level. Excerpt of stepping A's slice setup report at SS (ns)::
+
+  Startpoint: u_lane0 (rising edge-triggered flip-flop clocked by core_clk)
+  Endpoint: u_core.u_io_fetch.data_avail[5]$_SDFF_PP0_
+                      0.0266    0.0057    0.2708 ^ u_lane0/core_clk (ide_lane)
+       1    6.0040    0.0450    0.3760    0.6468 ^ u_lane0/read_ready (ide_lane)
+                      0.0118    0.0001    1.1004 ^ u_core.u_io_fetch.data_avail[5]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                      0.0215    0.0002    1.1478 ^ u_core.u_io_fetch.data_avail[5]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                               -0.0223    1.1255   clock uncertainty
+                                0.0238    1.1493   clock reconvergence pessimism
+                               -0.0227    1.1266   library setup time
+                                          0.0262   slack (MET)
 
 Clock figures
 -------------
