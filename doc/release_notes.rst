@@ -145,19 +145,26 @@ Each target of the release, on the final layouts of the run, in both steppings:
        tree beside stage 2 (slice 27 and 28, +20.2 ps, then limited by the bus); output port buffers
        fixed (slice 29, +56.3 ps); stage 2's leaves delayed to their stage 1 partners (no leaf needed it
        at the tree, taken out); parts of a load of 48 in place of 24 (slice 30, +82.4 ps at sign-off,
-       after the run had started, so not in this release).
+       after the run had started, so not in this release; not built in stepping B).
    * - no level's setup or hold slack below its 1.1 figure
      - met at the lane, the MAC partition and the slice; missed at stepping B's MAC
        partition (setup +15.2 against +29.3 ps), and at stepping B's slice (setup +23.7 against +30.0 ps, hold +8.5 against +9.5 ps)
      - Stepping B's MAC partition: the key store's read (``rd_out`` on a 47 fF wire to three loads)
        into ``u_control.load_state``, with the memory's clock behind its gate and ``BUFx12f`` 11 ps
-       later than in 1.1. Attempts: the settings of 2f07e1b (+19.1 ps) and the port buffer fix
-       (+15.2 ps), which did not aim at this path; no attempt at the memory's clock was made.
+       later than in 1.1, since the builder pads the trunk to the memory's gate to hold the 15 ps skew
+       bound. Attempts: the settings of 2f07e1b (+19.1 ps) and the port buffer fix (+15.2 ps), which
+       did not aim at this path; after the run, 15 ps of setup kept in the routed ECO (mac_b 11,
+       +22.9 ps), release 1.1's skew bound of 30 ps (mac_b 12, +28.9 ps) and both, with 30 ps kept
+       (mac_b 13, +36.7 ps and +9.3 ps, 3,243 hold buffers, 32.28 mW, clocks passed), which meets
+       every target of the level but was not in the whole run.
        Stepping B's slice: its setup on the MAC partition's ``cm_iss_valid`` (500.7 ps from the
        partition's clock pin in its view) into ``u_core.u_issue``; its hold on a scan hop in the egress
        (``ct_out_len[0]`` into ``ct_out_hdr[91]``), where the routed ECO keeps 5 ps and the top has 23
-       hold buffers left under its target. Attempt: the port buffer fix (+9.0 to +23.7 ps setup,
-       +7.7 to +8.5 ps hold).
+       hold buffers left under its target. Attempts: the port buffer fix (+9.0 to +23.7 ps setup,
+       +7.7 to +8.5 ps hold); after the run, the routed ECO keeping 25 ps of setup and 7 ps of hold
+       (slice_b 12, +30.7 and +10.9 ps, 6,701 hold buffers) and 25 ps and 6 ps (slice_b 13, +30.8
+       and +10.2 ps, 6,519). Setup is met by the ECO's setup margin; hold and the hold buffer target
+       are not met together.
    * - skew at the port registers within 5% of each period, the clock slew limit, clock-gating setup
        and hold at SS and FF in both modes
      - met at every level

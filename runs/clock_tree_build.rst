@@ -441,6 +441,30 @@ the slowest clock pin at 35.8 ps at TT and ``mesh_clk``'s port registers within 
 SS. Stepping B's slice was not built with it. The setting came after
 the whole run of release 1.2 had started from 6ca3a5f's settings, so that run does not carry it.
 
+After the whole run
+-------------------
+
+The whole run left three targets short on slack: stepping B's MAC partition's setup, and stepping
+B's slice's setup and hold. Each trial below was built in a clean clone of ad46c61 with one change
+committed locally, with the clone's own partitions, on six threads (mac_b 11 on eight), and judged by
+the sign-off command's slack check; the thread count alone moves a layout, so the figures compare
+with the whole run's only roughly.
+
+* Stepping B's MAC partition. Its worst path runs from the key store into ``u_control``, and the
+  memory's clock comes 11 ps later than in release 1.1, because the builder pads the trunk to the
+  memory's gate to hold the 15 ps skew bound. Keeping 15 ps of setup in the routed ECO (mac_b 11) gave
+  +22.9 ps; the skew bound of release 1.1, 30 ps (mac_b 12), gave +28.9 ps with 3,080 hold buffers and
+  76 tracks of overflow; the bound of 30 ps with 30 ps of setup kept in the ECO (mac_b 13) gave
+  +36.7 ps and +9.3 ps, with 3,243 hold buffers, 32.28 mW and 76 tracks of overflow, and its clocks
+  check passed. It meets every target of stepping B's MAC partition.
+* Stepping B's slice. The ECO keeping 25 ps of setup and 7 ps of hold (slice_b 12) gave +30.7 ps and
+  +10.9 ps, with 6,701 hold buffers against the target of 6,060; with 6 ps of hold (slice_b 13) +30.8 ps
+  and +10.2 ps, with 6,519. Release 1.1's hold figure and the hold buffer target cannot both be met by
+  the ECO's margin: the worst hold paths are scan hops in the top, and the first picosecond of margin
+  over 5 ps cost 482 hold buffers and the second 182.
+
+None of these settings is in release 1.2, whose whole run had ended.
+
 Settings taken
 --------------
 

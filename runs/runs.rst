@@ -858,6 +858,51 @@ included.
      - 112
      - 0
      - 68862
+   * - mac_b 11
+     - ``make mac_b-final`` in a clone of ad46c61, the routed ECO keeping 15 ps of setup
+     - final
+     - +15.7
+     - 0
+     - +9.8
+     - 135
+     - 0
+     - 14631
+   * - mac_b 12
+     - the same clone, six threads, a skew bound of 30 ps
+     - final
+     - +23.8
+     - 0
+     - +8.2
+     - 76
+     - 0
+     - 14633
+   * - mac_b 13
+     - mac_b 12 with 30 ps of setup kept in the routed ECO
+     - final
+     - +31.9
+     - 0
+     - +10.1
+     - 76
+     - 0
+     - 14633
+   * - slice_b 12
+     - ``make slice_b-final`` in a clone of ad46c61, six threads, the routed ECO keeping 25 ps of setup and 7 ps of hold
+     - final
+     - +25.8
+     - 0
+     - +11.4
+     - 112
+     - 0
+     - not kept
+   * - slice_b 13
+     - slice_b 12 with 6 ps of hold
+     - final
+     - +26.0
+     - 0
+     - +10.6
+     - 112
+     - 0
+     - 68908
 
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
 (lane 5, mac 6 tree, lane 5 skew, mac 6 skew), ``mac_place.rst`` (mac 1 to 6), ``route.rst`` (lane
@@ -911,3 +956,4 @@ alike.
 
 ``signoff_whole_1_2.rst`` records lane 17, mac 16, mac_b 10, slice 31 and slice_b 11, the whole sign-off
 run of release 1.2 at 72a7174, whose pictures replace those in pictures/.
+``clock_tree_build.rst`` (After the whole run) records mac_b 11 to 13 and slice_b 12 and 13.
