@@ -87,9 +87,9 @@ At commit 82abf63 a copy of stepping A's slice func SDC with the ``mesh_clk`` pe
 666.6 to 680 ps failed that check in the ``mesh_clk`` group alone (setup 95.0 ps with the flow's
 SDC, 108.4 ps with the copy), since the slice's worst setup path is on ``core_clk``.
 
-The views of release 1.1 stand as follows, from the third whole run at 31650d9 and ``make handoff`` in
-the same checkout after it (runs/signoff_whole_1_1_third.rst); the layouts are those of the first whole
-run at aeb7712, byte for byte. A level's views are signed off only where its run gave SIGNOFF PASS.
+The views of release 1.2 stand as follows, from the whole run at 72a7174 and ``make handoff`` in the
+same checkout after it (runs/signoff_whole_1_2.rst). A level's views are signed off only where its run
+gave SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -113,11 +113,11 @@ run at aeb7712, byte for byte. A level's views are signed off only where its run
    * - slice
      - A
      - SIGNOFF OPEN (IR in the command's model)
-     - not signed off; the view check passes (port arc 6.15 ps inside the flat timing)
+     - not signed off; the view check passes (port arc 6.44 ps inside the flat timing)
    * - slice
      - B
      - SIGNOFF OPEN (IR in the command's model)
-     - not signed off; the view check passes (port arc 5.91 ps inside the flat timing)
+     - not signed off; the view check passes (port arc 6.71 ps inside the flat timing)
 
 Placement
 ---------
@@ -149,8 +149,9 @@ The slice needs three free-running clocks, asynchronous to each other: ``core_cl
 ``scan_en`` high. The ``mesh_clk`` pin is on the south edge at the middle of the mesh corridor, so that
 both mesh stages see about the same insertion delay. The trees inside the slice give these insertion
 delays from each clock pin to its registers and macros, partitions included (flat timing of the whole
-run of release 1.1 at aeb7712, runs/signoff_whole_1_1.rst). The clock gates made the partitions' trees
-deeper, so every range is 15 to 100 ps later than in release 1.0:
+run of release 1.2 at 72a7174, runs/signoff_whole_1_2.rst). Stepping A's ``core_clk`` tree is 75 to
+90 ps later than release 1.1's and than stepping B's; the other ranges are within 35 ps of release
+1.1's:
 
 .. list-table::
    :header-rows: 1
@@ -163,35 +164,35 @@ deeper, so every range is 15 to 100 ps later than in release 1.0:
    * - ``core_clk``
      - A
      - 33,825
-     - 297.6 to 373.9
-     - 177.0 to 229.0
+     - 381.2 to 484.8
+     - 224.4 to 290.5
    * - ``core_clk``
      - B
      - 35,044
-     - 307.8 to 393.9
-     - 187.2 to 242.3
+     - 305.2 to 399.0
+     - 188.8 to 246.8
    * - ``mesh_clk``
      - A
      - 1,156
-     - 229.0 to 279.6
-     - 145.5 to 175.8
+     - 232.4 to 276.0
+     - 146.2 to 174.3
    * - ``mesh_clk``
      - B
      - 1,156
-     - 224.7 to 265.1
-     - 137.2 to 162.4
+     - 233.6 to 277.4
+     - 149.9 to 178.7
    * - ``apb_clk``
      - A
      - 88
-     - 313.2 to 405.1
-     - 197.2 to 258.1
+     - 310.6 to 381.9
+     - 196.3 to 246.9
    * - ``apb_clk``
      - B
      - 88
-     - 386.1 to 472.3
-     - 239.2 to 285.9
+     - 282.9 to 342.8
+     - 184.2 to 225.8
 
-Inside the slice, release 1.1 gates the clocks of register groups that load in a minority of cycles,
+Inside the slice, since release 1.1, the design gates the clocks of register groups that load in a minority of cycles,
 with integrated clock gates whose test enable is ``scan_en`` (the specification's Clock gating). No port
 carries a gated clock, and the bridge needs no clock gating of its own. In shift ``scan_en`` opens every
 gate, so the chains shift as in release 1.0; in functional operation it must be held low, as before.
@@ -266,7 +267,7 @@ Power
 The bridge feeds the slice's M7 straps at the points listed in flow/slice/sources.tcl, one on each strap
 every 21.6 um, which stand for the bridge's grid above. The specification allows 3% of static drop a rail,
 of which the top takes 2.0% and each partition 1.0%. The bridge's own drop above M7 adds to these.
-The figures below are from the whole run of release 1.1 at aeb7712; the SRAM power behind them is an
+The figures below are from the whole run of release 1.2 at 72a7174; the SRAM power behind them is an
 estimate.
 
 .. list-table::
@@ -278,32 +279,32 @@ estimate.
      - total against 3%
      - margin at the top's 2.0%
    * - VDD, stepping A
-     - 1.03%
-     - 0.29% (lane)
-     - 1.32%
-     - 0.97 points
-   * - VSS, stepping A
-     - 1.14%
-     - 0.31% (lane)
-     - 1.45%
-     - 0.86 points
-   * - VDD, stepping B
      - 0.83%
-     - 0.29% (lane)
-     - 1.12%
+     - 0.37% (lane)
+     - 1.20%
      - 1.17 points
+   * - VSS, stepping A
+     - 0.84%
+     - 0.34% (lane)
+     - 1.18%
+     - 1.16 points
+   * - VDD, stepping B
+     - 0.89%
+     - 0.37% (lane)
+     - 1.26%
+     - 1.11 points
    * - VSS, stepping B
-     - 0.78%
-     - 0.31% (lane)
-     - 1.09%
-     - 1.22 points
+     - 1.00%
+     - 0.34% (lane)
+     - 1.34%
+     - 1.00 points
 
 The top's figures are those of ``make slice-ir`` and ``make slice_b-ir``, which spread each partition's current over columns of
-its pins. The sign-off command hangs a partition's current on one node at its centre and reads 2.37% and
-2.48% there in stepping A and 2.37% and 2.48% in stepping B; that item is open against the command
+its pins. The sign-off command hangs a partition's current on one node at its centre and reads 2.36% and
+2.46% there in both steppings; that item is open against the command
 (runs/slice_ir.rst).
 
-Power at the bench's ``workload`` run (typical corner), which the sign-off power measures:
+Power at the bench's ``workload`` run (typical corner), which the sign-off power measures, in release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -312,14 +313,14 @@ Power at the bench's ``workload`` run (typical corner), which the sign-off power
      - stepping A
      - stepping B
    * - lane, each of four
-     - 25.7 mW (38.0 in release 1.0)
-     - 25.7 mW (38.0)
+     - 25.6 mW (38.0 in release 1.0)
+     - 25.6 mW (38.0)
    * - MAC partition
-     - 33.6 mW (74.7)
-     - 32.5 mW (82.6)
+     - 33.3 mW (74.7)
+     - 32.3 mW (82.6)
    * - slice with its partitions
-     - 182.2 mW (328.4)
-     - 184.2 mW (337.6)
+     - 180.2 mW (328.4)
+     - 181.4 mW (337.6)
 
 SRAM models
 -----------

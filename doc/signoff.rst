@@ -75,4 +75,5 @@ then runs the command at each level with ``--record``, one run at a time, and ea
 beside the next level's run. Stepping B's scan shift and threshold checks run right after its build,
 since its targets copy the patched tree again. It lists every step with its status and time in
 build/signoff/summary.txt. runs/signoff_whole.rst records the whole run of release 1.0, and
-runs/signoff_whole_1_1_third.rst the last whole run of release 1.1 and its figures.
+runs/signoff_whole_1_1_third.rst the last whole run of release 1.1, and runs/signoff_whole_1_2.rst the
+whole run of release 1.2, with their figures.
