@@ -149,9 +149,10 @@ The slice needs three free-running clocks, asynchronous to each other: ``core_cl
 ``scan_en`` high. The ``mesh_clk`` pin is on the south edge at the middle of the mesh corridor, so that
 both mesh stages see about the same insertion delay. The trees inside the slice give these insertion
 delays from each clock pin to its registers and macros, partitions included (flat timing of the whole
-run of release 1.2 at 72a7174, runs/signoff_whole_1_2.rst). Stepping A's ``core_clk`` tree is 75 to
-90 ps later than release 1.1's and than stepping B's; the other ranges are within 35 ps of release
-1.1's:
+run of release 1.2 at 72a7174, runs/signoff_whole_1_2.rst). Against release 1.1, stepping A's
+``core_clk`` tree is 84 to 111 ps later at SS and stepping B's ``apb_clk`` tree 103 to 130 ps earlier;
+the other ranges moved by 25 ps or less. Why stepping A's top tree came out later than stepping B's,
+built with the same settings, has not been read yet; both meet their slack:
 
 .. list-table::
    :header-rows: 1
