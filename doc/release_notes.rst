@@ -175,10 +175,11 @@ Each target of the release, on the final layouts of the run, in both steppings:
    * - no level's global-route overflow above its 1.1 figure
      - met at the MAC partitions and stepping B's slice; missed at the lane (3 against 2) and the slice
        (78 against 69)
-     - The lane's three tracks lie in one spot at (75.2, 58.1) um, on M2 and M4, at 30% of the
-       layer's resources; its builds of release 1.2 read 1 to 16 tracks as the placement moved, and
-       none was aimed at it. The slice's causes are those of release 1.1 (the slice-overflow row of
-       signoff/pending); slice 30 read 95. Detailed routing leaves no violation at any level.
+     - The lane's three tracks lie in one spot of its datapath at (75.2, 58.1) um, on M2 and M4,
+       with the layers at 30% of their resources overall; its builds of release 1.2 read 1 to 16 tracks
+       as the placement moved. One attempt after the run, a lower placement density (lane 18), gave 5. The slice's causes are those of release 1.1 (the slice-overflow row of
+       signoff/pending); slice 30 read 95, and no attempt in release 1.2 was aimed at it. Detailed routing
+       leaves no violation at any level.
 
 
 Version 1.1

@@ -444,8 +444,8 @@ the whole run of release 1.2 had started from 6ca3a5f's settings, so that run do
 After the whole run
 -------------------
 
-The whole run left three targets short on slack: stepping B's MAC partition's setup, and stepping
-B's slice's setup and hold. Each trial below was built in a clean clone of ad46c61 with one change
+The whole run left three targets short on slack, stepping B's MAC partition's setup and stepping B's
+slice's setup and hold, and the lane's overflow one track over release 1.1's. Each trial below was built in a clean clone of ad46c61 with one change
 committed locally, with the clone's own partitions, on six threads (mac_b 11 on eight), and judged by
 the sign-off command's slack check; the thread count alone moves a layout, so the figures compare
 with the whole run's only roughly.
@@ -462,6 +462,10 @@ with the whole run's only roughly.
   and +10.2 ps, with 6,519. Release 1.1's hold figure and the hold buffer target cannot both be met by
   the ECO's margin: the worst hold paths are scan hops in the top, and the first picosecond of margin
   over 5 ps cost 482 hold buffers and the second 182.
+
+* The lane's overflow of 3 tracks sits in one spot of its datapath at (75.2, 58.1) um, on M2 and M4.
+  A lower placement density (``PLACE_DENSITY_LB_ADDON`` of 0.25 in place of 0.20, lane 18) spread it to
+  5 tracks, with +50.9 ps of flow setup and 920 hold buffers.
 
 None of these settings is in release 1.2, whose whole run had ended.
 

@@ -903,6 +903,15 @@ included.
      - 112
      - 0
      - 68908
+   * - lane 18
+     - ``make lane-final`` in a clone of ac0c0e5, a placement density addon of 0.25
+     - final
+     - +50.9
+     - 0
+     - +10.8
+     - 5
+     - 0
+     - 4405
 
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
 (lane 5, mac 6 tree, lane 5 skew, mac 6 skew), ``mac_place.rst`` (mac 1 to 6), ``route.rst`` (lane
@@ -956,4 +965,4 @@ alike.
 
 ``signoff_whole_1_2.rst`` records lane 17, mac 16, mac_b 10, slice 31 and slice_b 11, the whole sign-off
 run of release 1.2 at 72a7174, whose pictures replace those in pictures/.
-``clock_tree_build.rst`` (After the whole run) records mac_b 11 to 13 and slice_b 12 and 13.
+``clock_tree_build.rst`` (After the whole run) records mac_b 11 to 13, slice_b 12 and 13 and lane 18.
