@@ -152,8 +152,8 @@ delays from each clock pin to its registers and macros, partitions included (fla
 run of release 1.2 at 72a7174, runs/signoff_whole_1_2.rst). Against release 1.1, stepping A's
 ``core_clk`` tree is 84 to 111 ps later at SS and stepping B's ``apb_clk`` tree 103 to 130 ps earlier;
 the other ranges moved by 25 ps or less. Stepping A's top tree came out of the same settings with
-weaker buffers than stepping B's (247 ``BUFx8`` and 227 ``BUFx6f`` among its 1,100 or so tree buffers,
-where stepping B's has 268 ``BUFx12f`` and 85 ``BUFx16f`` among about 800), since the flow leaves the
+weaker buffers than stepping B's (247 ``BUFx8`` and 227 ``BUFx6f`` among its 1,291 tree buffers,
+where stepping B's has 268 ``BUFx12f`` and 85 ``BUFx16f`` among 846), since the flow leaves the
 choice of buffers to the tree builder; why the builder chose them differently has not been read. Both
 meet their slack:
 
