@@ -31,12 +31,14 @@ IR_SLICE_OUT ?= $(B)/signoff/slice
 IR_LANE_OUT ?= $(B)/signoff/lane
 IR_MAC_OUT ?= $(B)/signoff/mac
 IR_COLUMN_UM ?= 10.8
+# the supply at SS, the corner of the sign-off runs' power
+IR_VOLTS ?= 0.63
 
 .PHONY: slice-ir
 slice-ir:
 	taskset -c $(CPUS) python3 flow/ir/spread.py --config signoff/slice.toml --run $(IR_SLICE_OUT) \
 		--partition ide_lane=$(IR_LANE_OUT) ide_mac=$(IR_MAC_OUT) --rc $(PLATFORM_DIR)/setRC.tcl \
-		--column-um $(IR_COLUMN_UM) --out $(B)/slice/ir --threads 2 2>&1 | tee $(B)/slice/ir.log
+		--column-um $(IR_COLUMN_UM) --volts $(IR_VOLTS) --out $(B)/slice/ir --threads 2 2>&1 | tee $(B)/slice/ir.log
 
 # Stepping B's slice, with stepping A's lanes and stepping B's MAC partition.
 IR_SLICE_B_OUT ?= $(B)/signoff/slice_b
@@ -47,7 +49,7 @@ slice_b-ir:
 	mkdir -p $(B)/b/slice
 	taskset -c $(CPUS) python3 flow/ir/spread.py --config signoff/slice_b.toml --run $(IR_SLICE_B_OUT) \
 		--partition ide_lane=$(IR_LANE_OUT) ide_mac=$(IR_MAC_B_OUT) --rc $(PLATFORM_DIR)/setRC.tcl \
-		--column-um $(IR_COLUMN_UM) --out $(B)/b/slice/ir --threads 2 2>&1 | tee $(B)/b/slice/ir.log
+		--column-um $(IR_COLUMN_UM) --volts $(IR_VOLTS) --out $(B)/b/slice/ir --threads 2 2>&1 | tee $(B)/b/slice/ir.log
 
 # LOGIC POWER
 # The specification's bound on standard-cell power over the whole slice, which the sign-off command

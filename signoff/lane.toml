@@ -60,6 +60,10 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
 # POWER
+# Power and IR drop at the specification's corner, SS 0.63 V 100 C.
+[power]
+corner = "SS"
+
 # No more than release 1.0's power at the same workload.
 [[goal]]
 figure = "power_mw"

@@ -75,6 +75,10 @@ text = ["if (hreq_ready) begin"]
 reason = "one load at a time raises hreq_valid, and the previous load ended only after its answer, which sets hreq_ready again; both ends share the synchronized core reset"
 
 # POWER
+# Power and IR drop at the specification's corner, SS 0.63 V 100 C.
+[power]
+corner = "SS"
+
 # No more than release 1.0's power at the same workload.
 [[goal]]
 figure = "power_mw"

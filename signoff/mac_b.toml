@@ -85,6 +85,10 @@ names = ["fold_conflict"]
 reason = "stepping B's second fold engine takes every io fold that meets a cache-mem fold, so no io fold ever waits; the port is held at 0 and kept for stepping A's pins"
 
 # POWER
+# Power and IR drop at the specification's corner, SS 0.63 V 100 C.
+[power]
+corner = "SS"
+
 # No more than release 1.0's power at the same workload.
 [[goal]]
 figure = "power_mw"

@@ -40,7 +40,7 @@ def main():
     parser.add_argument("--rc", type=pathlib.Path, required=True, help="the platform's resistance script")
     parser.add_argument("--column-um", type=float, default=10.8)
     parser.add_argument("--feed-um", type=float, default=0.544)
-    parser.add_argument("--volts", type=float, default=0.7)
+    parser.add_argument("--volts", type=float, required=True, help="the supply at the power corner")
     parser.add_argument("--program", default="openroad")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
