@@ -192,6 +192,13 @@ include mk/checks.mk
 slice-bench:
 	signoff run signoff/slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
+# MAC UNIT BENCH
+# The MAC partition at its own pins, including the fold across context changes and key loads under
+# full-rate cache-mem, which the slice's bench cannot drive at will.
+.PHONY: mac-unit
+mac-unit:
+	MAC_BENCH_DIR=$(CURDIR)/$(B)/mac_rtl/bench taskset -c $(CPUS) sh tests/mac/run.sh
+
 # PROJECT TARGETS
 LEVELS := lane mac
 

@@ -2,8 +2,8 @@
 # Every level of both steppings is built to its final layout first, then each level's sign-off run
 # follows the last, one at a time under SIGNOFF_LOCK, with --record. The project's own checks of a
 # level run beside the next level's sign-off run, on their own CPUs. Stepping B's targets rebuild its
-# patched tree, so none of them runs once the sign-off runs have started: stepping B's scan shift
-# and threshold checks run right after its build. A failure does not stop the
+# patched tree, so none of them runs once the sign-off runs have started: stepping B's scan shift,
+# threshold, four-state and MAC unit checks run right after its build. A failure does not stop the
 # rest, but fails the target; $(B)/signoff/summary.txt lists each step with its status and time.
 SIGNOFF_LOCK ?= $(B)/signoff.lock
 SIGNOFF_RECORD ?= --record
@@ -38,7 +38,7 @@ signoff:
 	step mac_b-build $(MAKE) --no-print-directory mac_b-final mac_b-frozen || status=1; \
 	step slice_b-build $(MAKE) --no-print-directory slice_b-final slice_b-frozen slice_b-check-route || status=1; \
 	step slice_b-sources $(MAKE) --no-print-directory slice_b-sources || status=1; \
-	step slice_b-own checks slice_b-scan slice_b-vt || status=1; \
+	step slice_b-own checks slice_b-scan slice_b-vt xcheck-b mac_b-unit || status=1; \
 	pids=""; \
 	for level in lane mac mac_b slice slice_b; do \
 		step signoff-$$level flock $(SIGNOFF_LOCK) $(SIGNOFF_COMMAND) signoff/$$level.toml -j $(SIGNOFF_THREADS) \
@@ -49,7 +49,8 @@ signoff:
 			step slice-ir checks slice-ir || own=1; \
 			step power-logic checks power-logic || own=1; \
 			step flat-timing checks flat-timing || own=1; \
-			step xcheck checks xcheck || own=1; exit $$own; } & pids="$$pids $$!" ;; \
+			step xcheck checks xcheck || own=1; \
+			step mac-unit checks mac-unit || own=1; exit $$own; } & pids="$$pids $$!" ;; \
 		slice_b) { own=0; step slice_b-ir checks slice_b-ir || own=1; \
 			step power-logic-b checks power-logic-b || own=1; \
 			step flat-timing-b checks flat-timing FLAT=$(B)/flat_b FLAT_MAC_OUT=$(B)/signoff/mac_b \

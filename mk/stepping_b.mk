@@ -213,3 +213,12 @@ mac_b-bench: b-tree
 
 slice_b-bench: b-tree
 	signoff run signoff/slice_b.toml --only lock,design,bench
+
+# OWN CHECKS
+# The MAC unit bench and the four-state run of the slice, on the patched tree.
+.PHONY: mac_b-unit xcheck-b
+mac_b-unit: b-tree
+	MAC_BENCH_DIR=$(CURDIR)/$(B)/b/mac_rtl/bench taskset -c $(CPUS) sh $(B_TREE)/tests/mac/run.sh
+
+xcheck-b: b-tree
+	$(B_TREE)/tools/xcheck.sh $(B_TREE) $(CURDIR)/$(B)/b/xcheck
