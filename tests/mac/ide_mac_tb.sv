@@ -128,6 +128,7 @@ module ide_mac_tb;
 
   int cycle = 0;
   int errors = 0;
+  bit stepping_b = 1'b0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -360,19 +361,29 @@ module ide_mac_tb;
 
   // HASH SUBKEY REQUESTS
   // Answers AES(K, 0) some cycles after the request, or a wrong H under +bad_h.
+  // With slow_h the answer is as late as the slice gives it: the scheduler takes a request that has
+  // waited 32 cycles ahead of both streams, and the block returns 32 cycles after it is taken.
   bit bad_h = 1'b0;
+  bit slow_h = 1'b0;
+  int hreq_waited = 0;
 
   initial begin
     forever begin
       @(negedge clk);
       hresp_valid = 1'b0;
-      hreq_ready = $urandom_range(3) != 0;
+      if (slow_h) begin
+        hreq_ready = hreq_valid && hreq_waited >= 32;
+        hreq_waited = hreq_valid ? hreq_waited + 1 : 0;
+      end else begin
+        hreq_ready = $urandom_range(3) != 0;
+      end
       if (hreq_valid && hreq_ready) begin
         logic [255:0] key;
         key = hreq_key;
         @(negedge clk);
         hreq_ready = 1'b0;
-        repeat (18 + $urandom_range(6)) @(negedge clk);
+        hreq_waited = 0;
+        repeat (slow_h ? 31 : 18 + $urandom_range(6)) @(negedge clk);
         hresp_valid = 1'b1;
         hresp_data = aes256(key, '0) ^ (bad_h ? 128'd1 : 128'd0);
       end
@@ -465,11 +476,71 @@ module ide_mac_tb;
   int           cm_last_block_cycle = 0;
   int           cm_last_result_cycle = 0;
 
+  // FULL-RATE FOLD DRIVER
+  // Takes its blocks from the modelled issue side (see FULL-RATE ISSUE) instead of cm_items.
+  typedef struct {
+    logic [127:0] data;
+    bit last;
+    int due;
+    int ctx;
+  } rate_block_t;
+
+  bit          rate_mode = 1'b0;
+  bit          rate_hold = 1'b1;      // the cache-mem input rests
+  int          rate_percent = 100;    // chance of a block in a cycle where one is due
+  int          tag_offset = 1;        // the tag's free slot at most this many cycles after an epoch, 0 for random
+  rate_block_t rate_blocks [$];
+  int          slots_owed [$];        // block count after which the next cycle must be free
+  int          rate_last_cycles [$];  // cycle of each epoch's last block at the pins
+  int          blocks_issued = 0;
+  int          blocks_folded = 0;
+  int          worst_latency = 0;
+  int          starved_cycles = 0;    // cycles without a block that were neither a rest nor a tag's slot
+  int          change_gaps [$];       // free cycles at each context change
+  int          fold_ctx = -1;
+  int          fold_cycle = 0;
+
+  // The top leaves one free cycle in each epoch for the tag, after the epoch's last block and before
+  // the 16th block of the next. Any cycle without a block counts.
+  task automatic rate_drive();
+    bit send;
+    bit slot_due;
+    slot_due = slots_owed.size() > 0 && slots_owed[0] <= blocks_folded;
+    send = !rate_hold && !slot_due && rate_blocks.size() > 0 && rate_blocks[0].due <= cycle
+           && $urandom_range(99) < rate_percent;
+    if (send) begin
+      rate_block_t block;
+      block = rate_blocks.pop_front();
+      cm_fold_valid = 1'b1;
+      cm_fold_data = block.data;
+      cm_fold_last = block.last;
+      blocks_folded++;
+      if (fold_ctx >= 0 && block.ctx != fold_ctx) begin
+        change_gaps.push_back(cycle - fold_cycle - 1);
+      end
+      fold_ctx = block.ctx;
+      fold_cycle = cycle;
+      if (block.last) begin
+        slots_owed.push_back(blocks_folded - 1 + (tag_offset > 0 ? tag_offset : $urandom_range(16, 1)));
+        rate_last_cycles.push_back(cycle);
+      end
+    end else begin
+      if (slots_owed.size() > 0) begin
+        void'(slots_owed.pop_front());
+      end
+      if (!rate_hold && !slot_due) begin
+        starved_cycles++;
+      end
+    end
+  endtask
+
   always @(negedge clk) begin
     cm_fold_valid = 1'b0;
     cm_fold_last = 1'b0;
     cm_fold_close = 1'b0;
-    if (cm_items.size() > 0 && $urandom_range(99) >= cm_gap_percent) begin
+    if (rate_mode) begin
+      rate_drive();
+    end else if (cm_items.size() > 0 && $urandom_range(99) >= cm_gap_percent) begin
       cm_item_t item;
       item = cm_items.pop_front();
       cm_fold_valid = item.valid;
@@ -496,6 +567,11 @@ module ide_mac_tb;
       end
       cm_results++;
       cm_last_result_cycle = cycle;
+      if (rate_mode && rate_last_cycles.size() > 0) begin
+        int latency;
+        latency = cycle - rate_last_cycles.pop_front();
+        worst_latency = latency > worst_latency ? latency : worst_latency;
+      end
     end
   end
 
@@ -837,9 +913,252 @@ module ide_mac_tb;
     end
   endtask
 
+  // FULL-RATE ISSUE
+  // The top's side of the cache-mem issue: J0 and then one data block per cycle, no block in the cycle
+  // of cm_iss_epoch_done, at most 48 data blocks ahead of the fold (the keystream window), and no block
+  // at the fold pins earlier than 32 cycles after its issue (the lane's 30 cycles and the egress).
+  int issue_lengths [2] = '{16, 16};
+  bit issue_stop = 1'b0;
+  bit issue_running = 1'b0;
+  int epochs_issued = 0;
+
+  task automatic rate_issue();
+    issue_running = 1'b1;
+    @(negedge clk);
+    while (!issue_stop) begin
+      int ctx;
+      int length;
+      logic [127:0] data [$];
+      while (!cm_iss_valid) @(negedge clk);
+      ctx = active_of[0];
+      if (cm_iss_key != context_key[ctx] || cm_iss_iv != {context_iv[ctx][95:64], invocation[0]}) begin
+        fail($sformatf("cache-mem issue context: key or IV %h not of context %0d", cm_iss_iv, ctx));
+      end
+      length = $urandom_range(issue_lengths[1], issue_lengths[0]);
+      for (int j = 1; j <= length; j++) begin
+        rate_block_t block;
+        @(negedge clk);
+        while (blocks_issued - blocks_folded >= 48) @(negedge clk);
+        block.data = {$urandom, $urandom, $urandom, $urandom};
+        block.last = j == length;
+        block.due = cycle + 32;
+        block.ctx = ctx;
+        data.push_back(block.data);
+        rate_blocks.push_back(block);
+        blocks_issued++;
+      end
+      @(negedge clk);
+      cm_iss_epoch_done = 1'b1;
+      cm_expected.push_back(epoch_ghash(context_h[ctx], 0, data));
+      @(negedge clk);
+      cm_iss_epoch_done = 1'b0;
+      if (pending_of[0] >= 0) begin
+        active_of[0] = pending_of[0];
+        pending_of[0] = -1;
+        invocation[0] = context_iv[active_of[0]][63:0];
+      end else begin
+        invocation[0] = invocation[0] + 64'd1;
+      end
+      epochs_issued++;
+    end
+    issue_running = 1'b0;
+  endtask
+
+  // An arm just after an epoch boundary of the issue side is answered long before the next one, so
+  // the epoch at which it activates is known.
+  task automatic arm_at_boundary(input int ctx);
+    int seen;
+    seen = epochs_issued;
+    while (epochs_issued == seen) @(negedge clk);
+    arm(0, ctx, 1'b0, 1'b0);
+  endtask
+
+  task automatic rate_start(input int ctx);
+    int busy;
+    slow_h = 1'b1;
+    load_timed(ctx, 1000, busy);
+    if (busy < 0) begin
+      fail($sformatf("load of context %0d not done before the traffic", ctx));
+    end
+    arm(0, ctx, 1'b0, 1'b0);
+    rate_mode = 1'b1;
+    fork
+      rate_issue();
+    join_none
+  endtask
+
+  // Stops the issue side at its next epoch boundary and waits for every result.
+  task automatic rate_finish();
+    int start;
+    issue_stop = 1'b1;
+    rate_hold = 1'b0;
+    start = cycle;
+    while ((issue_running || rate_blocks.size() > 0 || cm_expected.size() > 0) && cycle - start < 3000) begin
+      @(negedge clk);
+    end
+    if (issue_running) begin
+      fail("cache-mem issue stopped: no next epoch presented");
+    end else if (rate_blocks.size() > 0 || cm_expected.size() > 0) begin
+      fail($sformatf("cache-mem stream hung: %0d results missing 3000 cycles after the issue stopped",
+                     cm_expected.size()));
+    end
+    $display("cache-mem epochs issued: %0d, results checked: %0d, worst GHASH %0d cycles after its epoch's last block",
+             epochs_issued, cm_results, worst_latency);
+    // a later result could not leave as a tag before the next epoch's 16th block
+    if (worst_latency > 16) begin
+      fail("cache-mem GHASH later than 16 cycles after its epoch's last block");
+    end
+  endtask
+
+  // KEY LOAD AGAINST THE BUSY LIMIT
+  // KEY_STATUS.BUSY rises with the register file's load_valid, an edge before the partition samples
+  // it, and falls at the edge that samples load_done. busy is the cycles for which it is high, or -1
+  // when the load has not ended within limit cycles.
+  task automatic load_timed(input int ctx, input int limit, output int busy);
+    logic [255:0] key;
+    logic [95:0] iv;
+    int start;
+    key = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    iv = {$urandom, $urandom, $urandom};
+    @(negedge clk);
+    while (!load_ready) @(negedge clk);
+    load_valid = 1'b1;
+    load_ctx = 6'(ctx);
+    load_key = key;
+    load_iv = iv;
+    start = cycle;
+    @(negedge clk);
+    load_valid = 1'b0;
+    load_key = ~key;
+    while (!load_done && cycle - start < limit) @(negedge clk);
+    if (!load_done) begin
+      busy = -1;
+      return;
+    end
+    busy = cycle - start + 1;
+    if (load_result != 2'd0) begin
+      fail($sformatf("load of context %0d gave result %0d", ctx, load_result));
+    end
+    if (busy > 200) begin
+      fail($sformatf("load of context %0d kept KEY_STATUS.BUSY high for %0d cycles", ctx, busy));
+    end
+    context_key[ctx] = key;
+    context_iv[ctx] = iv;
+    context_h[ctx] = aes256(key, '0);
+  endtask
+
+  // FOLD ACROSS CONTEXT CHANGES
+  // Epochs of 16 under one context, a rest in which the next context is loaded and armed, then a
+  // block in every cycle across the change. With gap 1 the tag's free cycle falls at the change; with
+  // gap 0 it comes 2 to 16 cycles after the last block of each epoch.
+  task automatic test_fold_change(input int gap);
+    $display("cycle %0d: fold across context changes, gap %0d", cycle, gap);
+    rate_start(12);
+    for (int change = 0; change < 15; change++) begin
+      int busy;
+      rate_hold = 1'b1;
+      repeat (60) @(negedge clk);
+      load_timed(13 + change, 1000, busy);
+      if (busy < 0) begin
+        fail($sformatf("load of context %0d not done at rest", 13 + change));
+        break;
+      end
+      arm(0, 13 + change, 1'b0, 1'b0);
+      tag_offset = gap == 0 ? 2 + change : 1;
+      rate_hold = 1'b0;
+      repeat (160) @(negedge clk);
+    end
+    rate_finish();
+    $display("context changes at the fold pins: %0d, gaps %p", change_gaps.size(), change_gaps);
+    if (change_gaps.size() != 15) begin
+      fail("context changes at the fold pins: 15 expected");
+    end
+    foreach (change_gaps[i]) begin
+      if (change_gaps[i] != gap) begin
+        fail($sformatf("context change %0d met a gap of %0d cycles at the fold pins", i, change_gaps[i]));
+      end
+    end
+  endtask
+
+  // Blocks in 70% of cycles, epochs of 16 to 64, a fresh context loaded and armed every few hundred cycles
+  task automatic test_fold_random();
+    $display("cycle %0d: fold at random rate across context changes", cycle);
+    rate_percent = 70;
+    tag_offset = 0;
+    issue_lengths = '{16, 64};
+    rate_start(12);
+    rate_hold = 1'b0;
+    for (int ctx = 13; ctx < 64; ctx++) begin
+      int busy;
+      repeat ($urandom_range(500, 200)) @(negedge clk);
+      load_timed(ctx, 1000, busy);
+      if (busy < 0) begin
+        fail($sformatf("load of context %0d not done 1000 cycles after the command", ctx));
+        break;
+      end
+      arm_at_boundary(ctx);
+    end
+    rate_finish();
+    $display("context changes at the fold pins: %0d", change_gaps.size());
+    if (change_gaps.size() < 40) begin
+      fail("fewer than 40 context changes at the fold pins");
+    end
+  endtask
+
+  // KEY LOADS DURING FULL-RATE CACHE-MEM
+  // A block in every cycle but the tag's, in epochs of 100 to 128, while fresh contexts are loaded one
+  // after another. Software needs two APB writes after BUSY falls (a key word and KEY_CMD, about 6 APB
+  // cycles each), so the loads start 160 cycles apart. Five fit into the stretch at full rate that
+  // the issue side's window gives.
+  task automatic test_load_full_rate();
+    $display("cycle %0d: key loads during full-rate cache-mem", cycle);
+    tag_offset = 0;
+    issue_lengths = '{100, 128};
+    rate_start(12);
+    rate_hold = 1'b1;
+    repeat (60) @(negedge clk);
+    rate_hold = 1'b0;
+    for (int ctx = 13; ctx < 18; ctx++) begin
+      int busy;
+      int starved;
+      repeat (160) @(negedge clk);
+      starved = starved_cycles;
+      load_timed(ctx, 1000, busy);
+      starved = starved_cycles - starved;
+      $display("cycle %0d: load of context %0d, BUSY %0d cycles (-1: over 1000), %0d cycles without a block but the tags'",
+               cycle, ctx, busy, starved);
+      // a load that ends in time while the stream had a gap was not tested at full rate
+      if (starved > 0 && busy >= 0 && busy <= 200) begin
+        fail($sformatf("load of context %0d ended while the issue side had fallen behind", ctx));
+      end
+      if (busy < 0) begin
+        int start;
+        fail($sformatf("load of context %0d not done 1000 cycles after the command", ctx));
+        rate_hold = 1'b1;
+        start = cycle;
+        while (!load_done && cycle - start < 1000) @(negedge clk);
+        if (load_done) begin
+          $display("cycle %0d: the load ended with the cache-mem input at rest", cycle);
+        end else begin
+          $display("cycle %0d: the load did not end with the cache-mem input at rest either", cycle);
+        end
+        break;
+      end
+    end
+    rate_finish();
+  endtask
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
   initial begin
     string test;
-    bit stepping_b;
     for (int s = 0; s < 9; s++) begin
       active_of[s] = -1;
       pending_of[s] = -1;
@@ -852,6 +1171,21 @@ module ide_mac_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
+
+    // A test named by +test runs alone. The sequence below is not put in an else branch, because the
+    // simulator compiles a flat sequence in parts and a nested one as a single, slow-to-build function.
+    if ($value$plusargs("test=%s", test)) begin
+      if (test == "fold_change_gap0" || test == "fold_change_gap1") begin
+        test_fold_change(test == "fold_change_gap1");
+      end else if (test == "fold_change_random") begin
+        test_fold_random();
+      end else if (test == "load_full_rate") begin
+        test_load_full_rate();
+      end else begin
+        fail($sformatf("no test named %s", test));
+      end
+      finish_bench();
+    end
 
     // loads and their refusals
     for (int c = 0; c < 12; c++) begin
@@ -950,12 +1284,7 @@ module ide_mac_tb;
     wait_cm_idle();
 
     $display("cache-mem epochs checked: %0d, io TLPs checked: %0d", cm_results, io_results);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors", errors);
-    end
-    $finish;
+    finish_bench();
   end
 
   initial begin
