@@ -171,8 +171,19 @@ Changes after the freeze
      - the flop activity of release 1.0's workload run, in which most of the top's and the MAC
        partition's flops load in under half the cycles, against the requirement that clock gates
        stand behind wrappers in the RTL
+   * - this change
+     - the MAC partition's cache-mem queue holds eight blocks behind a head register and writes a push
+       in the cycle of a take, a context read ahead becomes current at the join, and a key load's H
+       squared comes from an XOR network instead of the GHASH engine, in both steppings (see
+       Cache-mem queue and Key load)
+     - under cache-mem in every cycle but the tag slots, a rekey at an epoch boundary left three cycles
+       without a fold operation, which filled the four-entry queue, whose entries were written only
+       below four, so a block was dropped and a stale one folded twice, or the epoch never closed; and a
+       key load's H squared waited for a free engine cycle without a bound, which kept the load busy
+       past the interface specification's 200 cycles
 
-Neither change moves a port, pin or macro, or changes a cycle count.
+No change moves a port, pin or macro. Only the last changes cycle counts, at a context change in the
+cache-mem fold and in a key load.
 
 .. include:: spec/lane.rst
 .. include:: spec/mac.rst

@@ -205,7 +205,7 @@ diff -ruN a/rtl/mac/ide_mac_fold.sv b/rtl/mac/ide_mac_fold.sv
  module ide_mac_fold (
    input  logic         clk,
    input  logic         rst_n,
-@@ -483,9 +483,12 @@
+@@ -599,9 +599,12 @@
    logic [127:0] io_operand;
    logic         io_add_result;
    logic [127:0] io_multiplicand;
@@ -219,7 +219,7 @@ diff -ruN a/rtl/mac/ide_mac_fold.sv b/rtl/mac/ide_mac_fold.sv
  
    ide_mac_stream #(
      .STREAM (1'b0),
-@@ -544,37 +547,33 @@
+@@ -660,37 +663,29 @@
      .request_operand      (io_operand),
      .request_add_result   (io_add_result),
      .request_multiplicand (io_multiplicand),
@@ -237,24 +237,18 @@ diff -ruN a/rtl/mac/ide_mac_fold.sv b/rtl/mac/ide_mac_fold.sv
    );
  
    // ENGINE ARBITRATION
--  // Cache-mem first, then the H squared of a key load, then io.
-+  // The main engine serves cache-mem first, then the H squared of a key load. The io engine
-+  // serves io alone, so an io fold never waits.
+-  // Cache-mem first, then io.
++  // The main engine serves cache-mem and the io engine io alone, so an io fold never waits.
    assign cm_grant = cm_request;
-   assign derive_grant = derive_request && !cm_request;
--  assign io_grant = io_request && !cm_request && !derive_request;
--  assign engine_issue = cm_request || derive_request || io_request;
-+  assign engine_issue = cm_request || derive_request;
+-  assign io_grant = io_request && !cm_request;
+-  assign engine_issue = cm_request || io_request;
++  assign engine_issue = cm_request;
  
 -  // A request needs a queued block or a pending join, so this opens the engine's operand
 -  // gate from flops alone.
--  assign engine_busy = cm_count != 3'd0 || cm_joining || derive_request || io_count != 2'd0 || io_joining;
-+  // A request needs a queued block or a pending join, so these open the engines' operand
-+  // gates from flops alone.
-+  assign engine_busy = cm_count != 3'd0 || cm_joining || derive_request;
-+  assign io_engine_busy = io_count != 2'd0 || io_joining;
- 
-   always_comb begin
+-  assign engine_busy = cm_head_valid || cm_joining || io_count != 2'd0 || io_joining;
+-
+-  always_comb begin
 -    engine_tag = io_tag;
 -    engine_operand = io_operand;
 -    engine_add_result = io_add_result;
@@ -264,19 +258,31 @@ diff -ruN a/rtl/mac/ide_mac_fold.sv b/rtl/mac/ide_mac_fold.sv
 -      engine_operand = cm_operand;
 -      engine_add_result = cm_add_result;
 -      engine_multiplicand = cm_multiplicand;
--    end else if (derive_request) begin
-+    engine_tag = cm_tag;
-+    engine_operand = cm_operand;
-+    engine_add_result = cm_add_result;
-+    engine_multiplicand = cm_multiplicand;
-+    if (!cm_request) begin
-       engine_tag = {1'b0, KIND_DERIVE, 1'b0};
-       engine_operand = derive_h;
-       engine_add_result = 1'b0;
-@@ -599,16 +598,26 @@
+-    end
+-  end
++  // A request needs a queued block or a pending join, so these open the engines' operand
++  // gates from flops alone.
++  assign engine_busy = cm_head_valid || cm_joining;
++  assign io_engine_busy = io_count != 2'd0 || io_joining;
++
++  assign engine_tag = cm_tag;
++  assign engine_operand = cm_operand;
++  assign engine_add_result = cm_add_result;
++  assign engine_multiplicand = cm_multiplicand;
+ 
+   ide_mac_engine #(
+     .TAG_WIDTH (4)
+@@ -709,13 +704,24 @@
      .result         (engine_result)
    );
  
+-  always_ff @(posedge clk) begin
+-    if (!rst_n) begin
+-      fold_conflict <= 1'b0;
+-    end else begin
+-      fold_conflict <= io_request && !io_grant;
+-    end
+-  end
 +  ide_mac_engine_karatsuba #(
 +    .TAG_WIDTH (4)
 +  ) u_io_engine (
@@ -294,16 +300,6 @@ diff -ruN a/rtl/mac/ide_mac_fold.sv b/rtl/mac/ide_mac_fold.sv
 +    .result         (io_result)
 +  );
 +
-   assign derive_done = engine_result_valid && engine_result_tag[2:1] == KIND_DERIVE;
-   assign derive_result = engine_result;
--
--  always_ff @(posedge clk) begin
--    if (!rst_n) begin
--      fold_conflict <= 1'b0;
--    end else begin
--      fold_conflict <= io_request && !io_grant;
--    end
--  end
 +  assign fold_conflict = 1'b0;
  
    // CHECKS

@@ -131,13 +131,41 @@ step to ``load_done``.
    core reset the row still holds the key used before the reset.
 #. The key row is written in the odd cycle after the compare, and the loaded bit falls.
 #. ``hreq_valid`` with the new key until ``hreq_ready``, then wait for ``hresp_valid`` and take H.
-#. H squared: one engine operation (H times H) when cache-mem leaves the engine free.
+#. H squared, from an XOR network on H in the fold side, since squaring in GF(2^128) is linear. It takes
+   two cycles and no engine cycle.
 #. In the next even cycle the subkey row {H, IV, 0} and both H squared rows are written, the loaded bit
    rises, the used bit falls, and cached fold contexts of this context are dropped.
 #. ``load_done`` for one cycle with the result.
 
-Beyond the lane's answer to ``hreq`` and the wait for a free engine slot, the steps take about a dozen
-cycles. The bench holds every load to the specification's 200 cycles.
+A load ends at most 127 cycles after the core cycle in which ``KEY_CMD`` is written, whatever the
+traffic. The specification's limit is 200. We count each step at its worst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - ``load_valid`` from the register file, the request registered
+     - 2
+   * - in-use check, key read in the next odd cycle, compare, key write
+     - 5
+   * - ``hreq_valid`` taken (no other request is outstanding)
+     - 1
+   * - the top's scheduler gives the request priority once it has waited 32 cycles
+     - 32
+   * - the entry bus frees, then a ring slot of the chosen lane
+     - 50
+   * - through the lane, ``hresp_valid``, H registered
+     - 32
+   * - H squared
+     - 2
+   * - store in an even cycle, ``load_done``, ``KEY_STATUS.BUSY`` falls
+     - 3
+
+Each of the two waits for a lane is at most 25 cycles, because a ring slot comes free 32 cycles after it
+was taken and a lane fills at most one of its eight slots a cycle. In an idle slice none of the waits
+occurs, and a load ends within 47 cycles. The unit bench's ``load_full_rate`` run measured 76 cycles
+under full-rate cache-mem with the latest H that the top allows.
 
 Issue contexts
 ~~~~~~~~~~~~~~
@@ -203,19 +231,40 @@ epoch counts as zero, which covers n = 1. An epoch costs n + 1 operations.
    * - 6
      - ``cm_ghash_valid``
 
-Cache-mem has priority on the engine, then the H squared of a key load, then io. An io operation that
-finds the engine taken waits, and ``fold_conflict`` is high in the next cycle for each such cycle.
+Cache-mem has priority on the engine, then io. An io operation that finds the engine taken waits, and ``fold_conflict`` is high in the next cycle for each such cycle.
 
-``cm_fold_`` has no ready, so a four-entry queue takes blocks while a join holds the engine. The top
-leaves one output slot free in each epoch for the tag, which drains that queue. ``cm_fold_close`` enters
-the queue as an end without a block, and closes the open epoch with the blocks folded so far. If that
-count is zero, no result is made. Every fold input is registered at the partition's pins, so nothing but those flops and their clock
+``cm_fold_close`` enters the cache-mem queue as an end without a block, and closes the open epoch with the
+blocks folded so far. If that count is zero, no result is made. Every fold input is registered at the partition's pins, so nothing but those flops and their clock
 gates' enables sits behind the fold pins' budget of 20% of the period. The io input is then a three-entry queue behind ``io_fold_ready``, one
-entry more than before the pin register, so that io still folds one block per cycle.
+entry more than before the pin register, so that io still folds one block per cycle. ``io_fold_ready`` counts
+the block in the pin register, so a block never reaches a full io queue.
 
 Each stream holds two finished results. A join is issued only with an entry free for its result, counted
 at issue, so the top must take a cache-mem result before the end of the next epoch. With epochs of 16
 blocks or more that leaves at least 16 cycles.
+
+Cache-mem queue
+~~~~~~~~~~~~~~~
+
+``cm_fold_`` has no ready, so blocks wait in an eight-entry queue while the engine does other work. The
+head entry is a register of its own and feeds the engine's operand, so the operand comes from flops. Seven
+entries behind it refill the head in order, and a block goes straight to the head when those seven are
+empty. A push is always written, also when all eight entries are held and the head is taken in that
+cycle. The partition asserts that no block comes while all eight are held and the head stays.
+
+In steady flow the queue holds one block, the one that arrives while the block ahead of it is folded. Each
+cycle in which the stream has a block queued but no engine operation for it leaves one more block in the
+queue, and each cycle without a block on ``cm_fold_`` takes one out again. The cycles without an
+operation are:
+
+* the join, once an epoch, which the cycle that the top leaves free for the epoch's tag pays for, up to 16
+  cycles later;
+* a context that was not read ahead when its epoch reaches the head, two cycles (see Fold contexts).
+
+A key load takes no engine cycle (see Key load). The queue therefore holds at most four blocks with one
+late context: the steady block, one join not yet paid for and the late context's two. A late context's
+blocks stay until cache-mem leaves a cycle free beyond its tag slots, so the eight entries cover three
+late contexts between such cycles. The slice's contexts are never late (see Fold contexts).
 
 Fold contexts
 ~~~~~~~~~~~~~
@@ -226,8 +275,16 @@ Cache-mem epochs come in issue order through an eight-entry epoch queue, one con
 pushed when the issue side starts the epoch. The fold side takes the head's context for its blocks, so a
 rekey changes H at exactly the epoch whose key changed. A second context register is read ahead for the
 next epoch in the queue, from the subkey store and the H squared regfiles in an odd cycle, and becomes
-current when its epoch reaches the head. The epoch queue is popped when an epoch's join is issued, or
+current at the join of the epoch ahead of it. The first block of the new epoch is then folded in the cycle
+after that join, as at any epoch boundary. The epoch queue is popped when an epoch's join is issued, or
 when it closes empty.
+
+The read is ready three cycles after its epoch becomes second in the epoch queue, because it waits for an
+odd cycle and its data are registered in the cycle after the read. A context that is not ready at the join
+becomes current once it is read, and the epoch's first block waits at most two cycles more, as long as the
+epoch was pushed no later than its first block reached ``cm_fold_``. This does not happen in the slice,
+because epochs hold 16 blocks or more and an epoch is pushed when it is issued, at least the lane's 30
+cycles before its first block is folded.
 
 At ``cm_force_switch`` the epochs issued ahead of the closed one were flushed by the top. The epoch queue
 keeps as many entries as there are ends still to come: ends in the cache-mem queue plus a join not yet
@@ -244,7 +301,7 @@ Stepping B
 Stepping B (eco/stepping_b.patch, applied to a copy of the tree) adds a second engine that serves the io
 stream alone. The io stream keeps its own accumulators, queue and fold context, and its requests go to
 the new engine, which takes one in every cycle, so ``fold_conflict`` is tied to 0. The main engine serves
-cache-mem and the H squared of key loads. Pins, the port schedule and every other unit stay as in stepping
+cache-mem alone. Pins, the port schedule and every other unit stay as in stepping
 A.
 
 A second schoolbook array would cost about as much as the first, so the io engine is one-level

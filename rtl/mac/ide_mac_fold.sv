@@ -48,8 +48,42 @@ module ide_mac_fold (
   input  logic [127:0] square_rdata
 );
 
-  localparam logic [1:0] KIND_DERIVE = 2'd2;
   localparam int IO_DEPTH = 3;
+
+  // x^k mod x^128 + x^7 + x^2 + x + 1, for k of 128 and more
+  function automatic logic [127:0] power_mod(input int k);
+    logic [127:0] value;
+    logic carry;
+    value = 128'd1 << 127;
+    for (int step = 127; step < k; step++) begin
+      carry = value[127];
+      value = value << 1;
+      if (carry) begin
+        value = value ^ 128'h87;
+      end
+    end
+    return value;
+  endfunction
+
+  // H times H in GCM block order, where x^0 is the most significant bit. The product's
+  // coefficients are H's spread to the even powers, and those of x^128 and above are reduced.
+  function automatic logic [127:0] square(input logic [127:0] h);
+    logic [127:0] reduced;
+    logic [127:0] result;
+    reduced = '0;
+    for (int i = 0; i < 64; i++) begin
+      reduced[2 * i] = h[127 - i];
+    end
+    for (int i = 64; i < 128; i++) begin
+      if (h[127 - i]) begin
+        reduced = reduced ^ power_mod(2 * i);
+      end
+    end
+    for (int i = 0; i < 128; i++) begin
+      result[127 - i] = reduced[i];
+    end
+    return result;
+  endfunction
 
   // INPUT REGISTERS
   // The fold inputs have 20% of the period outside, so they are registered at the pins.
@@ -108,43 +142,68 @@ module ide_mac_fold (
   end
 
   // CACHE-MEM QUEUE
-  // cm_fold_ has no ready, so blocks wait here while a join takes the engine.
-  logic [127:0] cm_data [4];
-  logic [3:0]   cm_end;
-  logic [3:0]   cm_has_data;
-  logic [1:0]   cm_read_pointer;
-  logic [1:0]   cm_write_pointer;
-  logic [2:0]   cm_count;
-  logic [2:0]   cm_ends;
+  // cm_fold_ has no ready, so blocks wait here while the engine does other work. The head is a
+  // register of its own, so the engine's operand comes from flops, and a store of seven entries
+  // refills it in order. The head takes the pin register's block only when the store is empty.
+  localparam int CM_STORE = 7;
+
   logic         cm_push;
   logic         cm_push_end;
   logic         cm_take;
   logic         cm_take_end;
+  logic         cm_head_valid;
+  logic [127:0] cm_head_data;
+  logic         cm_head_end;
+  logic         cm_head_has_data;
+  logic         cm_head_load;
+  logic [3:0]   cm_ends;
+  logic [127:0] cm_store_data [CM_STORE];
+  logic [CM_STORE-1:0] cm_store_end;
+  logic [CM_STORE-1:0] cm_store_has_data;
+  logic [CM_STORE-1:0] cm_store_read;      // one-hot
+  logic [CM_STORE-1:0] cm_store_write;     // one-hot
+  logic [2:0]   cm_store_count;
+  logic         cm_store_push;
+  logic         cm_store_pop;
+  logic [127:0] cm_store_head_data;
+  logic         cm_store_head_end;
+  logic         cm_store_head_has_data;
 
   assign cm_push = cm_pin_valid || cm_pin_close;
   assign cm_push_end = cm_pin_last || cm_pin_close;
-  assign cm_take_end = cm_take && cm_end[cm_read_pointer];
+  assign cm_take_end = cm_take && cm_head_end;
+  assign cm_store_pop = cm_take && cm_store_count != 3'd0;
+  assign cm_head_load = (cm_take || !cm_head_valid) && (cm_store_count != 3'd0 || cm_push);
+  assign cm_store_push = cm_push && (cm_store_count != 3'd0 || (cm_head_valid && !cm_take));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cm_read_pointer <= '0;
-      cm_write_pointer <= '0;
-      cm_count <= '0;
+      cm_head_valid <= 1'b0;
+      cm_store_read <= CM_STORE'(1);
+      cm_store_write <= CM_STORE'(1);
+      cm_store_count <= '0;
       cm_ends <= '0;
     end else begin
-      cm_read_pointer <= cm_read_pointer + 2'(cm_take);
-      cm_write_pointer <= cm_write_pointer + 2'(cm_push);
-      cm_count <= cm_count + 3'(cm_push) - 3'(cm_take);
-      cm_ends <= cm_ends + 3'(cm_push && cm_push_end) - 3'(cm_take_end);
+      cm_head_valid <= (cm_head_valid && !cm_take) || cm_store_count != 3'd0 || cm_push;
+      if (cm_store_pop) begin
+        cm_store_read <= {cm_store_read[CM_STORE-2:0], cm_store_read[CM_STORE-1]};
+      end
+      if (cm_store_push) begin
+        cm_store_write <= {cm_store_write[CM_STORE-2:0], cm_store_write[CM_STORE-1]};
+      end
+      cm_store_count <= cm_store_count + 3'(cm_store_push) - 3'(cm_store_pop);
+      cm_ends <= cm_ends + 4'(cm_push && cm_push_end) - 4'(cm_take_end);
     end
   end
 
-  // Each entry has its own clock gate, which opens for a push at the write pointer.
-  for (genvar e = 0; e < 4; e++) begin : g_cm_entry
+  // Each entry has its own clock gate, which opens for a push at the write pointer. A push in
+  // the cycle that the head refills from a full store writes the entry being read, which the
+  // head takes at the same edge.
+  for (genvar e = 0; e < CM_STORE; e++) begin : g_cm_entry
     logic load;
     logic gated_clk;
 
-    assign load = cm_push && cm_count != 3'd4 && cm_write_pointer == 2'(e);
+    assign load = cm_store_push && cm_store_write[e];
 
     ide_clock_gate u_gate (
       .clk         (clk),
@@ -158,11 +217,44 @@ module ide_mac_fold (
 
     always_ff @(posedge gated_clk) begin
       stored <= cm_pin_data;
-      cm_end[e] <= cm_push_end;
-      cm_has_data[e] <= cm_pin_valid;
+      cm_store_end[e] <= cm_push_end;
+      cm_store_has_data[e] <= cm_pin_valid;
     end
 
-    assign cm_data[e] = stored;
+    assign cm_store_data[e] = stored;
+  end
+
+  always_comb begin
+    cm_store_head_data = '0;
+    cm_store_head_end = 1'b0;
+    cm_store_head_has_data = 1'b0;
+    for (int e = 0; e < CM_STORE; e++) begin
+      cm_store_head_data = cm_store_head_data | (cm_store_data[e] & {128{cm_store_read[e]}});
+      cm_store_head_end = cm_store_head_end | (cm_store_end[e] && cm_store_read[e]);
+      cm_store_head_has_data = cm_store_head_has_data | (cm_store_has_data[e] && cm_store_read[e]);
+    end
+  end
+
+  // head entry
+  logic cm_head_clk;
+
+  ide_clock_gate u_cm_head_gate (
+    .clk         (clk),
+    .enable      (cm_head_load),
+    .test_enable (scan_en),
+    .gated_clk   (cm_head_clk)
+  );
+
+  always_ff @(posedge cm_head_clk) begin
+    if (cm_store_count != 3'd0) begin
+      cm_head_data <= cm_store_head_data;
+      cm_head_end <= cm_store_head_end;
+      cm_head_has_data <= cm_store_head_has_data;
+    end else begin
+      cm_head_data <= cm_pin_data;
+      cm_head_end <= cm_push_end;
+      cm_head_has_data <= cm_pin_valid;
+    end
   end
 
   // EPOCH CONTEXTS
@@ -227,24 +319,31 @@ module ide_mac_fold (
   logic         current_ready_q;
   logic         current_swap;
   logic         next_for_head;
+  logic         current_for_second;
+  logic         next_for_second;
   logic         cm_fetch;
   logic [5:0]   cm_fetch_ctx;
 
   assign current_ready = epoch_count != 4'd0 && current_valid && current_ctx == head_ctx;
   assign next_for_head = next_valid && next_ctx == head_ctx;
-  assign current_swap = epoch_count != 4'd0 && !current_ready && next_for_head;
+  assign current_for_second = current_valid && current_ctx == second_ctx;
+  assign next_for_second = next_valid && next_ctx == second_ctx;
 
-  // The blocks see a registered copy of current_ready. It follows the head across a pop and
-  // is otherwise 0 for a cycle after the contexts change, which only delays a block.
+  // At a pop the swap serves the epoch that becomes the head, so that a context read ahead
+  // is current for the block after the join.
+  assign current_swap = epoch_pop ? epoch_count >= 4'd2 && !current_for_second && next_for_second
+                                  : epoch_count != 4'd0 && !current_ready && next_for_head;
+
+  // The blocks see a registered copy of current_ready, set for the head of the next cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_ready_q <= 1'b0;
-    end else if (epoch_flush || current_swap || (invalidate && invalidate_ctx == current_ctx)) begin
+    end else if (epoch_flush || (invalidate && invalidate_ctx == current_ctx)) begin
       current_ready_q <= 1'b0;
     end else if (epoch_pop) begin
-      current_ready_q <= epoch_count >= 4'd2 && current_valid && current_ctx == second_ctx;
+      current_ready_q <= epoch_count >= 4'd2 && (current_for_second || next_for_second);
     end else begin
-      current_ready_q <= current_ready;
+      current_ready_q <= current_ready || current_swap;
     end
   end
 
@@ -253,8 +352,7 @@ module ide_mac_fold (
     cm_fetch_ctx = head_ctx;
     if (epoch_count != 4'd0 && !current_ready && !next_for_head) begin
       cm_fetch = 1'b1;
-    end else if (epoch_count >= 4'd2 && second_ctx != head_ctx
-                 && !(next_valid && next_ctx == second_ctx)) begin
+    end else if (epoch_count >= 4'd2 && second_ctx != head_ctx && !next_for_second) begin
       cm_fetch = 1'b1;
       cm_fetch_ctx = second_ctx;
     end
@@ -262,7 +360,8 @@ module ide_mac_fold (
 
   // IO QUEUE
   // io_fold_ready counts the block in the input register, and the third entry keeps one
-  // block per cycle flowing behind it.
+  // block per cycle flowing behind it. A block in the input register was accepted with an
+  // entry counted for it, so a push never meets a full queue and the write needs no take.
   logic [127:0] io_data [IO_DEPTH];
   logic [IO_DEPTH-1:0] io_first;
   logic [IO_DEPTH-1:0] io_last;
@@ -463,6 +562,23 @@ module ide_mac_fold (
     io_square <= square_rdata;
   end
 
+  // H SQUARED
+  // Squaring in GF(2^128) is linear, so the H squared of a key load comes from an XOR network on
+  // the load's H, which is held in flops, and takes no engine cycle from cache-mem.
+  logic derive_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      derive_pending <= 1'b0;
+    end else begin
+      derive_pending <= derive_request;
+    end
+  end
+
+  assign derive_grant = derive_request;
+  assign derive_done = derive_pending;
+  assign derive_result = square(derive_h);
+
   // STREAMS
   logic         engine_issue;
   logic [3:0]   engine_tag;
@@ -494,12 +610,12 @@ module ide_mac_fold (
     .clk                  (clk),
     .rst_n                (rst_n),
     .scan_en              (scan_en),
-    .head_valid           (cm_count != 3'd0),
-    .head_has_data        (cm_has_data[cm_read_pointer]),
-    .head_end             (cm_end[cm_read_pointer]),
+    .head_valid           (cm_head_valid),
+    .head_has_data        (cm_head_has_data),
+    .head_end             (cm_head_end),
     .head_first           (1'b0),
     .head_length          (5'd0),
-    .head_data            (cm_data[cm_read_pointer]),
+    .head_data            (cm_head_data),
     .context_ready        (current_ready_q),
     .h                    (current_h),
     .h_squared            (current_square),
@@ -554,15 +670,14 @@ module ide_mac_fold (
   );
 
   // ENGINE ARBITRATION
-  // Cache-mem first, then the H squared of a key load, then io.
+  // Cache-mem first, then io.
   assign cm_grant = cm_request;
-  assign derive_grant = derive_request && !cm_request;
-  assign io_grant = io_request && !cm_request && !derive_request;
-  assign engine_issue = cm_request || derive_request || io_request;
+  assign io_grant = io_request && !cm_request;
+  assign engine_issue = cm_request || io_request;
 
   // A request needs a queued block or a pending join, so this opens the engine's operand
   // gate from flops alone.
-  assign engine_busy = cm_count != 3'd0 || cm_joining || derive_request || io_count != 2'd0 || io_joining;
+  assign engine_busy = cm_head_valid || cm_joining || io_count != 2'd0 || io_joining;
 
   always_comb begin
     engine_tag = io_tag;
@@ -574,11 +689,6 @@ module ide_mac_fold (
       engine_operand = cm_operand;
       engine_add_result = cm_add_result;
       engine_multiplicand = cm_multiplicand;
-    end else if (derive_request) begin
-      engine_tag = {1'b0, KIND_DERIVE, 1'b0};
-      engine_operand = derive_h;
-      engine_add_result = 1'b0;
-      engine_multiplicand = derive_h;
     end
   end
 
@@ -599,9 +709,6 @@ module ide_mac_fold (
     .result         (engine_result)
   );
 
-  assign derive_done = engine_result_valid && engine_result_tag[2:1] == KIND_DERIVE;
-  assign derive_result = engine_result;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fold_conflict <= 1'b0;
@@ -613,8 +720,9 @@ module ide_mac_fold (
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(cm_push && cm_count == 3'd4 && !cm_take));
-      assert (!(io_push && io_count == 2'(IO_DEPTH) && !io_take));
+      assert (!(cm_store_push && cm_store_count == 3'(CM_STORE) && !cm_store_pop));
+      assert (cm_head_valid || cm_store_count == 3'd0);
+      assert (!(io_push && io_count == 2'(IO_DEPTH)));
       assert (io_read_pointer < 2'(IO_DEPTH));
       assert (io_write_pointer < 2'(IO_DEPTH));
       assert (!(epoch_push && epoch_count == 4'd8 && !epoch_pop && !epoch_flush));
