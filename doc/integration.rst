@@ -351,7 +351,8 @@ Software
   - before each ``KEY_CMD``, refuse a key found in that record, whatever its context;
   - after a core reset, take new keys for every stream from the IDE key exchange before arming any
     context, and never replay the keys held before the reset.
-* Arm a new context ahead of time; it takes over at the stream's next epoch or TLP. Use ``FORCE`` only
-  when the old key must stop at once, because it ends the open epoch early.
-* Do not load a retired context until the stream that used it has sent the tag or MAC of everything
-  issued under it.
+* Arm a new context ahead of time. For cache-mem it takes over at the first epoch presented for issue
+  after the arm, several epochs beyond the beats accepted so far, and for io at the sub-stream's next TLP.
+  Use ``FORCE`` only when the old key must stop at once, because it ends the open epoch early.
+* Load a retired context again only after ``CM_EPOCHS`` or ``IO_TLPS`` has advanced as the interface
+  specification's Contexts and keys section requires.

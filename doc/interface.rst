@@ -186,6 +186,12 @@ It is cut into MAC epochs of ``E`` data beats, where ``E`` is the value of ``CM_
 the epoch's first block is issued. Epochs are numbered ``e`` = 0, 1, 2 from the activation of the
 stream's current context, whose key is ``K`` and whose IV is ``IV`` (96 bits).
 
+The scheduler issues each epoch's J0 block and then its data blocks, up to 54 data blocks beyond the beats
+accepted (48 while io or a subkey request wants the slot). An epoch is presented for issue when the
+previous epoch's last data block has been issued. With io idle and the stream at rest on an epoch
+boundary, an arm or a ``CM_EPOCH_LEN`` write therefore reaches the fifth epoch after it in epochs of 16,
+and the third in epochs of 48.
+
 * The epoch IV is ``IVe = IV[95:64] || (IV[63:0] + e mod 2^64)``. ``J0 = IVe || 00000001h``.
 * Data beat ``j`` of the epoch (``j`` = 1 to ``E``) is ``C_j = P_j xor AES(K, IVe || (j + 1))``.
 * The tag is ``T = GHASH_H(A, C) xor AES(K, J0)`` with ``H = AES(K, 0^128)``, no additional data, and the
@@ -204,8 +210,9 @@ edge 10 and taken at edge 13 has latency 3.
 ``CTRL.CM_EN`` = 0 keeps the buffered keystream. ``cm_in_ready`` is low while the core is in reset, while
 ``CTRL.CM_EN`` is 0, while the stream has no
 active context, while a forced rekey is in progress, and after a reset, an enable or a rekey until the
-keystream window (48 blocks) is full. Beyond that, it is low only where the latency bound or a full output
-queue requires it.
+keystream window (48 blocks) is full. Beyond that, it is low only where the latency bound, a full output
+queue or keystream not yet fetched for the beats ahead requires it. Cache-mem offered in every cycle alone
+is taken at no less than ``E`` beats in ``E`` + 2 cycles.
 
 io stream
 ---------
@@ -230,8 +237,7 @@ activation of the context that is active on ``s``.
   exactly one keystream block.
 * The hold buffer keeps each TLP's header beside its payload, so a TLP of ``N`` payload beats takes
   ``N + 1`` of its 256 words. A TLP's words are freed as the egress reads them, and its descriptor when
-  the egress has read its last word; a dropped TLP's are freed when the drop is decided. ``io_in_ready`` is
-  high whenever a word and two descriptors are free.
+  the egress has read its last word; a dropped TLP's are freed when the drop is decided.
 * A dropped TLP takes no TLP number, except a TLP cut short by ``io_in_first`` whose keystream was already
   issued: its number is used and its keystream discarded.
 * TLPs leave in input order. Beats of one TLP leave in order, and no beat of another io TLP comes between
@@ -240,9 +246,12 @@ activation of the context that is active on ``s``.
   context, when ``CTRL.IO_EN[s]`` is 0 at its first beat, or when ``io_in_len`` exceeds 16. ``IO_DROPPED``
   counts dropped TLPs.
 
-``io_in_ready`` is low while the core is in reset, while the 4 KB io hold buffer has no room for a beat,
-and while the queue of TLP descriptors (16 TLPs) has no room for two more TLPs.
-The egress sends an io beat in every cycle in which no cache-mem beat (data or tag) has its keystream ready.
+``io_in_ready`` is low while the core is in reset. Otherwise it is high when, with every beat already
+accepted and not yet stored counted as two words and one descriptor, at least two words of the hold buffer
+and one of the 16 TLP descriptors are still free.
+
+The egress picks one beat per cycle in this order of priority: a cache-mem tag whose epoch's data has
+left, cache-mem data whose keystream is ready, then io. The rate of io alone is given under Throughput.
 
 Contexts and keys
 -----------------
@@ -255,17 +264,14 @@ registers, after which its hash subkey is derived by the AES bank. Streams are 0
   ``KEY_CMD``. ``KEY_STATUS.BUSY`` is 1 until the load ends, at most 200 core cycles later. The result is
   one of: loaded; refused because the context is active or pending on a stream (in use); refused because
   the new key equals the key that the context's row holds (same key), whether the context is loaded or
-  not, since the row keeps its key through a core reset. A refused load changes nothing. Software must not
-  load a retired context before the stream that retired it has sent the tag or MAC of every epoch or TLP
-  issued under it (``CM_EPOCHS`` and ``IO_TLPS`` show this), because those are folded with the context's
-  hash subkey.
+  not, since the row keeps its key through a core reset. A refused load changes nothing.
   A ``KEY_CMD`` while ``BUSY`` is 1 is ignored. A context that is in use and also holds the same key is
   refused as in use.
 * Arming: writing ``CM_CTX`` or ``IO_CTX[s]`` with ``ARM`` = 1 puts the context into the stream's pending
   slot. The arm is refused (``ARM_STATUS.REFUSED`` = 1, nothing changes) if the context is not loaded, is
-  active or pending on any stream, or has been active since its last load. A context is therefore used by
-  at most one stream and at most once per load, so no (key, IV, counter) repeats while software loads each
-  key once.
+  being loaded, is active or pending on any stream, or has been active since its last load. A context is
+  therefore used by at most one stream and at most once per load, so no (key, IV, counter) repeats while
+  software loads each key once.
 * An arm on a stream whose pending slot is already armed replaces the pending context; the replaced
   context stays loaded and unused.
 * Activation: a pending context becomes active at the stream's next epoch boundary in issue order. For the
@@ -276,8 +282,15 @@ registers, after which its hash subkey is derived by the AES bank. Streams are 0
   open epoch is closed with the beats it holds (its tag uses that count in ``L``), every buffered
   cache-mem keystream block is discarded, the pending context becomes active, and epochs count from 0
   again. ``cm_in_ready`` rises when the window is full under the new key. A forced arm activates its
-  context only at this switch, never at an epoch boundary that falls before it. If the open epoch had just
-  ended, two tags are owed at the switch; they leave in epoch order.
+  context only at this switch, never at an epoch boundary that falls before it. An arm without ``FORCE``
+  that replaces a pending forced arm keeps the forced rekey, and the switch activates the replacing
+  context. If the open epoch had just ended, two tags are owed at the switch, and they leave in epoch
+  order.
+* Epochs and TLPs issued under a retired context may still be folded with its hash subkey. Software must
+  not load a context retired from the cache-mem stream again until ``CM_EPOCHS`` has advanced by 6 from a
+  value read after ``CM_CTX`` showed another context active, nor one retired from io sub-stream ``s``
+  until ``IO_TLPS`` has advanced by 20 from a value read after ``IO_CTX[s]`` showed another context
+  active.
 
 The slice never produces keystream twice from one (key, IV, counter) within a load of each context. After
 a core reset every context is unloaded (finding R4); software must then load a key that has never been
@@ -288,14 +301,15 @@ Registers
 
 APB, 32-bit, no wait states beyond the crossing. Every register but ``ID`` lives in the core domain and is
 reached through a request and acknowledge handshake, so an access takes about 6 APB cycles (``ID`` takes
-2). Every access but one to ``ID`` goes through the crossing, unlisted addresses included. Accesses through
-the crossing stall (``apb_pready`` low) from the fourth APB edge after ``core_rst_n`` falls until the core is
-out of reset; an access that completes before that edge was carried out and is then cleared by the reset,
-which ``STATUS.CORE_RESET`` shows. An access to an address not listed, a write to a read-only register and
-a write of an illegal ``CM_EPOCH_LEN`` (judged on bits 7:0, higher bits ignored) complete with
-``apb_pslverr`` = 1 and change nothing. A ``CM_CTX`` or ``IO_CTX`` write with ``ARM`` = 0 does nothing,
-and ``FORCE`` is ignored on ``IO_CTX``. Reserved bits read 0, a read of ``KEY_CMD`` returns 0, and a read that ends with ``apb_pslverr`` = 1
-returns 0.
+2). Every access but one to ``ID`` goes through the crossing, unlisted addresses included. An access
+through the crossing completes at the third APB edge after ``core_rst_n`` falls at the latest; a later one
+waits until the core is out of reset. An access that completes after ``core_rst_n`` falls was carried out
+before the reset, which then clears it, as ``STATUS.CORE_RESET`` shows. An access to an address not
+listed, a write to a read-only register and a write of an illegal ``CM_EPOCH_LEN`` (judged on bits 7:0,
+higher bits ignored) complete with ``apb_pslverr`` = 1 and change nothing. A ``CM_CTX`` or ``IO_CTX``
+write with ``ARM`` = 0 does nothing, and ``FORCE`` is ignored on ``IO_CTX``. Reserved bits read 0 and are
+ignored when written (for example ``CM_CTX`` bits 7:6 and 15:10), a read of ``KEY_CMD`` returns 0, and a
+read that ends with ``apb_pslverr`` = 1 returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +333,9 @@ returns 0.
      - ``STATUS``
      - RO, W1C
      - 1
-     - [0] ``CORE_RESET`` (set by a core reset, write 1 to clear), [1] ``CM_WINDOW_FULL`` (RO)
+     - [0] ``CORE_RESET`` (set by a core reset, write 1 to clear), [1] ``CM_WINDOW_FULL`` (RO, 1 while at
+       least 48 cache-mem data blocks are issued and not yet accepted, so it stays 1 with ``CM_EN`` = 0 and
+       falls at a forced rekey's flush)
    * - 00Ch
      - ``CM_EPOCH_LEN``
      - RW
@@ -334,12 +350,13 @@ returns 0.
      - ``KEY_CMD``
      - WO
      -
-     - write 1 to [0] to start a load
+     - write 1 to [0] to start a load (a write with [0] = 0 does nothing)
    * - 018h
      - ``KEY_STATUS``
      - RO
      - 0
-     - [0] ``BUSY``, [1] ``DONE`` (set at the end of a load, cleared by ``KEY_CMD``), [3:2] ``RESULT``
+     - [0] ``BUSY``, [1] ``DONE`` (set at the end of a load, cleared by a ``KEY_CMD`` write that starts a
+       load), [3:2] ``RESULT``
        (0 loaded, 1 refused same key, 2 refused in use)
    * - 020h to 03Ch
      - ``KEY0`` to ``KEY7``
@@ -438,8 +455,8 @@ crossing, and clears both ends of that crossing.
 40 ns is three APB periods for the crossing's far end plus the synchronizers and margin. While
 ``core_rst_n`` is low, ``cm_in_ready``, ``io_in_ready`` and ``ct_out_valid`` are 0. While ``apb_rst_n`` is
 low, ``apb_pready`` is 0, and an access in flight is ended; it has been applied at most once. While
-``mesh_rst_n`` is low, ``mesh_out_valid`` is 0, and a mesh beat presented before the second ``mesh_clk``
-edge after ``mesh_rst_n`` rises is dropped. An APB access to a core
+``mesh_rst_n`` is low, ``mesh_out_valid`` is 0, and a mesh beat presented at or before the second
+``mesh_clk`` edge after ``mesh_rst_n`` rises is dropped. An APB access to a core
 register that is outstanding when the core enters reset is carried out after the core leaves reset, on the
 reset state: a write is then applied once, to the reset values. After a core reset no context is active, so cache-mem waits for a load and an arm, and io TLPs
 are dropped until their sub-streams are armed.
@@ -453,6 +470,11 @@ beat consumes one keystream block, so the output beat rate measures the bank. Th
 on all eight sub-streams filling the rest, ``ct_out_ready`` always high) must give at least 950 output
 beats per 1000 core cycles. The GHASH engine folds one block per cycle: each data beat and each TLP header
 is one fold, and each epoch or TLP adds one join multiply that also folds the length block.
+
+io TLPs are issued one at a time. With cache-mem idle, ``ct_out_ready`` high and each TLP on a different
+sub-stream from the one before, a TLP of ``N`` payload beats takes ``N`` + 8 cycles for even ``N`` and
+``N`` + 7 for odd ``N``. That is 0.125 output beats per cycle for TLPs without payload, 0.417 for four
+payload beats and 0.708 for sixteen.
 
 Partition ports
 ---------------

@@ -568,8 +568,8 @@ decides.
   the eleven runs: ``io_in_ready`` was 1 with up to 18 TLPs and 268 words whose MAC had not been taken at
   ``ct_out_``, since the design frees them as the egress reads them. The bench therefore checks only
   that the ready is high while there is room.
-* Whether ``io_in_ready`` must be high whenever there is room. The specification lists when it is low;
-  the bench takes two free words and room for two TLPs as the point below which it must be high.
+* Whether ``io_in_ready`` is high at exactly the interface specification's point. The bench takes two
+  free words and room for two TLPs as the point below which it must be high, a looser one.
 
 Clock gates
 -----------
@@ -629,8 +629,8 @@ Known misses
   first. A TLP cut short by a first beat may or may not have used its TLP number.
 * That ``CM_EN`` = 0 keeps the window is checked through ``STATUS`` and through ``cm_in_ready`` three
   cycles after the enable, with the stream idle; under traffic only the ciphertext shows it.
-* Reloading a retired context is done only once every tag and MAC under it has left, as the
-  specification requires of software; a reload before that is not tried.
+* Reloading a retired context is done only once every tag and MAC under it has left, which meets the
+  interface specification's rule for software; a reload before that is not tried.
 * Scan inputs are held at 0, and ``scan_out`` is not checked, because once scan is inserted it follows the
   chains' flops in functional mode. Scan shift is covered by its own simulation.
 * ``io_fold_conflict_cycles`` and the stepping-B rules run only once a design reads ``4B494442h`` from

@@ -55,8 +55,8 @@ registers, the streams and their traffic carry on. An APB access under way is en
 protocol's reset requires, and it has been applied to the core registers once or not at all.
 
 ``mesh_rst_n`` clears the two valid bits of the mesh stages. Beats presented while the synchronizer holds
-the reset, up to the second ``mesh_clk`` edge after ``mesh_rst_n`` rises, are dropped. The first beat
-captured after that passes. The data flops have no reset.
+the reset, at or before the second ``mesh_clk`` edge after ``mesh_rst_n`` rises, are dropped. The beat
+presented at the third edge passes. The data flops have no reset.
 
 With several resets together each acts as it does alone. With the core and APB resets together an access
 under way is ended, and if it was applied the core reset clears it.
@@ -194,9 +194,10 @@ The write is applied exactly once to the state that survives the reset, for thes
 * The APB end raises ``req`` again only after the core end is out of reset. The core end takes that new
   high phase once.
 
-No access is lost, because the APB end keeps it until it completes. ``apb_pready`` stays low from the third
-APB edge after ``core_rst_n`` falls until the restarted access is answered. An access can complete in the
-three APB cycles before the reset reaches the APB end only if the core end applied it before the reset.
+No access is lost, because the APB end keeps it until it completes. Once the APB end has seen the reset,
+``apb_pready`` stays low until the restarted access is answered, so an access completes at the third APB
+edge after ``core_rst_n`` falls at the latest. An access can complete at those three edges only if the
+core end applied it before the reset.
 That access was carried out, and the reset then cleared it like any other register. Software sees this in
 ``STATUS.CORE_RESET``.
 
@@ -394,7 +395,7 @@ about 24%, and the lanes save less at the sustained link rate than the whole-run
      - 12%
    * - MAC
      - fold engine operands (``u_fold.u_engine.u_operand_gate``)
-     - ``engine_busy``: a block queued, a join pending or an H squared derivation
+     - ``engine_busy``: a block queued or a join pending
      - 1,028
      - new enable, not measured
    * - MAC

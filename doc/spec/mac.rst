@@ -327,8 +327,8 @@ Retired contexts
 
 A context can be loaded again once it has left both slots of its stream, but epochs and TLPs issued under
 it can still be waiting to be folded. A fold context read after the new load takes the new H, and the MAC
-of such an epoch or TLP is then wrong. The interface specification does not forbid that load. Software
-must wait until what was issued under a retired context has left before loading it again.
+of such an epoch or TLP is then wrong. The interface specification's Contexts
+and keys section gives the register reads after which software may load it again.
 
 Verification
 ~~~~~~~~~~~~

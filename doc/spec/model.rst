@@ -80,10 +80,14 @@ goes through ``KeystreamLog``, which records any (key, counter block) used twice
 
 The model had to decide these points:
 
-* An arm and a ``CM_EPOCH_LEN`` write reach the first epoch whose J0 is issued after them. The issue
-  runs ahead of the input, so ``Slice(cm_lead)`` says how many cache-mem blocks, J0 blocks included,
-  the scheduler has issued at and beyond the next beat's block when an event happens. The default is
-  the full window of 48. A test whose arm must land on a given epoch uses a lead of 0.
+* An arm and a ``CM_EPOCH_LEN`` write reach the first epoch whose J0 is issued after them. The slice
+  issues up to 54 data blocks beyond the beats accepted (48 while io or a subkey request wants the slot),
+  J0 blocks not counted, and presents an epoch once the previous epoch's last data block is issued. The
+  model issues whole epochs, and ``Slice(cm_lead)`` says how many cache-mem blocks, J0 blocks included,
+  it has issued at and beyond the next beat's block when an event happens. The default of 48 is short of
+  the slice's lead. With io idle and the stream at rest on an epoch boundary, a lead of 57 gives the
+  slice's activation epoch in epochs of 16 (the fifth) and 55 in epochs of 48 (the third). A test whose
+  arm must land on a given epoch uses a lead of 0.
 * An io arm reaches the next TLP of its sub-stream in event order, so a bench that compares must keep
   the sub-stream idle around the arm.
 * A second arm on a stream with a context pending replaces it, and the replaced context stays unused.
@@ -95,8 +99,8 @@ The model had to decide these points:
 
 The tests check every cache-mem epoch and io TLP against plain GCM encryption (epoch IV with no AAD,
 TLP IV with the header as the AAD), the epoch and TLP numbering with the 64-bit wrap, early close at a
-forced rekey, an epoch boundary at a forced rekey (no tag), the activation epoch with no lead and with a
-full window, load and arm refusals, the header sideband and the zero-length MAC beat, the three drops,
+forced rekey, an epoch boundary at a forced rekey (no tag), the activation epoch with a lead of 0 and of
+48, load and arm refusals, the header sideband and the zero-length MAC beat, the three drops,
 and 3,000 random events with rekeys and forced rekeys that must repeat no keystream block. They run in
 about 2 seconds (``python3 -m pytest -q tests/model``). With one byte of test case 15's tag changed,
 or of the FIPS-197 ciphertext, the suite fails.

@@ -105,7 +105,7 @@ workload gave 888 beats per 1000 cycles (bench at cec8962) against 956 with the 
      - one request at a time
    * - 5
      - cache-mem beyond the window
-     - fewer than 54 blocks issued ahead
+     - fewer than 54 data blocks issued and not yet accepted
 
 The last row fills the cycles that io leaves between TLPs, while the top waits for the context of the
 next TLP. That keystream is then not issued later, so the bank stays busy. 54 keeps a lane's 56-block
@@ -171,8 +171,10 @@ flop, computed one cycle ahead. It is high only when
   the next one;
 * no tag is outstanding, or the next beat is at most the 15th of its epoch.
 
-A beat accepted in steady flow sees three ahead, so the port takes one beat per cycle. A tag adds one, and
-the next beat that would make six waits a cycle, which returns the spare.
+A beat accepted in steady flow sees three ahead. A tag adds one, and the next beat that would make six
+waits a cycle, which returns the spare. At the link rate that is the only wait, at most one per tag
+(checked in the bench's linkrate run). Cache-mem offered in every cycle also waits at times on the third
+rule, which gives the rate stated in the interface specification's Cache-mem stream section.
 
 Tags
 ~~~~
@@ -194,8 +196,8 @@ Otherwise the header and the payload beats are stored in the hold buffer, header
 128 words, even and odd, each made of two ``ide_regfile_128x64`` side by side, so the header and the
 first payload beat are written in one cycle.
 
-``io_in_ready`` is a flop. It is high when the hold buffer has room for two beats of two words each beyond
-the beat in the input stage, and the descriptor queue (16 TLPs) has room for two more.
+``io_in_ready`` is a flop, computed a cycle ahead from the words and descriptors in use after this
+cycle's writes, by the rule in the interface specification's io stream section.
 
 A TLP that ``io_iss_drop`` refuses is skipped at the egress end, one word per cycle, and pulses
 ``stat_io_dropped`` at the answer. A ``io_in_first`` where a payload beat was due closes the open TLP as
