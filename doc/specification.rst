@@ -171,7 +171,7 @@ Changes after the freeze
      - the flop activity of release 1.0's workload run, in which most of the top's and the MAC
        partition's flops load in under half the cycles, against the requirement that clock gates
        stand behind wrappers in the RTL
-   * - this change
+   * - bef56a7
      - the MAC partition's cache-mem queue holds eight blocks behind a head register and writes a push
        in the cycle of a take, a context read ahead becomes current at the join, and a key load's H
        squared comes from an XOR network instead of the GHASH engine, in both steppings (see

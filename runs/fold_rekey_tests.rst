@@ -125,6 +125,26 @@ Each forced H squared takes an engine cycle that cache-mem in every cycle but it
 gives back, so the queue held one block more after each load until the limit stopped the next one.
 The H squared was therefore taken off the engine.
 
+After the mend
+--------------
+
+At bef56a7 the cache-mem queue holds eight blocks and is written on every push, a context read ahead
+becomes current at the join, and H squared comes from an XOR network instead of the engine (the
+specification's Cache-mem queue and Key load). ``make mac-unit`` and stepping B's run of the same
+script on the patched tree, from that commit's content, passed every run in both steppings::
+
+  seed 1: BENCH PASS
+  ...
+  fold_change_gap0: BENCH PASS
+  fold_change_gap1: BENCH PASS
+  fold_change_random: BENCH PASS
+  load_full_rate: BENCH PASS
+  wrong H: fails as it must
+
+``load_full_rate`` now measures 76 cycles for each of its five loads::
+
+  cycle 381: load of context 13, BUSY 76 cycles (-1: over 1000), 0 cycles without a block but the tags'
+
 Not checked
 -----------
 
