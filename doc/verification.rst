@@ -468,6 +468,37 @@ agrees with the arguments but proves none of them.
        it can only hold back a fetch of that same context, or allow a swap to it, neither of which is
        needed while it is current. This is not proved, and no run has been added for it
 
+MAC unit bench
+~~~~~~~~~~~~~~
+
+``tests/mac/ide_mac_tb.sv`` drives the MAC partition at its own pins, as the top would, and checks
+every GHASH result against the reference package. ``make mac-unit`` and ``make mac_b-unit`` (stepping
+B's patched tree) build it in the simulator with assertions on and run it on six seeds, with a wrong H
+that must fail, and four runs at full-rate cache-mem that the slice's bench cannot drive at will:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run
+     - what it does
+   * - ``test=fold_change_gap0``
+     - epochs of 16, then fifteen rests, each followed by a fresh context and 160 cycles of blocks with no
+       free cycle at the change
+   * - ``test=fold_change_gap1``
+     - the same with one free cycle at the change, which is also the tag's
+   * - ``test=fold_change_random``
+     - a block in 70% of the cycles, epochs of 16 to 64, a fresh context every 200 to 500 cycles
+   * - ``test=load_full_rate``
+     - five key loads under epochs of 100 to 128 at full rate, each within 200 cycles
+
+The issue side, the tag's free cycle and the hash subkey's latency are the bench's own model of the
+top, at the latest that the top allows. Each run fails on a wrong or missing GHASH, a result more than
+16 cycles after its epoch's last block, a load over 200 cycles, or a run without a verdict (an assertion
+stops it first). Three of the four runs failed on the RTL before bef56a7 and all pass after it
+(runs/fold_rekey_tests.rst). ``fold_change_gap1`` passed on both, because the free cycle at the change
+absorbed what the fold lost there.
+
 Extra bench
 ~~~~~~~~~~~
 
