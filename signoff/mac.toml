@@ -68,6 +68,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
+# MAC UNIT BENCH
+# The partition at its own pins, with cache-mem at full rate across context changes and key loads,
+# which the slice's bench does not drive at will.
+[[extra_bench]]
+top = "ide_mac_tb"
+files = ["tests/mac/ide_mac_tb.sv"]
+plusargs = ["+run=random", "+test=fold_change_gap0", "+test=fold_change_gap1", "+test=fold_change_random", "+test=load_full_rate"]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "ide_mac_control"

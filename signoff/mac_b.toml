@@ -84,6 +84,13 @@ what = "constant_output"
 names = ["fold_conflict"]
 reason = "stepping B's second fold engine takes every io fold that meets a cache-mem fold, so no io fold ever waits; the port is held at 0 and kept for stepping A's pins"
 
+# MAC UNIT BENCH
+# As in stepping A, from the patched tree, where the bench expects the io engine's timing.
+[[extra_bench]]
+top = "ide_mac_tb"
+files = ["build/b/tree/tests/mac/ide_mac_tb.sv"]
+plusargs = ["+stepping_b", "+stepping_b +test=fold_change_gap0", "+stepping_b +test=fold_change_gap1", "+stepping_b +test=fold_change_random", "+stepping_b +test=load_full_rate"]
+
 # POWER
 # Power and IR drop at the specification's corner, SS 0.63 V 100 C.
 [power]
