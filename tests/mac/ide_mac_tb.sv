@@ -919,6 +919,7 @@ module ide_mac_tb;
   // at the fold pins earlier than 32 cycles after its issue (the lane's 30 cycles and the egress).
   int issue_lengths [2] = '{16, 16};
   bit issue_stop = 1'b0;
+  event rate_go;
   bit issue_running = 1'b0;
   int epochs_issued = 0;
 
@@ -982,10 +983,15 @@ module ide_mac_tb;
     end
     arm(0, ctx, 1'b0, 1'b0);
     rate_mode = 1'b1;
-    fork
-      rate_issue();
-    join_none
+    -> rate_go;
   endtask
+
+  // The issue side runs as a process of its own. It is started by an event, since the simulator's
+  // coverage build drops a fork that outlives its task.
+  initial begin
+    @(rate_go);
+    rate_issue();
+  end
 
   // Stops the issue side at its next epoch boundary and waits for every result.
   task automatic rate_finish();
