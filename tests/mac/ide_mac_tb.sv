@@ -913,6 +913,16 @@ module ide_mac_tb;
     end
   endtask
 
+  // io beside cache-mem, started by an event for the same reason as the issue side below
+  event io_traffic_go;
+  bit   io_traffic_done = 1'b0;
+
+  initial begin
+    @(io_traffic_go);
+    io_traffic(80);
+    io_traffic_done = 1'b1;
+  end
+
   // FULL-RATE ISSUE
   // The top's side of the cache-mem issue: J0 and then one data block per cycle, no block in the cycle
   // of cm_iss_epoch_done, at most 48 data blocks ahead of the fold (the keystream window), and no block
@@ -986,8 +996,8 @@ module ide_mac_tb;
     -> rate_go;
   endtask
 
-  // The issue side runs as a process of its own. It is started by an event, since the simulator's
-  // coverage build drops a fork that outlives its task.
+  // The issue side runs as a process of its own, started by an event, because the simulator's
+  // coverage build does not compile a fork in this bench.
   initial begin
     @(rate_go);
     rate_issue();
@@ -1235,10 +1245,9 @@ module ide_mac_tb;
     // the top takes each result before the end of the next epoch, which holds 16 blocks or more
     cm_gap_percent = 20;
     cm_ready_percent = 80;
-    fork
-      cm_traffic(40);
-      io_traffic(80);
-    join
+    -> io_traffic_go;
+    cm_traffic(40);
+    wait (io_traffic_done);
     wait_cm_idle();
     wait_io_idle();
     cm_ready_percent = 100;
