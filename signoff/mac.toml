@@ -74,7 +74,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[extra_bench]]
 top = "ide_mac_tb"
 files = ["tests/mac/ide_mac_tb.sv"]
-plusargs = ["+test=fold_change_gap0", "+test=fold_change_gap1", "+test=fold_change_random", "+test=load_full_rate"]
+plusargs = ["+test=fold_change_gap0", "+test=fold_change_gap1", "+test=fold_change_random", "+test=load_full_rate", "+test=retire_reload"]
 
 # COVERAGE
 [[coverage.exclude]]

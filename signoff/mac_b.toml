@@ -89,7 +89,7 @@ reason = "stepping B's second fold engine takes every io fold that meets a cache
 [[extra_bench]]
 top = "ide_mac_tb"
 files = ["build/b/tree/tests/mac/ide_mac_tb.sv"]
-plusargs = ["+stepping_b +test=fold_change_gap0", "+stepping_b +test=fold_change_gap1", "+stepping_b +test=fold_change_random", "+stepping_b +test=load_full_rate"]
+plusargs = ["+stepping_b +test=fold_change_gap0", "+stepping_b +test=fold_change_gap1", "+stepping_b +test=fold_change_random", "+stepping_b +test=load_full_rate", "+stepping_b +test=retire_reload"]
 
 # POWER
 # Power and IR drop at the specification's corner, SS 0.63 V 100 C.

@@ -1164,6 +1164,49 @@ module ide_mac_tb;
     rate_finish();
   endtask
 
+  // Every context is loaded, made active on io sub-stream 0, retired by the next one, loaded again and
+  // armed again on sub-stream 1, where each arm replaces the pending one. A refused arm between the
+  // load and the arm updates the contexts' flags once more, so a context whose use is not cleared by
+  // its load is then refused. Last, arms during a load: the context being loaded is
+  // refused and the others are taken.
+  task automatic test_retire_reload();
+    for (int c = 0; c < 64; c++) begin
+      load_context(c, {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom},
+                   {$urandom, $urandom, $urandom}, 2'd0);
+    end
+    arm(1, 0, 1'b0, 1'b0);
+    for (int c = 1; c < 64; c++) begin
+      arm(1, c, 1'b0, 1'b0);
+      io_tlp(0, 1);
+      wait_io_idle();
+      load_context(c - 1, {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom},
+                   {$urandom, $urandom, $urandom}, 2'd0);
+      arm(3, c, 1'b0, 1'b1);
+      arm(2, c - 1, 1'b0, 1'b0);
+    end
+    for (int c = 16; c < 24; c++) begin
+      logic [255:0] key;
+      key = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      @(negedge clk);
+      while (!load_ready) @(negedge clk);
+      load_valid = 1'b1;
+      load_ctx = 6'(c);
+      load_key = key;
+      load_iv = {$urandom, $urandom, $urandom};
+      @(negedge clk);
+      load_valid = 1'b0;
+      arm(2, c, 1'b0, 1'b1);
+      arm(2, c ^ 8, 1'b0, 1'b0);
+      while (!load_done) @(negedge clk);
+      if (load_result != 2'd0) begin
+        fail($sformatf("load of context %0d during arms gave result %0d", c, load_result));
+      end
+      context_key[c] = key;
+      context_iv[c] = load_iv;
+      context_h[c] = aes256(key, '0);
+    end
+  endtask
+
   task automatic finish_bench();
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1197,6 +1240,8 @@ module ide_mac_tb;
         test_fold_random();
       end else if (test == "load_full_rate") begin
         test_load_full_rate();
+      end else if (test == "retire_reload") begin
+        test_retire_reload();
       end else begin
         fail($sformatf("no test named %s", test));
       end

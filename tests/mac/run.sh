@@ -17,7 +17,7 @@ for seed in 1 2 3 4 5 6; do
 done
 
 # A failed assertion stops a run before its verdict.
-for test in fold_change_gap0 fold_change_gap1 fold_change_random load_full_rate; do
+for test in fold_change_gap0 fold_change_gap1 fold_change_random load_full_rate retire_reload; do
   "$out/Vide_mac_tb" +test=$test +verilator+seed+1 +verilator+rand+reset+2 $MAC_BENCH_ARGS > "$out.$test.log" 2>&1 || true
   last=$(grep -E '^BENCH (PASS|FAIL)' "$out.$test.log" | tail -1)
   echo "$test: ${last:-no verdict}"
