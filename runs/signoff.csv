@@ -12,7 +12,7 @@ lane,excepted_endpoints,0
 lane,exceptions,2
 lane,hold_slack_ns,0.010341
 lane,period_ns,0.7407
-lane,power_mw,25.5744
+lane,power_mw,23.6175
 lane,setup_slack_ns,0.049216
 lane,synth_cells,20451
 lane,timed_endpoints,17848
@@ -23,18 +23,18 @@ mac,bench_io_fold_wait_cycles,4
 mac,bench_keystream_per_kcycle,956
 mac,bench_workload_window_end_ns,13370
 mac,bench_workload_window_start_ns,7450
-mac,cell_area_um2,7501.58
+mac,cell_area_um2,7770.22
 mac,core_area_um2,24249.6
 mac,die_area_um2,26203.9
 mac,excepted_endpoints,0
 mac,exceptions,2
-mac,hold_slack_ns,0.009754
+mac,hold_slack_ns,0.009432
 mac,period_ns,0.7407
-mac,power_mw,33.2639
-mac,setup_slack_ns,0.033977
-mac,synth_cells,43283
-mac,timed_endpoints,29994
-mac,wire_length_um,503835
+mac,power_mw,30.9462
+mac,setup_slack_ns,0.016537
+mac,synth_cells,44196
+mac,timed_endpoints,32132
+mac,wire_length_um,506168
 mac_b,bench_cm_latency_cycles,5
 mac_b,bench_cycles,19014
 mac_b,bench_io_fold_conflict_cycles,0
@@ -42,37 +42,37 @@ mac_b,bench_io_fold_wait_cycles,0
 mac_b,bench_keystream_per_kcycle,995
 mac_b,bench_workload_window_end_ns,13440
 mac_b,bench_workload_window_start_ns,7520
-mac_b,cell_area_um2,10722.7
+mac_b,cell_area_um2,11317.1
 mac_b,core_area_um2,24249.6
 mac_b,die_area_um2,26203.9
 mac_b,excepted_endpoints,0
 mac_b,exceptions,2
-mac_b,hold_slack_ns,0.009547
+mac_b,hold_slack_ns,0.009037
 mac_b,period_ns,0.7407
-mac_b,power_mw,32.3338
-mac_b,setup_slack_ns,0.015185
-mac_b,synth_cells,67675
-mac_b,timed_endpoints,34866
-mac_b,wire_length_um,636777
+mac_b,power_mw,30.7428
+mac_b,setup_slack_ns,0.010971
+mac_b,synth_cells,71034
+mac_b,timed_endpoints,37004
+mac_b,wire_length_um,622332
 slice,bench_cm_latency_cycles,5
 slice,bench_cycles,18771
 slice,bench_io_fold_wait_cycles,4
 slice,bench_keystream_per_kcycle,956
 slice,bench_workload_window_end_ns,13370
 slice,bench_workload_window_start_ns,7450
-slice,cell_area_um2,10000.5
+slice,cell_area_um2,10598.5
 slice,core_area_um2,124478
 slice,die_area_um2,127735
 slice,excepted_endpoints,348
 slice,exceptions,14
-slice,hold_slack_ns,0.009566
+slice,hold_slack_ns,0.010098
 slice,max_delays_ns,11.4073
 slice,period_ns,0.7407
-slice,power_mw,180.233
-slice,setup_slack_ns,0.026182
-slice,synth_cells,34134
+slice,power_mw,169.088
+slice,setup_slack_ns,0.022545
+slice,synth_cells,35160
 slice,timed_endpoints,55120
-slice,wire_length_um,1.06763e+06
+slice,wire_length_um,1.08039e+06
 slice_b,bench_cm_latency_cycles,5
 slice_b,bench_cycles,19014
 slice_b,bench_io_fold_conflict_cycles,0
