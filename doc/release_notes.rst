@@ -1,6 +1,47 @@
 Release notes
 =============
 
+Version 1.3
+-----------
+
+Version 1.3 of Khatanga-IDE is the design at commit bef56a7, in both steppings. It mends two faults of
+the MAC partition's fold side and changes no pin, outline or port budget. The faults, the tests that
+showed them and the mend are in runs/fold_rekey_tests.rst, and the change list of the specification
+gives the reason. Release 1.2 still builds from 72a7174.
+
+What changed
+~~~~~~~~~~~~
+
+* The MAC partition's cache-mem fold queue holds eight blocks: a head register that feeds the GHASH
+  engine from flops and seven entries behind it with one-hot pointers. Every push is written, also in
+  the cycle in which the head is taken from a full queue. Before, a rekey at an epoch boundary under
+  full-rate cache-mem left three cycles without a fold operation, which filled the four-entry queue,
+  and a block pushed into it was dropped while a stale one was folded twice, so an epoch's tag came
+  out wrong or the epoch never closed.
+* A context read ahead becomes current at the join of the epoch before it, so a context change costs
+  no cycle beyond the join.
+* A key load's H squared comes from an XOR network on H, since squaring in GF(2^128) is linear, and no
+  longer waits for an engine cycle free of cache-mem. A load ends within 127 cycles of ``KEY_CMD`` at
+  worst (76 measured under full-rate cache-mem) against the specification's 200; before, it could stay
+  busy for hundreds of cycles.
+* Power and IR drop are measured at SS, 0.63 V, 100 C at every level, the corner of the specification's
+  targets, instead of the command's typical default, and the project's own IR check runs at 0.63 V.
+* The whole run also runs the four-state check and the MAC unit bench on stepping B's tree, and CI
+  runs stepping B's benches and lays out stepping B's MAC partition and slice through detailed routing.
+
+Open in 1.3
+~~~~~~~~~~~
+
+* Stepping B's slice has no sign-off run of release 1.3; it was built and its own checks after the
+  build pass.
+* The slice's run failed ``levels`` on the MAC partition's first report; after the MAC partition's
+  second run (SIGNOFF PASS) a ``--only levels`` run passes, but the slice has no whole run since.
+* The top's IR drop in the command's model at SS: 2.69% VDD and 2.81% VSS (``tool:`` rows); our own
+  check reads 0.95% and 0.86%.
+* Global-route overflow: slice 96 tracks, stepping B's slice 54, stepping B's MAC partition 1,870.
+
+Figures are in runs/signoff_whole_1_3.rst.
+
 Version 1.2
 -----------
 
