@@ -912,6 +912,51 @@ included.
      - 5
      - 0
      - 4405
+   * - lane 19
+     - ``make signoff`` at b610724, release 1.3 (lane RTL unchanged)
+     - final
+     - +38.0
+     - 0
+     - +10.0
+     - 3
+     - 0
+     - 4403
+   * - mac 17
+     - the same, the eight-entry cache-mem fold queue and H squared by an XOR network
+     - final
+     - +17.2
+     - 0
+     - +9.7
+     - 33
+     - 0
+     - 11678
+   * - mac_b 14
+     - the same, stepping B's patched tree
+     - final
+     - +7.7
+     - 0
+     - +8.5
+     - 1870
+     - 0
+     - 15225
+   * - slice 32
+     - the same, around lane 19 and mac 17
+     - final
+     - +16.4
+     - 0
+     - +10.5
+     - 96
+     - 0
+     - 69429
+   * - slice_b 14
+     - the same, around lane 19 and mac_b 14
+     - final
+     - +17.4
+     - 0
+     - +10.3
+     - 54
+     - 0
+     - 68957
 
 Records: ``lane_place.rst`` (lane 1, 2 and 4), ``lane_ring.rst`` (lane 3), ``clock_tree.rst``
 (lane 5, mac 6 tree, lane 5 skew, mac 6 skew), ``mac_place.rst`` (mac 1 to 6), ``route.rst`` (lane
@@ -966,3 +1011,6 @@ alike.
 ``signoff_whole_1_2.rst`` records lane 17, mac 16, mac_b 10, slice 31 and slice_b 11, the whole sign-off
 run of release 1.2 at 72a7174, whose pictures replace those in pictures/.
 ``clock_tree_build.rst`` (After the whole run) records mac_b 11 to 13, slice_b 12 and 13 and lane 18.
+
+``signoff_whole_1_3.rst`` records lane 19, mac 17, mac_b 14, slice 32 and slice_b 14, the builds of
+release 1.3 at b610724 and their sign-off runs, whose pictures replace those in pictures/.
