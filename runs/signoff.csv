@@ -80,16 +80,16 @@ slice_b,bench_io_fold_wait_cycles,0
 slice_b,bench_keystream_per_kcycle,995
 slice_b,bench_workload_window_end_ns,13440
 slice_b,bench_workload_window_start_ns,7520
-slice_b,cell_area_um2,10031.4
+slice_b,cell_area_um2,10127.2
 slice_b,core_area_um2,124478
 slice_b,die_area_um2,127735
 slice_b,excepted_endpoints,348
 slice_b,exceptions,14
-slice_b,hold_slack_ns,0.008496
+slice_b,hold_slack_ns,0.008512
 slice_b,max_delays_ns,11.4073
 slice_b,period_ns,0.7407
-slice_b,power_mw,181.368
-slice_b,setup_slack_ns,0.02365
-slice_b,synth_cells,34412
+slice_b,power_mw,168.509
+slice_b,setup_slack_ns,0.013461
+slice_b,synth_cells,34492
 slice_b,timed_endpoints,55120
-slice_b,wire_length_um,1.07446e+06
+slice_b,wire_length_um,1.0786e+06

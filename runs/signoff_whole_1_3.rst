@@ -85,3 +85,99 @@ the key store and fails from zeros, so only its named runs serve as the extra be
 ``.ci/run`` on a clean clone of b610724 (three single CPUs, empty HOME) passed 63 of 64 steps in
 5,897 s, every stepping B step among them; ``mac-bench`` failed on the mutant score that 2b1f439
 answers.
+
+Second whole run
+----------------
+
+The same command ran again in the same build folder at 57262f5, whose design, flow and builds equal
+b610724's, with the MAC unit bench as the extra bench of both MAC partitions. Every build step found
+its stage up to date (8 to 40 s each), so the layouts, netlists and pictures are those of the first
+run. Stepping B's own checks after its build passed in 444 s: scan shift, the SLVT share, the
+four-state check of stepping B's 209 clock gates and the MAC unit bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup, SS (ps)
+     - hold, FF (ps)
+     - power at SS (mW)
+     - IR drop (command)
+     - run time (s)
+   * - ``lane``
+     - SIGNOFF PASS
+     - +49.2
+     - +10.3
+     - 23.62
+     - 0.38%
+     - 1,020
+   * - ``mac``
+     - SIGNOFF PASS, mutants 27 of 30, control 16 of 20
+     - +16.5
+     - +9.4
+     - 30.95
+     - 0.21%
+     - 1,823
+   * - ``mac_b``
+     - SIGNOFF PASS, mutants 27 of 30, control 16 of 20
+     - +11.0
+     - +9.0
+     - 30.74
+     - 0.22%
+     - 2,466
+   * - ``slice``
+     - SIGNOFF OPEN: ``ir`` on its ``tool:`` rows alone
+     - +22.5 (core_clk +26.1, mesh_clk +22.5)
+     - +10.1
+     - 169.09
+     - 2.69% VDD, 2.81% VSS at u_lane3 in the command's model
+     - 6,412
+   * - ``slice_b``
+     - SIGNOFF OPEN: ``ir`` on its ``tool:`` rows alone
+     - +13.5 (core_clk +13.5, mesh_clk +89.0)
+     - +8.5
+     - 168.51
+     - 2.69% VDD, 2.81% VSS at u_lane3 in the command's model
+     - 7,231
+
+The ``tool:`` IR rows were tried again in both slices and gave the first run's figures (2.69% and
+2.81% at u_lane3). The cause in runs/slice_ir.rst was not traced again. Every other check passes at
+every level.
+
+Own checks of the slices, run beside the next level's sign-off on CPUs 10 to 13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - stepping A
+     - stepping B
+   * - flat timing, setup SS / hold FF (ps)
+     - +22.9 / +9.5
+     - +19.6 / +8.5
+   * - our IR check at 0.63 V, VDD / VSS
+     - 0.95% / 0.86%
+     - 0.95% / 1.15%
+   * - logic power (mW)
+     - 82.69 (at most 159.5)
+     - 81.63 (at most 167.3)
+   * - SLVT share, slice top / whole slice
+     - 24.3% / 9.2%
+     - 21.8% / 8.1%
+   * - scan shift, four-state check, MAC unit bench
+     - pass (203 clock gates)
+     - pass (209 clock gates)
+
+From the summary of ``make signoff`` (times in seconds)::
+
+  PASS signoff-lane 1020 s
+  PASS signoff-mac 1823 s
+  PASS signoff-mac_b 2466 s
+  PASS signoff-slice 6412 s
+  PASS signoff-slice_b 7231 s
+  PASS slice_b-ir 184 s
+  PASS flat-timing-b 62 s
+
+Not run in this session: ``make handoff``, and CI beside the run. Stepping B's MAC partition's
+global-route overflow of 1,870 tracks stands (runs/partition_overflow.rst).
