@@ -32,15 +32,16 @@ What changed
 Open in 1.3
 ~~~~~~~~~~~
 
-* Stepping B's slice has no sign-off run of release 1.3; it was built and its own checks after the
-  build pass.
-* The slice's run failed ``levels`` on the MAC partition's first report; after the MAC partition's
-  second run (SIGNOFF PASS) a ``--only levels`` run passes, but the slice has no whole run since.
-* The top's IR drop in the command's model at SS: 2.69% VDD and 2.81% VSS (``tool:`` rows); our own
-  check reads 0.95% and 0.86%.
-* Global-route overflow: slice 96 tracks, stepping B's slice 54, stepping B's MAC partition 1,870.
+The second whole run at 57262f5 (runs/signoff_whole_1_3.rst, Second whole run) gives SIGNOFF PASS at
+the lane and both MAC partitions, and SIGNOFF OPEN at the slice. Stepping B's slice gives SIGNOFF OPEN on the same ``tool:`` IR rows alone. **Release 1.3 is not
+signed off.** Open:
 
-Figures are in runs/signoff_whole_1_3.rst.
+* The top's IR drop in the command's model at SS: 2.69% VDD and 2.81% VSS at stepping A's slice
+  (2.69% and 2.81% at stepping B's), on ``tool:`` rows. Our own check reads 0.95% and 0.86% (0.95% and 1.15%).
+* Global-route overflow: slice 96 tracks, stepping B's slice 54, stepping B's MAC partition 1,870.
+  Detailed routing leaves no violation at any level. A lower placement density at stepping B's MAC
+  partition gave 183 tracks at global route and awaits a routed run (runs/partition_overflow.rst).
+* Hand-off views were not written again for 1.3.
 
 Version 1.2
 -----------
