@@ -187,10 +187,17 @@ the epoch's first block is issued. Epochs are numbered ``e`` = 0, 1, 2 from the 
 stream's current context, whose key is ``K`` and whose IV is ``IV`` (96 bits).
 
 The scheduler issues each epoch's J0 block and then its data blocks, up to 54 data blocks beyond the beats
-accepted (48 while io or a subkey request wants the slot). An epoch is presented for issue when the
-previous epoch's last data block has been issued. With io idle and the stream at rest on an epoch
-boundary, an arm or a ``CM_EPOCH_LEN`` write therefore reaches the fifth epoch after it in epochs of 16,
-and the third in epochs of 48.
+accepted (48 while io or a subkey request wants the slot). J0 blocks are not counted, but a J0 block, too,
+is issued only while fewer than 54 (48) data blocks are ahead. An epoch is presented for issue, and takes
+a pending context, when the previous epoch's last data block has been issued. Where that block used the
+last of the credit, the presented epoch's J0 waits for credit (with io idle, for the next accepted beat),
+and its ``E`` is read when the J0 is issued. An arm therefore reaches the first epoch presented for issue
+after it, and a ``CM_EPOCH_LEN`` write the first epoch whose J0 is issued after it: a write made while a
+presented epoch waits for its J0 reaches that epoch, and an arm made then reaches the next. With io idle
+and the stream at rest on an epoch boundary, an arm reaches the ``n``-th epoch after the boundary with
+``n = floor(54 / E) + 2`` (the fifth in epochs of 16, the third in epochs of 48). A write reaches the same
+epoch, except in epochs of 18, 27 and 54, the lengths that divide 54, where it reaches one epoch earlier
+(the fourth, the third and the second).
 
 * The epoch IV is ``IVe = IV[95:64] || (IV[63:0] + e mod 2^64)``. ``J0 = IVe || 00000001h``.
 * Data beat ``j`` of the epoch (``j`` = 1 to ``E``) is ``C_j = P_j xor AES(K, IVe || (j + 1))``.

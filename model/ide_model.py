@@ -97,7 +97,10 @@ class Slice:
     Events are applied in the order given. cm_lead is the number of cache-mem blocks
     (J0 blocks included) that the scheduler has issued at or beyond the next data beat's
     block when an event happens; a full window gives 48. It decides which epoch an arm or
-    a CM_EPOCH_LEN write reaches, because both act at the next J0 that is issued.
+    a CM_EPOCH_LEN write reaches, since the model applies both at the first epoch that it
+    issues after them. The slice applies an arm at the first epoch presented for issue and a
+    write at the first epoch whose J0 is issued, which is one epoch earlier where a presented
+    epoch's J0 waits for credit (at rest in epochs of 18, 27 or 54, with io idle).
     """
 
     def __init__(self, cm_lead=WINDOW_BLOCKS):

@@ -80,14 +80,17 @@ goes through ``KeystreamLog``, which records any (key, counter block) used twice
 
 The model had to decide these points:
 
-* An arm and a ``CM_EPOCH_LEN`` write reach the first epoch whose J0 is issued after them. The slice
-  issues up to 54 data blocks beyond the beats accepted (48 while io or a subkey request wants the slot),
-  J0 blocks not counted, and presents an epoch once the previous epoch's last data block is issued. The
-  model issues whole epochs, and ``Slice(cm_lead)`` says how many cache-mem blocks, J0 blocks included,
-  it has issued at and beyond the next beat's block when an event happens. The default of 48 is short of
-  the slice's lead. With io idle and the stream at rest on an epoch boundary, a lead of 57 gives the
-  slice's activation epoch in epochs of 16 (the fifth) and 55 in epochs of 48 (the third). A test whose
-  arm must land on a given epoch uses a lead of 0.
+* An arm reaches the first epoch presented for issue after it, and a ``CM_EPOCH_LEN`` write the first
+  epoch whose J0 is issued after it. The slice issues up to 54 data blocks beyond the beats accepted (48
+  while io or a subkey request wants the slot); J0 blocks are not counted but wait for the same credit.
+  It presents an epoch once the previous epoch's last data block is issued, so at rest in epochs of 18,
+  27 or 54, with io idle, the write reaches one epoch earlier than an arm. The model issues whole epochs
+  and applies both at the first epoch it issues after them. ``Slice(cm_lead)`` says how many cache-mem
+  blocks, J0 blocks included, it has issued at and beyond the next beat's block when an event happens.
+  The default of 48 is short of the slice's lead. With io idle and the stream at rest on an epoch
+  boundary, a lead of 57 gives the slice's activation epoch in epochs of 16 (the fifth) and 55 in epochs
+  of 48 (the third). In epochs of 18, 27 and 54 no one lead gives both the arm's epoch and the write's. A
+  test whose arm or write must land on a given epoch uses a lead of 0.
 * An io arm reaches the next TLP of its sub-stream in event order, so a bench that compares must keep
   the sub-stream idle around the arm.
 * A second arm on a stream with a context pending replaces it, and the replaced context stays unused.

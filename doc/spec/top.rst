@@ -113,7 +113,8 @@ region from overflowing even if every block went to one lane.
 
 Cache-mem blocks follow the epoch. The scheduler issues J0 (counter 1) and then the epoch's ``E`` data
 blocks (counters 2 to ``E`` + 1) under ``cm_iss_key`` and ``cm_iss_iv``, with ``E`` taken from
-``CM_EPOCH_LEN`` when J0 is issued. ``cm_iss_epoch_done`` is a one-cycle flop pulse after the last data
+``CM_EPOCH_LEN`` when J0 is issued. A J0 block needs the cache-mem credit of the table above but is not
+counted in it. ``cm_iss_epoch_done`` is a one-cycle flop pulse after the last data
 block has been put on the entry bus. No cache-mem block is issued while it is high, so the partition has
 one cycle to present the next epoch's IV or to lower ``cm_iss_valid``.
 
